@@ -1,0 +1,18 @@
+// ----------------------------------------------------------------------------
+// esu_reset_pipeline.sv  Two-flop pipeline of a synchronous reset
+// ----------------------------------------------------------------------------
+
+module esu_reset_pipeline (
+  input  logic clk,
+  input  logic reset_in_n,
+  output logic reset_out_n
+);
+
+  logic stage_n;
+
+  always_ff @(posedge clk) begin
+    stage_n     <= reset_in_n;
+    reset_out_n <= stage_n;
+  end
+
+endmodule

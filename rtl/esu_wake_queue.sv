@@ -1,0 +1,69 @@
+// ----------------------------------------------------------------------------
+// esu_wake_queue.sv  Bank wake queue with credit-paced output register
+// ----------------------------------------------------------------------------
+
+module esu_wake_queue #(
+  parameter int WIDTH = 58,
+  parameter int DEPTH = 4
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       push,
+  input  logic [WIDTH-1:0]           push_data,
+  output logic [$clog2(DEPTH+1)-1:0] count,
+  input  logic                       credit,
+  output logic                       out_valid,
+  output logic [WIDTH-1:0]           out_data
+);
+
+  localparam int POINTER_W = $clog2(DEPTH);
+  localparam int COUNT_W   = $clog2(DEPTH + 1);
+
+  logic [WIDTH-1:0]     entries [DEPTH];
+  logic [POINTER_W-1:0] head;
+  logic [POINTER_W-1:0] tail;
+  logic [1:0]           credits;
+  logic                 send;
+  logic                 bypass;
+  logic                 store;
+
+  // A wake that finds the queue empty goes straight to the output register, so
+  // it leaves at the edge that decides it.
+  assign send   = (count != '0) && (credits != 2'd0);
+  assign bypass = push && (count == '0) && (credits != 2'd0);
+  assign store  = push && !bypass;
+
+  // ------------------------------------------------------------ pointers and credits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head      <= '0;
+      tail      <= '0;
+      count     <= '0;
+      credits   <= 2'd2;
+      out_valid <= 1'b0;
+    end else begin
+      if (store) begin
+        tail <= (tail == POINTER_W'(DEPTH - 1)) ? '0 : tail + POINTER_W'(1);
+      end
+      if (send) begin
+        head <= (head == POINTER_W'(DEPTH - 1)) ? '0 : head + POINTER_W'(1);
+      end
+      count     <= count + COUNT_W'(store) - COUNT_W'(send);
+      credits   <= credits + 2'(credit) - 2'(send | bypass);
+      out_valid <= send | bypass;
+    end
+  end
+
+  // ------------------------------------------------------------ storage
+  always_ff @(posedge clk) begin
+    if (store) begin
+      entries[tail] <= push_data;
+    end
+    if (send) begin
+      out_data <= entries[head];
+    end else if (bypass) begin
+      out_data <= push_data;
+    end
+  end
+
+endmodule
