@@ -1,0 +1,1973 @@
+// ----------------------------------------------------------------------------
+// tb_guadiana_esu.sv  Self-checking testbench of the stash unit
+// ----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module tb_guadiana_esu;
+  import esu_tb_pkg::*;
+
+  // ------------------------------------------------------------ run options
+  real   period_ns = 0.9;
+  string test_name = "workload";
+  int    seed      = 1;
+
+  // ------------------------------------------------------------ design ports
+  logic         clk = 0;
+  logic         rst_n = 0;
+  logic         csr_rst_n = 0;
+  logic         reg_clk_phase;
+  logic         test_mode = 0;
+  logic         scan_en = 0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  logic         gpu_awvalid = 0;
+  logic         gpu_awready;
+  logic [7:0]   gpu_awid = '0;
+  logic [47:0]  gpu_awaddr = '0;
+  logic [7:0]   gpu_awlen = '0;
+  logic [2:0]   gpu_awsize = '0;
+  logic [1:0]   gpu_awburst = 2'd1;
+  logic [5:0]   gpu_awatop = '0;
+  logic         gpu_wvalid = 0;
+  logic         gpu_wready;
+  logic [127:0] gpu_wdata = '0;
+  logic [15:0]  gpu_wstrb = '0;
+  logic         gpu_wlast = 0;
+  logic         gpu_bvalid;
+  logic         gpu_bready = 0;
+  logic [7:0]   gpu_bid;
+  logic [1:0]   gpu_bresp;
+  logic         gpu_arvalid = 0;
+  logic         gpu_arready;
+  logic [7:0]   gpu_arid = '0;
+  logic [47:0]  gpu_araddr = '0;
+  logic [7:0]   gpu_arlen = '0;
+  logic [2:0]   gpu_arsize = '0;
+  logic [1:0]   gpu_arburst = 2'd1;
+  logic         gpu_rvalid;
+  logic         gpu_rready = 0;
+  logic [7:0]   gpu_rid;
+  logic [127:0] gpu_rdata;
+  logic [1:0]   gpu_rresp;
+  logic         gpu_rlast;
+
+  logic         stash_valid;
+  logic         stash_ready = 0;
+  logic [41:0]  stash_addr;
+  logic [511:0] stash_data;
+  logic [15:0]  stash_mask;
+
+  logic         wait_valid = 0;
+  logic         wait_ready;
+  logic [127:0] wait_data = '0;
+  logic         wait_rsp_valid;
+  logic         wait_rsp_ready = 0;
+  logic [63:0]  wait_rsp_value;
+  logic [3:0]   wait_rsp_core;
+  logic         wait_rsp_met;
+
+  logic         mem_awvalid;
+  logic         mem_awready;
+  logic [2:0]   mem_awid;
+  logic [47:0]  mem_awaddr;
+  logic [7:0]   mem_awlen;
+  logic [2:0]   mem_awsize;
+  logic [1:0]   mem_awburst;
+  logic         mem_wvalid;
+  logic         mem_wready;
+  logic [255:0] mem_wdata;
+  logic [31:0]  mem_wstrb;
+  logic         mem_wlast;
+  logic         mem_bvalid;
+  logic         mem_bready;
+  logic [2:0]   mem_bid;
+  logic [1:0]   mem_bresp;
+  logic         mem_arvalid;
+  logic         mem_arready;
+  logic [2:0]   mem_arid;
+  logic [47:0]  mem_araddr;
+  logic [7:0]   mem_arlen;
+  logic [2:0]   mem_arsize;
+  logic [1:0]   mem_arburst;
+  logic         mem_rvalid;
+  logic         mem_rready;
+  logic [2:0]   mem_rid;
+  logic [255:0] mem_rdata;
+  logic [1:0]   mem_rresp;
+  logic         mem_rlast;
+
+  logic         csr_awvalid = 0;
+  logic         csr_awready;
+  logic [11:0]  csr_awaddr = '0;
+  logic         csr_wvalid = 0;
+  logic         csr_wready;
+  logic [31:0]  csr_wdata = '0;
+  logic [3:0]   csr_wstrb = '0;
+  logic         csr_bvalid;
+  logic         csr_bready = 0;
+  logic [1:0]   csr_bresp;
+  logic         csr_arvalid = 0;
+  logic         csr_arready;
+  logic [11:0]  csr_araddr = '0;
+  logic         csr_rvalid;
+  logic         csr_rready = 0;
+  logic [31:0]  csr_rdata;
+  logic [1:0]   csr_rresp;
+
+  // ------------------------------------------------------------ design and memory
+  guadiana_esu dut (.*);
+
+  esu_tb_memory memory (.*);
+
+  // ------------------------------------------------------------ register map
+  localparam bit [11:0] REG_ID           = 12'h000;
+  localparam bit [11:0] REG_CONFIG       = 12'h004;
+  localparam bit [11:0] REG_STATUS       = 12'h008;
+  localparam bit [11:0] REG_CTRL         = 12'h00C;
+  localparam bit [11:0] REG_SCRATCH      = 12'h010;
+  localparam bit [11:0] REG_ATOMIC_COUNT = 12'h020;
+  localparam bit [11:0] REG_ACCESS_COUNT = 12'h024;
+  localparam bit [11:0] REG_WAKE_COUNT   = 12'h028;
+  localparam bit [11:0] REG_STASH_COUNT  = 12'h02C;
+  localparam bit [11:0] REG_MISS_COUNT   = 12'h030;
+  localparam bit [11:0] REG_EVICT_COUNT  = 12'h034;
+  localparam bit [11:0] REG_GPU_ERRORS   = 12'h038;
+  localparam bit [11:0] REG_MEM_ERRORS   = 12'h03C;
+  localparam bit [11:0] REG_ERROR_LO     = 12'h040;
+  localparam bit [11:0] REG_ERROR_HI     = 12'h044;
+  localparam bit [11:0] REG_ERROR_INFO   = 12'h048;
+
+  localparam bit [31:0] ID_VALUE     = 32'h4553_0100;
+  localparam bit [31:0] CONFIG_VALUE = {12'b0, 4'd7, 3'b0, 5'd16, 4'b0, 4'd8};
+
+  // ------------------------------------------------------------ bench state
+  esu_ref_model model;
+  esu_random    random;
+
+  int           cycle = 0;
+  bit           judging = 0;
+  int           reset_low = 0;
+  int           reset_high = 0;
+  int           csr_reset_low = 0;
+  int           both_low = 0;
+  int           phase_grace = 0;
+  bit           phase_last = 0;
+  int           ready_rise_cycle = -1;
+  int           wait_rise_cycle = -1;
+  int           first_accept = -1;
+  int           first_wait_accept = -1;
+  bit           reset_seen = 0;
+
+  event         tick;
+  event         reg_tick;
+
+  // traffic settings
+  int           response_ready_percent = 100;
+  int           answer_ready_percent   = 100;
+  int           stash_ready_percent    = 100;
+  bit           stash_block            = 0;
+
+  // GPU manager
+  gpu_request_t write_queue[$];
+  gpu_request_t read_queue[$];
+  gpu_request_t write_current;
+  gpu_request_t read_current;
+  bit           write_busy = 0;
+  int           write_beat = 0;
+  bit           read_busy = 0;
+  bit [7:0]     next_id = 0;
+  gpu_expect    last_expect;
+  int           atomic_accepts = 0;
+
+  // wait port driver
+  bit [127:0]   registration_queue[$];
+  bit           registration_busy = 0;
+  bit [127:0]   registration_current = '0;
+  wait_record   last_registration;
+  int           answer_upper = 0;
+  int           answer_first_cycle = 0;
+  int           last_answer_latency = 0;
+  bit           answer_open = 0;
+
+  // stash sink
+  int           stash_count = 0;
+  int           stash_upper = 0;
+  bit           stash_open = 0;
+  int           stash_first_cycle = 0;
+  int           last_stash_first_cycle = 0;
+  line_addr_t   watch_line = '0;
+  line_data_t   watch_data = '0;
+  int           watch_count = 0;
+
+  // register port
+  bit           csr_busy = 0;
+  bit           csr_got_aw = 0;
+  bit           csr_got_ar = 0;
+  bit           csr_got_b = 0;
+  bit           csr_got_r = 0;
+  bit [1:0]     csr_got_resp = '0;
+  bit [31:0]    csr_got_data = '0;
+
+  // ------------------------------------------------------------ sampled before each edge
+  bit           seen_aw, seen_w, seen_ar, seen_b, seen_r;
+  bit           seen_wait, seen_answer, seen_stash;
+  bit [7:0]     seen_bid;
+  bit [1:0]     seen_bresp;
+  bit [7:0]     seen_rid;
+  bit [127:0]   seen_rdata;
+  bit [1:0]     seen_rresp;
+  bit           seen_rlast;
+  bit [63:0]    seen_answer_value;
+  bit [3:0]     seen_answer_core;
+  bit           seen_answer_met;
+  bit [41:0]    seen_stash_addr;
+  bit [511:0]   seen_stash_data;
+  bit [15:0]    seen_stash_mask;
+  bit           seen_reg_edge;
+  bit           seen_csr_aw, seen_csr_w, seen_csr_ar, seen_csr_b, seen_csr_r;
+  bit           seen_csr_response;
+  int           csr_reset_high = 0;
+  bit [1:0]     seen_csr_bresp, seen_csr_rresp;
+  bit [31:0]    seen_csr_rdata;
+
+  bit           hold_b, hold_r, hold_answer, hold_stash;
+  bit [137:0]   held_b_r;
+  bit [68:0]    held_answer;
+  bit [569:0]   held_stash;
+  bit [9:0]     held_b;
+
+  // ------------------------------------------------------------ clock
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns))
+      $display("INFO   clock period %0.3f ns", period_ns);
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  function automatic void fail(string text);
+    model.fail(text);
+  endfunction
+
+  // ------------------------------------------------------------ sampling
+  function automatic void sample();
+    gpu_expect head;
+
+    seen_aw = gpu_awvalid && gpu_awready;
+    seen_w  = gpu_wvalid && gpu_wready;
+    seen_ar = gpu_arvalid && gpu_arready;
+    seen_b  = gpu_bvalid && gpu_bready;
+    seen_r  = gpu_rvalid && gpu_rready;
+    seen_wait   = wait_valid && wait_ready;
+    seen_answer = wait_rsp_valid && wait_rsp_ready;
+    seen_stash  = stash_valid && stash_ready;
+    seen_bid   = gpu_bid;
+    seen_bresp = gpu_bresp;
+    seen_rid   = gpu_rid;
+    seen_rdata = gpu_rdata;
+    seen_rresp = gpu_rresp;
+    seen_rlast = gpu_rlast;
+    seen_answer_value = wait_rsp_value;
+    seen_answer_core  = wait_rsp_core;
+    seen_answer_met   = wait_rsp_met;
+    seen_stash_addr = stash_addr;
+    seen_stash_data = stash_data;
+    seen_stash_mask = stash_mask;
+
+    seen_reg_edge = reg_clk_phase;
+    seen_csr_aw = csr_awvalid && csr_awready;
+    seen_csr_w  = csr_wvalid && csr_wready;
+    seen_csr_ar = csr_arvalid && csr_arready;
+    seen_csr_b  = csr_bvalid && csr_bready;
+    seen_csr_r  = csr_rvalid && csr_rready;
+    seen_csr_response = csr_bvalid || csr_rvalid;
+    seen_csr_bresp = csr_bresp;
+    seen_csr_rresp = csr_rresp;
+    seen_csr_rdata = csr_rdata;
+
+    check_phase();
+    check_reset_outputs();
+    if (judging && rst_n && reset_high > 0) begin
+      if (ready_rise_cycle < 0 && (gpu_awready || gpu_arready))
+        ready_rise_cycle = cycle + 1;
+      if (wait_rise_cycle < 0 && wait_ready)
+        wait_rise_cycle = cycle + 1;
+    end
+
+    if (!judging || !rst_n || reset_high < 2) begin
+      hold_b = 0;
+      hold_r = 0;
+      hold_answer = 0;
+      hold_stash = 0;
+      return;
+    end
+
+    // held responses stay unchanged until taken
+    if (hold_b && (!gpu_bvalid || {gpu_bid, gpu_bresp} != held_b))
+      fail("gpu B changed before it was taken");
+    if (hold_r && (!gpu_rvalid || {gpu_rid, gpu_rdata, gpu_rresp} != held_b_r[137:0]))
+      fail("gpu R changed before it was taken");
+    if (hold_answer && (!wait_rsp_valid || {wait_rsp_value, wait_rsp_core, wait_rsp_met} != held_answer))
+      fail("wait answer changed before it was taken");
+    if (hold_stash && (!stash_valid || {stash_addr, stash_data, stash_mask} != held_stash))
+      fail("stash changed before it was taken");
+    hold_b = gpu_bvalid && !gpu_bready;
+    hold_r = gpu_rvalid && !gpu_rready;
+    hold_answer = wait_rsp_valid && !wait_rsp_ready;
+    hold_stash = stash_valid && !stash_ready;
+    held_b = {gpu_bid, gpu_bresp};
+    held_b_r = {gpu_rid, gpu_rdata, gpu_rresp};
+    held_answer = {wait_rsp_value, wait_rsp_core, wait_rsp_met};
+    held_stash = {stash_addr, stash_data, stash_mask};
+
+    // responses belong to the oldest request
+    if (gpu_bvalid || gpu_rvalid) begin
+      if (model.gpu_queue.size() == 0) begin
+        fail($sformatf("gpu response valid (B %0d R %0d) with no request outstanding", gpu_bvalid, gpu_rvalid));
+      end else begin
+        head = model.gpu_queue[0];
+        if (gpu_bvalid && !(head.want_b && !head.got_b))
+          fail($sformatf("gpu B valid (id %02h) while the oldest request %h accepted at cycle %0d waits for R",
+                         gpu_bid, head.addr, head.accept_cycle));
+        if (gpu_rvalid && !(head.got_r < head.want_r))
+          fail($sformatf("gpu R valid (id %02h) while the oldest request %h accepted at cycle %0d waits for B",
+                         gpu_rid, head.addr, head.accept_cycle));
+        if (head.want_b && head.want_r > 0 && !head.got_b && head.got_r == 0 && (gpu_bvalid != gpu_rvalid))
+          fail($sformatf("B and R of atomic %h accepted at cycle %0d not issued together", head.addr, head.accept_cycle));
+        if (gpu_bvalid && head.first_b_cycle < 0)
+          head.first_b_cycle = cycle;
+        if (gpu_rvalid && head.first_r_cycle < 0)
+          head.first_r_cycle = cycle;
+      end
+    end
+
+    if (wait_rsp_valid && !answer_open) begin
+      answer_open = 1;
+      answer_upper = model.wait_head_last();
+      answer_first_cycle = cycle;
+    end
+
+    if (stash_valid && !stash_open) begin
+      stash_open = 1;
+      stash_upper = model.line_last(stash_addr);
+      stash_first_cycle = cycle;
+    end
+  endfunction
+
+  // ------------------------------------------------------------ clock and reset monitors
+  // The divider runs through a reset of either domain alone and stops only
+  // while both are low, so its phase must alternate outside that window.
+  function automatic void check_phase();
+    if (!rst_n && !csr_rst_n)
+      both_low++;
+    else
+      both_low = 0;
+    if (both_low > 0)
+      phase_grace = 6;
+    if (judging && phase_grace == 0 && reg_clk_phase === phase_last)
+      fail($sformatf("reg_clk_phase did not alternate (%0d twice, rst_n %0d csr_rst_n %0d)",
+                     reg_clk_phase, rst_n, csr_rst_n));
+    if (judging && both_low >= 4 && reg_clk_phase !== 1'b0)
+      fail("reg_clk_phase high while both resets are low");
+    if (phase_grace > 0 && both_low == 0)
+      phase_grace--;
+    phase_last = reg_clk_phase;
+  endfunction
+
+  function automatic void check_reset_outputs();
+    if (!reset_seen)
+      return;
+    if (reset_low >= 3) begin
+      if (gpu_awready || gpu_wready || gpu_arready || wait_ready)
+        fail($sformatf("port ready in core reset: awready %0d wready %0d arready %0d wait_ready %0d",
+                       gpu_awready, gpu_wready, gpu_arready, wait_ready));
+      if (gpu_bvalid || gpu_rvalid || wait_rsp_valid || stash_valid || mem_awvalid || mem_wvalid || mem_arvalid)
+        fail("valid output in core reset");
+    end
+    if (rst_n && reset_high <= 64 && (gpu_awready || gpu_wready || gpu_arready || wait_ready))
+      fail($sformatf("port ready %0d cycles after core reset, before the tag sweep can have ended", reset_high));
+    if (reg_clk_phase && (reset_low >= 6 || csr_reset_low >= 6) &&
+        ((csr_awvalid && csr_awready) || (csr_arvalid && csr_arready)))
+      fail("register port accepted a transfer while a reset is asserted");
+  endfunction
+
+  // ------------------------------------------------------------ per-cycle update
+  function automatic void drive_idle_gpu();
+    gpu_awvalid = 0;
+    gpu_wvalid  = 0;
+    gpu_arvalid = 0;
+    gpu_wlast   = 0;
+  endfunction
+
+  function automatic bit percent(int value);
+    if (value >= 100)
+      return 1;
+    return random.chance(value);
+  endfunction
+
+  function automatic void update();
+    model.cycle = cycle;
+
+    if (!rst_n || !judging) begin
+      write_busy = 0;
+      read_busy = 0;
+      registration_busy = 0;
+      answer_open = 0;
+      stash_open = 0;
+      drive_idle_gpu();
+      wait_valid = 0;
+      gpu_bready = 0;
+      gpu_rready = 0;
+      wait_rsp_ready = 0;
+      stash_ready = 0;
+      return;
+    end
+
+    // responses
+    if (seen_b)
+      model.gpu_b(seen_bid, seen_bresp);
+    if (seen_r)
+      model.gpu_r(seen_rid, seen_rdata, seen_rresp, seen_rlast);
+    if (seen_answer) begin
+      if (model.wait_queue.size() > 0)
+        last_answer_latency = answer_first_cycle - model.wait_queue[0].accept_cycle;
+      model.wait_answer(seen_answer_value, seen_answer_core, seen_answer_met, answer_upper);
+      answer_open = 0;
+    end
+    if (seen_stash) begin
+      model.stash(seen_stash_addr, seen_stash_data, seen_stash_mask, stash_upper);
+      stash_open = 0;
+      stash_count++;
+      last_stash_first_cycle = stash_first_cycle;
+      if (seen_stash_addr == watch_line) begin
+        watch_count++;
+        watch_data = seen_stash_data;
+      end
+    end
+
+    // GPU acceptance: AW with its first W beat, later beats alone
+    if (seen_aw && seen_ar)
+      fail("gpu port accepted a write and a read in one cycle");
+    if (write_busy && write_beat == 0) begin
+      if (seen_aw && seen_w) begin
+        model.gpu_accept(write_current, cycle);
+        last_expect = model.gpu_queue[model.gpu_queue.size() - 1];
+        if (write_current.atop != 0)
+          atomic_accepts++;
+        write_beat = 1;
+        if (first_accept < 0)
+          first_accept = cycle;
+        if (write_current.len == 0)
+          write_busy = 0;
+      end else if (seen_aw || seen_w) begin
+        fail($sformatf("gpu AW (%0d) and first W (%0d) not taken together", seen_aw, seen_w));
+      end
+    end else if (write_busy && seen_w) begin
+      if (seen_aw)
+        fail("gpu AW taken while no AW was presented");
+      write_beat++;
+      if (write_beat > write_current.len)
+        write_busy = 0;
+    end
+    if (read_busy && seen_ar) begin
+      model.gpu_accept(read_current, cycle);
+      last_expect = model.gpu_queue[model.gpu_queue.size() - 1];
+      read_busy = 0;
+      if (first_accept < 0)
+        first_accept = cycle;
+    end
+    if (seen_wait) begin
+      model.wait_accept(registration_current, cycle);
+      last_registration = model.wait_queue[model.wait_queue.size() - 1];
+      registration_busy = 0;
+      if (first_wait_accept < 0)
+        first_wait_accept = cycle;
+      if (model.wait_queue.size() > 4)
+        fail($sformatf("wait port took a fifth registration (%0d outstanding)", model.wait_queue.size()));
+    end
+
+    // next requests
+    if (!write_busy && write_queue.size() > 0) begin
+      write_current = write_queue.pop_front();
+      write_busy = 1;
+      write_beat = 0;
+    end
+    if (!read_busy && read_queue.size() > 0) begin
+      read_current = read_queue.pop_front();
+      read_busy = 1;
+    end
+    if (!registration_busy && registration_queue.size() > 0) begin
+      registration_current = registration_queue.pop_front();
+      registration_busy = 1;
+    end
+
+    gpu_awvalid = write_busy && write_beat == 0;
+    gpu_awid    = write_current.id;
+    gpu_awaddr  = write_current.addr;
+    gpu_awlen   = write_current.len;
+    gpu_awsize  = write_current.size;
+    gpu_awburst = write_current.burst;
+    gpu_awatop  = write_current.atop;
+    gpu_wvalid  = write_busy;
+    gpu_wdata   = write_current.data ^ {16{8'(write_beat)}};
+    gpu_wstrb   = write_current.strb;
+    gpu_wlast   = write_busy && write_beat == int'(write_current.len);
+    gpu_arvalid = read_busy;
+    gpu_arid    = read_current.id;
+    gpu_araddr  = read_current.addr;
+    gpu_arlen   = read_current.len;
+    gpu_arsize  = read_current.size;
+    gpu_arburst = read_current.burst;
+    wait_valid  = registration_busy;
+    wait_data   = registration_current;
+
+    gpu_bready     = percent(response_ready_percent);
+    gpu_rready     = percent(response_ready_percent);
+    wait_rsp_ready = percent(answer_ready_percent);
+    stash_ready    = !stash_block && percent(stash_ready_percent);
+  endfunction
+
+  // ------------------------------------------------------------ register port edge
+  function automatic void update_register_port();
+    if (!seen_reg_edge)
+      return;
+    if (seen_csr_aw)
+      csr_got_aw = 1;
+    if (seen_csr_ar)
+      csr_got_ar = 1;
+    if (seen_csr_aw != seen_csr_w)
+      fail("register AW and W not taken together");
+    if (seen_csr_b) begin
+      csr_got_b = 1;
+      csr_got_resp = seen_csr_bresp;
+    end
+    if (seen_csr_r) begin
+      csr_got_r = 1;
+      csr_got_resp = seen_csr_rresp;
+      csr_got_data = seen_csr_rdata;
+    end
+    if (judging && !csr_busy && csr_reset_high > 6 && seen_csr_response)
+      fail("register response valid with no transfer outstanding");
+  endfunction
+
+  // ------------------------------------------------------------ cycle loop
+  always begin
+    @(negedge clk);
+    sample();
+    @(posedge clk);
+    cycle++;
+    if (rst_n) begin
+      reset_low = 0;
+      reset_high++;
+    end else begin
+      reset_low++;
+      reset_high = 0;
+    end
+    if (reset_low >= 3)
+      reset_seen = 1;
+    if (csr_rst_n) begin
+      csr_reset_low = 0;
+      csr_reset_high++;
+    end else begin
+      csr_reset_low++;
+      csr_reset_high = 0;
+    end
+    #(0.1);
+    update();
+    update_register_port();
+    memory.judging = judging;
+    -> tick;
+    if (seen_reg_edge)
+      -> reg_tick;
+  end
+
+  // ------------------------------------------------------------ request helpers
+  function automatic bit [47:0] line_address(int bank, int set, int tag);
+    return {33'(tag), 6'(set), 3'(bank), 6'd0};
+  endfunction
+
+  function automatic void push_write(bit [47:0] addr, bit [5:0] atop, bit [2:0] size, bit [127:0] data,
+                                     bit [15:0] strb, bit [7:0] len = 0);
+    gpu_request_t request;
+    request.is_write = 1;
+    request.id = next_id;
+    next_id++;
+    request.addr = addr;
+    request.len = len;
+    request.size = size;
+    request.burst = 2'd1;
+    request.atop = atop;
+    request.data = data;
+    request.strb = strb;
+    write_queue.push_back(request);
+  endfunction
+
+  function automatic void push_read(bit [47:0] addr, bit [2:0] size = 4, bit [7:0] len = 0);
+    gpu_request_t request;
+    request.is_write = 0;
+    request.id = next_id;
+    next_id++;
+    request.addr = addr;
+    request.len = len;
+    request.size = size;
+    request.burst = 2'd1;
+    request.atop = 0;
+    request.data = '0;
+    request.strb = '0;
+    read_queue.push_back(request);
+  endfunction
+
+  function automatic void push_beat_read(bit [47:0] addr);
+    push_read({addr[47:4], 4'd0}, 4);
+  endfunction
+
+  // load asks for the old value on R
+  function automatic void push_atomic(int op, bit [47:0] addr, bit [63:0] operand, bit load = 0,
+                                      bit [63:0] swap = 0);
+    bit [127:0] data;
+    bit [5:0]   atop;
+    bit [2:0]   size;
+    data = '0;
+    data[addr[3]*64 +: 64] = operand;
+    data[(1 - addr[3])*64 +: 64] = swap;
+    size = 3;
+    if (op == OP_SWAP) begin
+      atop = 6'b110000;
+    end else if (op == OP_COMPARE) begin
+      atop = 6'b110001;
+      size = 4;
+    end else begin
+      atop = {load ? 2'b10 : 2'b01, 1'b0, 3'(op)};
+    end
+    push_write(addr, atop, size, data, '1);
+  endfunction
+
+  function automatic void push_plain_write(bit [47:0] addr, bit [2:0] size, bit [127:0] data, bit [15:0] strb);
+    push_write(addr, 6'd0, size, data, strb);
+  endfunction
+
+  function automatic void push_registration(int core, bit [47:0] addr, int cond, bit [63:0] threshold);
+    bit [127:0] data;
+    data = '0;
+    data[63:0] = threshold;
+    data[111:64] = addr;
+    data[115:112] = 4'(core);
+    data[118:116] = 3'(cond);
+    registration_queue.push_back(data);
+  endfunction
+
+  // ------------------------------------------------------------ waiting helpers
+  task automatic wait_cycles(int count);
+    repeat (count) @(tick);
+  endtask
+
+  function automatic bit traffic_busy();
+    return write_queue.size() > 0 || read_queue.size() > 0 || write_busy || read_busy ||
+           registration_queue.size() > 0 || registration_busy ||
+           model.gpu_outstanding() > 0 || model.wait_outstanding() > 0 ||
+           memory.read_queue.size() > 0 || memory.response_queue.size() > 0 ||
+           memory.address_queue.size() > 0 || stash_valid;
+  endfunction
+
+  task automatic drain(string where, int limit = 4000);
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 40) begin
+      @(tick);
+      waited++;
+      if (traffic_busy())
+        quiet = 0;
+      else
+        quiet++;
+      if (waited > limit) begin
+        fail($sformatf("%s: traffic did not drain in %0d cycles (gpu %0d outstanding, waits %0d, stash_valid %0d)",
+                       where, limit, model.gpu_outstanding(), model.wait_outstanding(), stash_valid));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_gpu_idle(int limit = 2000);
+    int waited;
+    waited = 0;
+    while (write_queue.size() > 0 || read_queue.size() > 0 || write_busy || read_busy ||
+           model.gpu_outstanding() > 0 || registration_queue.size() > 0 || registration_busy ||
+           model.wait_outstanding() > 0) begin
+      @(tick);
+      waited++;
+      if (waited > limit) begin
+        fail("gpu and wait traffic did not finish");
+        return;
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------ register access
+  task automatic csr_access(bit write, bit [11:0] addr, bit [31:0] data, bit [3:0] strb,
+                            output bit [31:0] read_data, output bit [1:0] resp, output bit done,
+                            input int ready_delay = 0);
+    int waited;
+    done = 0;
+    read_data = '0;
+    resp = 2'b11;
+    while (csr_busy)
+      @(reg_tick);
+    csr_busy = 1;
+    @(reg_tick);
+    csr_got_aw = 0;
+    csr_got_ar = 0;
+    csr_got_b = 0;
+    csr_got_r = 0;
+    if (write) begin
+      csr_awvalid = 1;
+      csr_awaddr = addr;
+      csr_wvalid = 1;
+      csr_wdata = data;
+      csr_wstrb = strb;
+    end else begin
+      csr_arvalid = 1;
+      csr_araddr = addr;
+    end
+    waited = 0;
+    while (!(csr_got_aw || csr_got_ar)) begin
+      @(reg_tick);
+      waited++;
+      if (!csr_rst_n || waited > 200)
+        break;
+    end
+    csr_awvalid = 0;
+    csr_wvalid = 0;
+    csr_arvalid = 0;
+    if (csr_rst_n && waited <= 200) begin
+      repeat (ready_delay) @(reg_tick);
+      csr_bready = write;
+      csr_rready = !write;
+      waited = 0;
+      while (!(csr_got_b || csr_got_r)) begin
+        @(reg_tick);
+        waited++;
+        if (!csr_rst_n || waited > 200)
+          break;
+      end
+      csr_bready = 0;
+      csr_rready = 0;
+      if (csr_got_b || csr_got_r) begin
+        done = 1;
+        resp = csr_got_resp;
+        read_data = csr_got_data;
+      end
+    end
+    if (csr_rst_n && !done)
+      fail($sformatf("register %s of %03h did not complete", write ? "write" : "read", addr));
+    csr_busy = 0;
+  endtask
+
+  task automatic csr_read(bit [11:0] addr, output bit [31:0] value);
+    bit [1:0] resp;
+    bit       done;
+    csr_access(0, addr, '0, '0, value, resp, done);
+    if (done && resp != RESP_OKAY)
+      fail($sformatf("register read of %03h answered resp %0d", addr, resp));
+  endtask
+
+  task automatic csr_write(bit [11:0] addr, bit [31:0] value, bit [3:0] strb = 4'hF);
+    bit [31:0] unused;
+    bit [1:0]  resp;
+    bit        done;
+    csr_access(1, addr, value, strb, unused, resp, done);
+    if (done && resp != RESP_OKAY)
+      fail($sformatf("register write of %03h answered resp %0d", addr, resp));
+  endtask
+
+  task automatic csr_expect_bit(bit [11:0] addr, int position, bit expected, string what);
+    bit [31:0] value;
+    csr_read(addr, value);
+    if (value[position] !== expected)
+      fail($sformatf("%s: register %03h bit %0d expected %0d, seen %h", what, addr, position, expected, value));
+  endtask
+
+  task automatic csr_expect(bit [11:0] addr, bit [31:0] expected, string what);
+    bit [31:0] value;
+    csr_read(addr, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %03h expected %h, seen %h", what, addr, expected, value));
+  endtask
+
+  // ------------------------------------------------------------ resets
+  // The partners of the GPU, wait, stash and memory links are reset with
+  // the core, so the bench drops everything it had outstanding on them.
+  task automatic assert_core_reset();
+    rst_n = 0;
+    ready_rise_cycle = -1;
+    wait_rise_cycle = -1;
+    first_accept = -1;
+    first_wait_accept = -1;
+    write_queue.delete();
+    read_queue.delete();
+    registration_queue.delete();
+    write_busy = 0;
+    read_busy = 0;
+    registration_busy = 0;
+    answer_open = 0;
+    stash_open = 0;
+    drive_idle_gpu();
+    wait_valid = 0;
+    gpu_bready = 0;
+    gpu_rready = 0;
+    wait_rsp_ready = 0;
+    stash_ready = 0;
+    model.core_reset();
+  endtask
+
+  task automatic core_reset(int length = 8);
+    assert_core_reset();
+    wait_cycles(length);
+    rst_n = 1;
+  endtask
+
+  task automatic wait_ports_ready(string where, int limit = 400);
+    int waited;
+    waited = 0;
+    while (ready_rise_cycle < 0) begin
+      @(tick);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: GPU port not ready %0d cycles after core reset", where, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic initial_reset();
+    rst_n = 0;
+    csr_rst_n = 0;
+    repeat (12) @(posedge clk);
+    #(0.1);
+    rst_n = 1;
+    repeat (8) @(posedge clk);
+    #(0.1);
+    csr_rst_n = 1;
+    judging = 1;
+    memory.judging = 1;
+    ready_rise_cycle = -1;
+    wait_ports_ready("initial reset");
+    wait_cycles(4);
+  endtask
+
+  // ------------------------------------------------------------ background traffic
+  // Lines come from a small pool per bank, so sets overflow and lines are
+  // evicted.
+  bit traffic_on = 0;
+  int traffic_requests = 0;
+  int traffic_tag_base = 'h0800;
+  int traffic_sets = 2;
+  int traffic_tags = 6;
+  int traffic_words = 8;
+  bit traffic_errors = 1;
+  int traffic_aim = 30;
+
+  function automatic bit [47:0] traffic_signal();
+    int bank;
+    int set;
+    int tag;
+    bank = random.below(8);
+    set = 50 + random.below(traffic_sets);
+    tag = traffic_tag_base + random.below(traffic_tags);
+    return line_address(bank, set, tag) | 48'(random.below(traffic_words) * 8);
+  endfunction
+
+  function automatic bit [63:0] small_operand();
+    case (random.below(6))
+      0:       return 64'hFFFF_FFFF_FFFF_FFFF;
+      1:       return 64'd1;
+      2:       return random.next64();
+      3:       return 64'(random.below(4));
+      4:       return 64'h8000_0000_0000_0000 | 64'(random.below(16));
+      default: return 64'(random.below(64));
+    endcase
+  endfunction
+
+  function automatic void push_error_request(bit [47:0] signal);
+    case (random.below(8))
+      0: push_write(signal, 6'b010010, 3, '1, '1);
+      1: push_write(signal, 6'b101000, 3, '1, '1);
+      2: push_write(signal, 6'b010000, 2, '1, '1);
+      3: push_write(signal | 48'd4, 6'b100000, 3, '1, '1);
+      4: push_write(signal, 6'b000000, 4, '1, '1, 8'd1);
+      5: push_read(signal, 4, 8'd2);
+      6: push_read(signal | 48'd2, 2);
+      default: push_write(signal, 6'b110001, 3, '1, '1);
+    endcase
+  endfunction
+
+  function automatic void traffic_step();
+    bit [47:0] signal;
+    int        kind;
+    int        op;
+    int        core;
+    bit [63:0] value;
+    int        cond;
+    int        ops[9] = '{OP_ADD, OP_CLR, OP_SET, OP_SMAX, OP_SMIN, OP_UMAX, OP_UMIN, OP_SWAP, OP_COMPARE};
+
+    if (write_queue.size() + read_queue.size() < 2 && random.chance(80)) begin
+      signal = traffic_signal();
+      if (model.pending.size() > 0 && random.chance(traffic_aim)) begin
+        wait_record aim;
+        aim = model.pending[random.below(model.pending.size())];
+        signal = {aim.line, 3'(aim.word), 3'd0};
+      end
+      kind = random.below(100);
+      traffic_requests++;
+      if (kind < 50) begin
+        op = random.chance(40) ? OP_ADD : ops[random.below(9)];
+        value = model.word_value(signal);
+        if (op == OP_COMPARE)
+          push_atomic(op, signal, random.chance(60) ? value : small_operand(), 1, small_operand());
+        else
+          push_atomic(op, signal, op == OP_ADD ? small_operand() : (random.chance(50) ? value + 1 : small_operand()),
+                      random.chance(50));
+      end else if (kind < 68) begin
+        bit [2:0] size;
+        size = 3'(random.below(5));
+        signal = {signal[47:6], 6'(random.below(64))} & ~((48'd1 << size) - 1);
+        push_plain_write(signal, size, {random.next64(), random.next64()}, 16'(random.next64()) | 16'h0101);
+      end else if (kind < 94) begin
+        bit [2:0] size;
+        size = 3'(random.below(5));
+        signal = {signal[47:6], 6'(random.below(64))} & ~((48'd1 << size) - 1);
+        push_read(signal, size);
+      end else if (traffic_errors) begin
+        push_error_request(signal);
+      end
+    end
+
+    if (registration_queue.size() == 0 && random.chance(30)) begin
+      core = random.below(16);
+      if (!model.core_waiting(core)) begin
+        signal = traffic_signal();
+        value = model.word_value(signal);
+        cond = random.below(100) < 4 ? 6 + random.below(2) : random.below(6);
+        case (cond)
+          COND_EQ:  value = value + 1;
+          COND_UGE: value = value + 1;
+          COND_SGE: value = value + 1;
+          default:  ;
+        endcase
+        if (random.chance(10))
+          value = random.next64();
+        push_registration(core, signal, cond, value);
+      end
+    end
+  endfunction
+
+  initial begin
+    forever begin
+      @(tick);
+      if (traffic_on && rst_n && judging)
+        traffic_step();
+    end
+  end
+
+  // ------------------------------------------------------------ result
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    $display("INFO   %0d stashes, %0d wakes consumed, %0d spurious, %0d writebacks, %0d memory reads",
+             model.stashes, model.wakes_consumed, model.spurious_wakes, model.writebacks, memory.reads_seen);
+    $display("INFO   %0d registrations answered, %0d met at once, %0d cycles on average to the answer",
+             model.registrations, model.registrations_met,
+             model.registrations == 0 ? 0 : int'(model.answer_cycles / model.registrations));
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("INFO   %0d errors in test %s", model.errors, test_name);
+      $display("BENCH FAIL");
+    end
+    $finish(0);
+  endtask
+
+  // ------------------------------------------------------------ run: workload
+  task automatic test_workload();
+    localparam int LINES = 2048;
+    localparam int WINDOW = 4000;
+    bit [47:0] signal[LINES];
+    int        prefill;
+    int        registered;
+    int        atomics;
+    int        window_start;
+    int        atomics_start;
+    int        stashes_start;
+    int        atomics_window;
+    int        stashes_window;
+    int        waited;
+    real       start_ns;
+
+    $display("CHECK  workload: one atomic and one stash a cycle, 2048 lines over 8 banks, %0d cycles measured", WINDOW);
+    for (int i = 0; i < LINES; i++)
+      signal[i] = line_address(i % 8, (i / 8) % 64, 'h0100 + i / 512) | 48'((i / 8) % 8 * 8);
+
+    // fill every way, then register one wait on each line
+    prefill = 0;
+    registered = 0;
+    waited = 0;
+    while (registered < LINES && waited < 30000) begin
+      @(tick);
+      waited++;
+      if (prefill < LINES && read_queue.size() < 2) begin
+        push_beat_read(signal[prefill]);
+        prefill++;
+      end
+      while (registered < model.retired_requests && registered < LINES && registration_queue.size() < 2) begin
+        push_registration(registered % 16, signal[registered], COND_NE, model.word_value(signal[registered]));
+        registered++;
+      end
+    end
+    wait_gpu_idle();
+    $display("INFO   warm-up done at cycle %0d, %0d fills", cycle, memory.reads_seen);
+
+    // one atomic a cycle; registrations follow the wakes around the ring
+    atomics = 0;
+    window_start = -1;
+    atomics_start = 0;
+    stashes_start = 0;
+    start_ns = 0;
+    forever begin
+      @(tick);
+      while (write_queue.size() < 2) begin
+        push_atomic(OP_ADD, signal[atomics % LINES], 64'd1);
+        atomics++;
+      end
+      while (registration_queue.size() < 2 && registered - LINES < model.retired_atomics &&
+             !model.line_waiting(signal[registered % LINES][47:6])) begin
+        push_registration(registered % 16, signal[registered % LINES], COND_NE,
+                          model.word_value(signal[registered % LINES]));
+        registered++;
+      end
+      if (window_start < 0 && atomic_accepts > 0)
+        window_start = cycle + 40;
+      if (cycle == window_start) begin
+        atomics_start = atomic_accepts;
+        stashes_start = stash_count;
+        start_ns = $realtime;
+      end
+      if (window_start > 0 && cycle == window_start + WINDOW) begin
+        atomics_window = atomic_accepts - atomics_start;
+        stashes_window = stash_count - stashes_start;
+        break;
+      end
+    end
+    $display("FIGURE window_start_ns %0d", int'(start_ns));
+    $display("FIGURE window_end_ns %0d", int'($realtime));
+    write_queue.delete();
+    drain("workload");
+
+    $display("FIGURE atomics_per_kcycle %0d", atomics_window * 1000 / WINDOW);
+    $display("FIGURE stashes_per_kcycle %0d", stashes_window * 1000 / WINDOW);
+    $display("INFO   window of %0d cycles: %0d atomics accepted, %0d stashes taken, %0d registrations",
+             WINDOW, atomics_window, stashes_window, registered);
+
+    csr_expect(REG_ATOMIC_COUNT, model.atomics_ok, "workload atomics counted");
+    csr_expect(REG_ACCESS_COUNT, model.accesses_ok, "workload accesses counted");
+    csr_expect(REG_STASH_COUNT, stash_count, "workload stashes counted");
+    csr_expect(REG_WAKE_COUNT, stash_count, "workload wakes counted, none merged");
+    csr_expect(REG_MISS_COUNT, memory.reads_seen, "workload misses counted");
+    csr_expect(REG_EVICT_COUNT, memory.writes_seen, "workload evictions counted");
+  endtask
+
+  // ------------------------------------------------------------ run: latency
+  task automatic test_latency();
+    int        atomic_worst;
+    int        stash_worst;
+    int        answer_worst;
+    int        latency;
+    int        stash_base;
+    int        waited;
+    bit [47:0] signal;
+    gpu_expect entry;
+
+    $display("CHECK  latency: hit atomics on B and R (bound 8) and stash of a met wait (bound 14), each bank");
+    atomic_worst = 0;
+    stash_worst = 0;
+    answer_worst = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      signal = line_address(bank, 3, 'h0200) | 48'(bank * 8);
+      push_beat_read(signal);
+      drain("latency warm-up");
+
+      push_atomic(OP_ADD, signal, 64'd5);
+      wait_gpu_idle();
+      entry = last_expect;
+      latency = entry.first_b_cycle - entry.accept_cycle;
+      $display("INFO   bank %0d AtomicStore ADD: B valid %0d cycles after acceptance", bank, latency);
+      if (latency > atomic_worst)
+        atomic_worst = latency;
+      wait_cycles(10);
+
+      push_atomic(OP_UMAX, signal, 64'd7, 1);
+      wait_gpu_idle();
+      entry = last_expect;
+      latency = entry.first_r_cycle - entry.accept_cycle;
+      $display("INFO   bank %0d AtomicLoad UMAX: R valid %0d cycles after acceptance", bank, latency);
+      if (latency > atomic_worst)
+        atomic_worst = latency;
+      if (entry.first_b_cycle - entry.accept_cycle > atomic_worst)
+        atomic_worst = entry.first_b_cycle - entry.accept_cycle;
+      wait_cycles(10);
+
+      push_registration(bank, signal, COND_NE, model.word_value(signal));
+      wait_gpu_idle();
+      $display("INFO   bank %0d registration answered %0d cycles after acceptance", bank, last_answer_latency);
+      if (last_answer_latency > answer_worst)
+        answer_worst = last_answer_latency;
+      wait_cycles(10);
+      stash_base = stash_count;
+      push_atomic(OP_ADD, signal, 64'd1);
+      wait_gpu_idle();
+      entry = last_expect;
+      waited = 0;
+      while (stash_count == stash_base && waited < 200) begin
+        @(tick);
+        waited++;
+      end
+      if (stash_count == stash_base) begin
+        fail($sformatf("bank %0d: no stash for a met wait", bank));
+      end else begin
+        latency = last_stash_first_cycle - entry.accept_cycle;
+        $display("INFO   bank %0d stash valid %0d cycles after the atomic's acceptance", bank, latency);
+        if (latency > stash_worst)
+          stash_worst = latency;
+      end
+      drain("latency");
+    end
+    $display("FIGURE wait_answer_cycles %0d", answer_worst);
+    $display("FIGURE atomic_latency_cycles %0d", atomic_worst);
+    $display("FIGURE stash_latency_cycles %0d", stash_worst);
+    if (atomic_worst > 8)
+      fail($sformatf("atomic latency %0d cycles, bound 8", atomic_worst));
+    if (stash_worst > 14)
+      fail($sformatf("stash latency %0d cycles, bound 14", stash_worst));
+  endtask
+
+  // ------------------------------------------------------------ run: race
+  task automatic test_race();
+    bit [47:0]  signal;
+    bit [63:0]  start;
+    int         core;
+    int         offset;
+    int         cond;
+    int         stash_base;
+    gpu_expect  entry;
+    wait_record registration;
+    line_record line;
+
+    $display("CHECK  race: registration against a decrement on one signal, offsets -6 to +6, no wake lost");
+    for (int sweep = 0; sweep < 2; sweep++)
+      for (int delta = -6; delta <= 6; delta++) begin
+        core = delta + 6;
+        signal = line_address(3, 20 + sweep, 'h0300 + core) | 48'((core % 8) * 8);
+        start = (sweep == 0) ? 64'd1 : 64'd0;
+        cond = (sweep == 0) ? COND_EQ : COND_SLT;
+        push_plain_write(signal, 3, {start, start}, '1);
+        wait_gpu_idle();
+        wait_cycles(12);
+        stash_base = stash_count;
+        if (delta >= 0) begin
+          push_atomic(OP_ADD, signal, 64'hFFFF_FFFF_FFFF_FFFF);
+          wait_cycles(delta);
+          push_registration(core, signal, cond, 64'd0);
+        end else begin
+          push_registration(core, signal, cond, 64'd0);
+          wait_cycles(-delta);
+          push_atomic(OP_ADD, signal, 64'hFFFF_FFFF_FFFF_FFFF);
+        end
+        wait_gpu_idle();
+        wait_cycles(40);
+        entry = last_expect;
+        registration = last_registration;
+        line = model.get_line(signal[47:6]);
+        offset = registration.accept_cycle - entry.accept_cycle;
+        $display("INFO   condition %0d offset %0d: answer value %h met %0d, woken %0d, stashes %0d",
+                 cond, offset, model.word_of(line.version[registration.k_min < 0 ? 0 : registration.k_min], registration.word),
+                 registration.met, registration.woken, stash_count - stash_base);
+        if (!registration.met && !registration.woken)
+          fail($sformatf("lost wake: core %0d registered before the decrement at offset %0d and was never woken",
+                         core, offset));
+      end
+    drain("race");
+  endtask
+
+  // ------------------------------------------------------------ run: forward
+  task automatic test_forward();
+    bit [47:0] signal;
+    bit [47:0] group[6];
+    bit [63:0] value;
+    bit [63:0] operand;
+    int        ops[9] = '{OP_ADD, OP_SWAP, OP_UMAX, OP_CLR, OP_SET, OP_SMIN, OP_COMPARE, OP_SMAX, OP_UMIN};
+    int        stash_base;
+    gpu_expect accepted[$];
+
+    $display("CHECK  forward: back-to-back atomics on one signal and on lines X, Y, Z of one bank and half");
+    signal = line_address(1, 9, 'h0400) | 48'd24;
+    push_beat_read(signal);
+    drain("forward warm-up");
+
+    // one signal, every operation, one a cycle
+    value = model.word_value(signal);
+    for (int i = 0; i < 27; i++) begin
+      int op;
+      op = ops[i % 9];
+      operand = (op == OP_COMPARE) ? ((i % 2 == 0) ? value : value + 3) : 64'(i * 7 + 1);
+      if (op == OP_SMIN || op == OP_CLR)
+        operand = operand | 64'h8000_0000_0000_0100;
+      push_atomic(op, signal, operand, 1, 64'(i + 100));
+      value = model.alu(op, value, operand, 64'(i + 100));
+    end
+    accepted.delete();
+    last_expect = null;
+    while (write_queue.size() > 0 || write_busy) begin
+      @(tick);
+      if (last_expect != null && (accepted.size() == 0 || accepted[accepted.size() - 1] != last_expect))
+        accepted.push_back(last_expect);
+    end
+    wait_gpu_idle();
+    foreach (accepted[i])
+      $display("INFO   atomic %0d on one signal: accepted at cycle %0d, B after %0d, R after %0d cycles", i,
+               accepted[i].accept_cycle, accepted[i].first_b_cycle - accepted[i].accept_cycle,
+               accepted[i].first_r_cycle - accepted[i].accept_cycle);
+    for (int i = 1; i < accepted.size(); i++)
+      if (accepted[i].accept_cycle != accepted[i - 1].accept_cycle + 1)
+        fail($sformatf("atomic %0d on one signal accepted at cycle %0d, not right after cycle %0d",
+                       i, accepted[i].accept_cycle, accepted[i - 1].accept_cycle));
+    foreach (accepted[i])
+      if (accepted[i].first_r_cycle - accepted[i].accept_cycle > 8 ||
+          accepted[i].first_b_cycle - accepted[i].accept_cycle > 8)
+        fail($sformatf("back-to-back atomic %0d on one signal answered %0d cycles after acceptance",
+                       i, accepted[i].first_b_cycle - accepted[i].accept_cycle));
+    if (model.word_value(signal) !== value)
+      fail("forward chain: model and expectation disagree");
+
+    // lines X, Y, Z in one bank and one half: three sets, then three ways of one set
+    for (int i = 0; i < 3; i++) begin
+      group[i] = line_address(2, 11 + i, 'h0410) | 48'd8;
+      group[3 + i] = line_address(2, 14, 'h0411 + i) | 48'd16;
+    end
+    foreach (group[i])
+      push_beat_read(group[i]);
+    drain("forward warm-up");
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 30; i++)
+        push_atomic(OP_ADD, group[round * 3 + i % 3], 64'(i + 1), i % 2 == 1);
+      for (int i = 0; i < 6; i++)
+        push_plain_write(group[round * 3 + i % 3] | 48'd32, 4, {random.next64(), random.next64()}, 16'hFFFF);
+      wait_gpu_idle();
+      foreach (group[i])
+        push_beat_read(group[i]);
+      wait_gpu_idle();
+    end
+
+    // the same for the waiter table
+    stash_base = stash_count;
+    for (int i = 0; i < 3; i++)
+      push_registration(1 + i, group[i], COND_NE, model.word_value(group[i]));
+    wait_gpu_idle();
+    for (int i = 0; i < 3; i++)
+      push_atomic(OP_ADD, group[i], 64'd1);
+    drain("forward waiters");
+    if (stash_count - stash_base != 3)
+      fail($sformatf("three waits on X, Y, Z woken by back-to-back atomics gave %0d stashes", stash_count - stash_base));
+
+    stash_base = stash_count;
+    for (int i = 0; i < 3; i++) begin
+      push_registration(4 + i, group[3 + i], COND_NE, model.word_value(group[3 + i]));
+      push_atomic(OP_ADD, group[i], 64'd2);
+    end
+    wait_gpu_idle();
+    for (int i = 0; i < 3; i++)
+      push_atomic(OP_ADD, group[3 + i], 64'd1, 1);
+    drain("forward waiters");
+    if (stash_count - stash_base != 3)
+      fail($sformatf("registrations between atomics on X, Y, Z gave %0d stashes, expected 3", stash_count - stash_base));
+
+    // registrations racing atomics on the same lines
+    for (int i = 0; i < 3; i++) begin
+      push_registration(7 + i, group[i], COND_NE, model.word_value(group[i]));
+      push_atomic(OP_ADD, group[i], 64'd1);
+    end
+    drain("forward race");
+  endtask
+
+  // ------------------------------------------------------------ run: evict
+  task automatic test_evict();
+    bit [47:0] lines_a[4];
+    bit [47:0] lines_w[5];
+    bit [47:0] target;
+    bit [47:0] egress[7];
+    int        stash_base;
+
+    $display("CHECK  evict: dirty victims, hits during eviction, memory after writeback, waiters in every way, stash of an evicted line");
+    for (int i = 0; i < 4; i++)
+      lines_a[i] = line_address(5, 12, 'h0500 + i);
+
+    // dirty lines, then misses in the same set with hits on the victims
+    for (int i = 0; i < 4; i++) begin
+      push_atomic(OP_ADD, lines_a[i] | 48'(i * 8), 64'(i + 1));
+      push_plain_write(lines_a[i] | 48'd48, 4, {random.next64(), random.next64()}, 16'hFFFF);
+    end
+    wait_gpu_idle();
+    push_read(line_address(5, 12, 'h0504));
+    push_atomic(OP_ADD, lines_a[0], 64'd16, 1);
+    push_atomic(OP_SET, lines_a[1] | 48'd8, 64'hF0, 1);
+    push_read(line_address(5, 12, 'h0505));
+    push_atomic(OP_SWAP, lines_a[2] | 48'd16, 64'h1234, 1);
+    push_atomic(OP_ADD, lines_a[3] | 48'd24, 64'd3);
+    push_read(line_address(5, 12, 'h0506));
+    push_read(line_address(5, 12, 'h0507));
+    for (int i = 0; i < 4; i++)
+      push_atomic(OP_ADD, lines_a[i] | 48'(i * 8), 64'd1, 1);
+    wait_gpu_idle();
+
+    // eight clean misses turn the set over twice
+    for (int i = 0; i < 8; i++)
+      push_read(line_address(5, 12, 'h0508 + i));
+    drain("evict set turnover");
+    for (int i = 0; i < 4; i++)
+      if (model.memory_read(lines_a[i][47:6]) !== model.line_value(lines_a[i][47:6]))
+        fail($sformatf("memory holds a stale copy of evicted line %h after its writeback", lines_a[i]));
+    csr_expect(REG_EVICT_COUNT, memory.writes_seen, "evict: dirty lines written back");
+    csr_expect(REG_MISS_COUNT, memory.reads_seen, "evict: misses");
+    for (int i = 0; i < 4; i++)
+      push_atomic(OP_ADD, lines_a[i] | 48'(i * 8), 64'd0, 1);
+    wait_gpu_idle();
+
+    // every way of a set holds a waiter, then a fifth line misses
+    for (int i = 0; i < 5; i++)
+      lines_w[i] = line_address(5, 13, 'h0520 + i) | 48'(i * 8);
+    for (int i = 0; i < 4; i++)
+      push_beat_read(lines_w[i]);
+    drain("evict waiters warm-up");
+    for (int i = 0; i < 4; i++)
+      push_registration(i, lines_w[i], COND_NE, model.word_value(lines_w[i]));
+    wait_gpu_idle();
+    stash_base = stash_count;
+    push_beat_read(lines_w[4]);
+    drain("evict waiter victim");
+    $display("INFO   miss into a set with waiters in every way gave %0d stash", stash_count - stash_base);
+    if (stash_count - stash_base != 1)
+      fail($sformatf("miss into a set with waiters in every way gave %0d stashes, expected the victim's one",
+                     stash_count - stash_base));
+    for (int i = 0; i < 4; i++)
+      push_atomic(OP_ADD, lines_w[i], 64'd1);
+    drain("evict waiters");
+    if (stash_count - stash_base != 4)
+      fail($sformatf("four waiters in one set gave %0d stashes, expected 4", stash_count - stash_base));
+
+    // a pending stash whose line is evicted before the line read issues
+    target = line_address(6, 20, 'h0540) | 48'd16;
+    for (int i = 0; i < 7; i++)
+      egress[i] = line_address(i, 30, 'h0540);
+    push_beat_read(target);
+    foreach (egress[i])
+      push_beat_read(egress[i]);
+    drain("evict stash warm-up");
+    foreach (egress[i])
+      push_registration(i, egress[i], COND_NE, model.word_value(egress[i]));
+    push_registration(9, target, COND_NE, model.word_value(target));
+    wait_gpu_idle();
+    stash_block = 1;
+    foreach (egress[i])
+      push_atomic(OP_ADD, egress[i], 64'd1);
+    wait_gpu_idle();
+    wait_cycles(30);
+    push_atomic(OP_ADD, target, 64'd1);
+    wait_gpu_idle();
+    wait_cycles(20);
+    push_atomic(OP_ADD, target, 64'd2);
+    push_atomic(OP_SWAP, target, 64'h0BAD_CAFE_0000_0001, 1);
+    wait_gpu_idle();
+    for (int i = 0; i < 8; i++)
+      push_read(line_address(6, 20, 'h0541 + i));
+    wait_gpu_idle();
+    wait_cycles(40);
+    if (model.memory_read(target[47:6]) !== model.line_value(target[47:6]))
+      fail("line with a pending stash was not written back when the set turned over");
+    stash_base = stash_count;
+    watch_line = target[47:6];
+    watch_count = 0;
+    stash_block = 0;
+    drain("evict stash");
+    if (watch_count != 1)
+      fail($sformatf("line evicted before its stash issued was stashed %0d times", watch_count));
+    else if (watch_data !== model.line_value(target[47:6]))
+      fail($sformatf("stash of a line evicted before issue carries %h, newest is %h",
+                     watch_data, model.line_value(target[47:6])));
+    $display("INFO   stash of the evicted line %h carried the newest value", target[47:6]);
+  endtask
+
+  // ------------------------------------------------------------ run: backpressure
+  task automatic test_backpressure();
+    bit [47:0] egress[7];
+    bit [47:0] merged[4];
+    bit [47:0] flood[32];
+    bit [47:0] extra[48];
+    bit [31:0] wakes_before;
+    bit [31:0] stashes_before;
+    bit [31:0] wakes_after;
+    bit [31:0] stashes_after;
+    bit [31:0] status;
+    int        stash_base;
+
+    $display("CHECK  backpressure: stash_ready low with 7 slots and 16 entries full, merges, release");
+    for (int i = 0; i < 7; i++)
+      egress[i] = line_address(i, 40, 'h0600);
+    for (int i = 0; i < 4; i++)
+      merged[i] = line_address(i, 41, 'h0600) | 48'd8;
+    for (int i = 0; i < 32; i++)
+      flood[i] = line_address(i % 8, 42 + i / 8, 'h0600) | 48'd16;
+    foreach (egress[i])
+      push_beat_read(egress[i]);
+    foreach (merged[i])
+      push_beat_read(merged[i]);
+    foreach (flood[i])
+      push_beat_read(flood[i]);
+    drain("backpressure warm-up");
+    foreach (egress[i])
+      push_registration(i, egress[i], COND_NE, model.word_value(egress[i]));
+    foreach (merged[i])
+      push_registration(8 + i, merged[i], COND_NE, model.word_value(merged[i]));
+    foreach (flood[i])
+      push_registration(i % 16, flood[i], COND_UGE, model.word_value(flood[i]) + 1);
+    wait_gpu_idle();
+    csr_read(REG_WAKE_COUNT, wakes_before);
+    csr_read(REG_STASH_COUNT, stashes_before);
+    stash_base = stash_count;
+
+    stash_block = 1;
+    foreach (egress[i])
+      push_atomic(OP_ADD, egress[i], 64'd1);
+    wait_gpu_idle();
+    wait_cycles(30);
+    foreach (merged[i])
+      push_atomic(OP_ADD, merged[i], 64'd1);
+    wait_gpu_idle();
+    wait_cycles(30);
+    foreach (merged[i])
+      push_registration(12 + i, merged[i], COND_NE, model.word_value(merged[i]));
+    wait_gpu_idle();
+    foreach (merged[i])
+      push_atomic(OP_ADD, merged[i], 64'd1);
+    wait_gpu_idle();
+    wait_cycles(30);
+    csr_read(REG_STATUS, status);
+    $display("INFO   status with 4 pending entries: %h", status);
+    if (status[12:8] != 5'd4 || status[19:16] != 4'd7)
+      fail($sformatf("STATUS %h: expected 4 coalescer entries and 7 egress slots in use", status));
+
+    foreach (flood[i])
+      push_atomic(OP_ADD, flood[i], 64'd1);
+    wait_cycles(150);
+    csr_read(REG_STATUS, status);
+    $display("INFO   status with the coalescer full: %h", status);
+    if (status[12:8] != 5'd16 || status[19:16] != 4'd7)
+      fail($sformatf("STATUS %h: expected 16 coalescer entries and 7 egress slots in use", status));
+    if (stash_count != stash_base)
+      fail("stash taken while stash_ready was low");
+    if (!stash_valid)
+      fail("stash_valid low with a full egress buffer");
+
+    stash_block = 0;
+    drain("backpressure release", 6000);
+    csr_read(REG_WAKE_COUNT, wakes_after);
+    csr_read(REG_STASH_COUNT, stashes_after);
+    $display("INFO   %0d stashes after release, %0d wakes counted, %0d merged",
+             stash_count - stash_base, wakes_after - wakes_before,
+             (wakes_after - wakes_before) - (stashes_after - stashes_before));
+    if (stash_count - stash_base != 43)
+      fail($sformatf("%0d stashes after release, expected 43", stash_count - stash_base));
+    if (stashes_after - stashes_before != 32'(stash_count - stash_base))
+      fail($sformatf("STASH_COUNT grew by %0d, %0d stashes taken", stashes_after - stashes_before, stash_count - stash_base));
+    if (wakes_after - wakes_before != 47)
+      fail($sformatf("WAKE_COUNT grew by %0d, expected 47 (4 of them merged)", wakes_after - wakes_before));
+
+    // toggling stash_ready with answers and responses held back too
+    stash_ready_percent = 40;
+    answer_ready_percent = 60;
+    response_ready_percent = 70;
+    for (int i = 0; i < 48; i++)
+      extra[i] = line_address(i % 8, 43 + i / 8, 'h0600) | 48'd24;
+    foreach (extra[i])
+      push_registration(i % 16, extra[i], COND_NE, model.word_value(extra[i]));
+    wait_gpu_idle();
+    foreach (extra[i])
+      push_atomic(OP_ADD, extra[i], 64'd1);
+    drain("backpressure toggling", 6000);
+    stash_ready_percent = 100;
+    answer_ready_percent = 100;
+    response_ready_percent = 100;
+  endtask
+
+  // ------------------------------------------------------------ run: reset_core
+  task automatic test_reset_core();
+    bit [47:0] voided[4];
+    bit [31:0] counters_before[3];
+    bit [31:0] counters_after[3];
+    bit [31:0] status;
+    int        release_cycle;
+    int        status_cycle;
+
+    $display("CHECK  reset_core: rst_n alone for 8 cycles in mid-traffic, first access when ready, waits voided");
+    for (int i = 0; i < 4; i++)
+      voided[i] = line_address(i, 60, 'h0A00) | 48'(i * 8);
+    foreach (voided[i])
+      push_beat_read(voided[i]);
+    drain("reset_core warm-up");
+    foreach (voided[i])
+      push_registration(i, voided[i], COND_NE, model.word_value(voided[i]));
+    wait_gpu_idle();
+
+    for (int round = 0; round < 3; round++) begin
+      memory.read_latency = (round == 1) ? 25 : 3;
+      memory.write_latency = (round == 1) ? 25 : 3;
+      traffic_on = 1;
+      wait_cycles(60 + round * 90);
+      traffic_on = 0;
+      $display("INFO   round %0d: core reset at cycle %0d with %0d GPU requests and %0d memory reads outstanding",
+               round, cycle, model.gpu_outstanding(), memory.read_queue.size());
+      core_reset(8);
+      release_cycle = cycle;
+
+      // first accesses wait at the ports from the first cycle after release
+      push_atomic(OP_ADD, voided[round], 64'd1, 1);
+      push_beat_read(voided[3]);
+      push_registration(12, voided[(round + 1) % 4], COND_EQ, 64'd0);
+      wait_ports_ready("reset_core");
+      wait_gpu_idle();
+      $display("INFO   round %0d: ports ready %0d cycles after release, first atomic accepted at cycle %0d",
+               round, ready_rise_cycle - release_cycle, last_expect.accept_cycle);
+      check_first_access("core reset");
+
+      // the registrations from before the reset must never wake
+      foreach (voided[i])
+        push_atomic(OP_ADD, voided[i], 64'd1);
+      drain("reset_core after reset");
+    end
+
+    // counters keep their values through a core reset
+    csr_read(REG_ATOMIC_COUNT, counters_before[0]);
+    csr_read(REG_ACCESS_COUNT, counters_before[1]);
+    csr_read(REG_GPU_ERRORS, counters_before[2]);
+    assert_core_reset();
+    fork
+      csr_read(REG_SCRATCH, status);
+    join_none
+    wait_cycles(8);
+    rst_n = 1;
+    release_cycle = cycle;
+    csr_read(REG_STATUS, status);
+    status_cycle = cycle;
+    $display("INFO   STATUS read %0d cycles after release: %h", status_cycle - release_cycle, status);
+    wait_ports_ready("reset_core");
+    if (status[0] !== 1'b1 && status_cycle < ready_rise_cycle - 4)
+      fail($sformatf("STATUS %h during the tag sweep does not show the sweep", status));
+    csr_read(REG_ATOMIC_COUNT, counters_after[0]);
+    csr_read(REG_ACCESS_COUNT, counters_after[1]);
+    csr_read(REG_GPU_ERRORS, counters_after[2]);
+    for (int i = 0; i < 3; i++)
+      if (counters_after[i] != counters_before[i])
+        fail($sformatf("counter %0d changed across a core reset without traffic: %0d then %0d",
+                       i, counters_before[i], counters_after[i]));
+    csr_read(REG_STATUS, status);
+    if (status[0] !== 1'b0)
+      fail($sformatf("STATUS %h after the sweep still shows a reset", status));
+
+    traffic_on = 1;
+    wait_cycles(300);
+    traffic_on = 0;
+    drain("reset_core end");
+  endtask
+
+  function automatic void check_first_access(string where);
+    if (first_accept != ready_rise_cycle)
+      fail($sformatf("%s: first GPU request accepted at cycle %0d, port ready from cycle %0d",
+                     where, first_accept, ready_rise_cycle));
+    if (first_wait_accept >= 0 && first_wait_accept != wait_rise_cycle)
+      fail($sformatf("%s: first registration accepted at cycle %0d, wait port ready from cycle %0d",
+                     where, first_wait_accept, wait_rise_cycle));
+  endfunction
+
+  // ------------------------------------------------------------ run: reset_csr
+  task automatic check_register_defaults(string where);
+    csr_expect(REG_SCRATCH, 32'h0, where);
+    csr_expect(REG_CTRL, 32'h1, where);
+    csr_expect(REG_ERROR_INFO, 32'h0, where);
+    csr_expect(REG_ERROR_LO, 32'h0, where);
+    csr_expect(REG_GPU_ERRORS, 32'h0, where);
+    csr_expect(REG_ID, ID_VALUE, where);
+    csr_expect(REG_CONFIG, CONFIG_VALUE, where);
+  endtask
+
+  task automatic test_reset_csr();
+    bit [31:0] value;
+    bit [1:0]  resp;
+    bit        done;
+    int        atomics_base;
+
+    $display("CHECK  reset_csr: csr_rst_n alone for 4 reg_clk periods at each cycle of a register transfer");
+    traffic_errors = 0;
+    traffic_on = 1;
+    push_write(line_address(1, 1, 1), 6'b010010, 3, '1, '1);
+    wait_cycles(50);
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = 0; offset < 8; offset++) begin
+        csr_write(REG_SCRATCH, 32'hC0DE_0000 | offset);
+        csr_write(REG_CTRL, 32'h0);
+        @(reg_tick);
+        fork
+          csr_access(kind == 0, kind == 0 ? REG_SCRATCH : REG_ID, 32'h5555_AAAA, 4'hF, value, resp, done);
+        join_none
+        wait_cycles(2 + offset);
+        atomics_base = model.retired_atomics;
+        csr_rst_n = 0;
+        wait_cycles(8);
+        csr_rst_n = 1;
+        while (csr_busy)
+          @(tick);
+        check_register_defaults($sformatf("after register reset at offset %0d of a %s",
+                                          offset, kind == 0 ? "write" : "read"));
+        csr_read(REG_ATOMIC_COUNT, value);
+        if (value > 32'(model.atomics_ok - atomics_base))
+          fail($sformatf("ATOMIC_COUNT %0d after a register reset, only %0d atomics were unanswered or accepted since",
+                         value, model.atomics_ok - atomics_base));
+        push_write(line_address(1, 1, 1), 6'b010010, 3, '1, '1);
+        wait_cycles(20);
+      end
+    traffic_on = 0;
+    drain("reset_csr");
+  endtask
+
+  // ------------------------------------------------------------ run: reset_both
+  task automatic test_reset_both();
+    int gap;
+
+    $display("CHECK  reset_both: both resets in both orders at minimum lengths, reg_clk_phase and defaults");
+    for (int variant = 0; variant < 4; variant++) begin
+      gap = 1 + variant;
+      csr_write(REG_SCRATCH, 32'hB0B0_0000 | variant);
+      csr_write(REG_CTRL, 32'h0);
+      traffic_on = 1;
+      wait_cycles(80 + variant);
+      traffic_on = 0;
+      if (variant % 2 == 0) begin
+        csr_rst_n = 0;
+        wait_cycles(gap);
+        assert_core_reset();
+        wait_cycles(8);
+      end else begin
+        assert_core_reset();
+        wait_cycles(gap);
+        csr_rst_n = 0;
+        wait_cycles(8 - gap);
+      end
+      rst_n = 1;
+      push_atomic(OP_ADD, line_address(2, 61, 'h0B00) | 48'(variant * 8), 64'd1, 1);
+      wait_cycles(4);
+      csr_rst_n = 1;
+      $display("INFO   variant %0d: %s first, %0d cycles apart, csr_rst_n released 4 cycles after rst_n",
+               variant, variant % 2 == 0 ? "csr_rst_n" : "rst_n", gap);
+      csr_expect(REG_ID, ID_VALUE, "first register access after both resets");
+      csr_expect(REG_ATOMIC_COUNT, 32'h0, "counter after both resets");
+      check_register_defaults($sformatf("after both resets, variant %0d", variant));
+      wait_ports_ready("reset_both");
+      wait_gpu_idle();
+      check_first_access("both resets");
+    end
+    traffic_on = 1;
+    wait_cycles(200);
+    traffic_on = 0;
+    drain("reset_both");
+  endtask
+
+  // ------------------------------------------------------------ run: errors
+  task automatic test_errors();
+    bit [47:0]  signal;
+    bit [47:0]  first_error;
+    bit [7:0]   first_id;
+    bit [47:0]  bad_line;
+    bit [47:0]  late;
+    bit [127:0] data;
+    int         errors_before;
+
+    $display("CHECK  errors: every GPU error case, memory read and write errors, counters and capture");
+    signal = line_address(4, 33, 'h0700);
+    for (int beat = 0; beat < 4; beat++)
+      push_plain_write(signal | 48'(beat * 16), 4, {random.next64(), random.next64()}, 16'hFFFF);
+    wait_gpu_idle();
+    data = {random.next64(), random.next64()};
+    errors_before = model.gpu_errors;
+
+    first_error = signal | 48'd8;
+    first_id = next_id;
+    push_write(signal | 48'd8, 6'b010010, 3, data, '1);          // AtomicStore EOR
+    push_write(signal, 6'b100010, 3, data, '1);                  // AtomicLoad EOR
+    push_write(signal, 6'b011000, 3, data, '1);                  // AtomicStore big-endian
+    push_write(signal, 6'b101000, 3, data, '1);                  // AtomicLoad big-endian
+    push_write(signal, 6'b010000, 2, data, '1);                  // AtomicStore of 4 bytes
+    push_write(signal, 6'b010011, 4, data, '1);                  // AtomicStore of 16 bytes
+    push_write(signal | 48'd4, 6'b100110, 3, data, '1);          // AtomicLoad misaligned
+    push_write(signal, 6'b110000, 2, data, '1);                  // AtomicSwap of 4 bytes
+    push_write(signal, 6'b110001, 3, data, '1);                  // AtomicCompare of 8 bytes
+    push_write(signal | 48'd4, 6'b110001, 4, data, '1);          // AtomicCompare misaligned
+    push_write(signal, 6'b010000, 3, data, '1, 8'd1);            // AtomicStore burst of 2
+    push_write(signal, 6'b110001, 4, data, '1, 8'd1);            // AtomicCompare burst of 2
+    push_write(signal, 6'b000000, 4, data, '1, 8'd3);            // write burst of 4
+    push_write(signal, 6'b000000, 5, data, '1);                  // write of 32 bytes
+    push_write(signal | 48'd2, 6'b000000, 2, data, '1);          // write misaligned
+    wait_gpu_idle();
+    push_read(signal, 4, 8'd3);                                  // read burst of 4
+    push_read(signal, 5);                                        // read of 32 bytes
+    push_read(signal | 48'd8, 4);                                // read misaligned
+    push_read(signal | 48'd1, 1);                                // read misaligned
+    wait_gpu_idle();
+    for (int beat = 0; beat < 4; beat++)
+      push_read(signal | 48'(beat * 16), 4);
+    wait_gpu_idle();
+    if (model.gpu_errors - errors_before != 19)
+      fail($sformatf("bench: %0d of 19 requests classed as errors", model.gpu_errors - errors_before));
+    drain("errors");
+    csr_expect(REG_GPU_ERRORS, model.gpu_errors, "GPU errors counted");
+    csr_expect(REG_ERROR_LO, first_error[31:0], "first GPU error address");
+    csr_expect(REG_ERROR_HI, {16'h0, first_error[47:32]}, "first GPU error address");
+    csr_expect(REG_ERROR_INFO, {16'h0, first_id, 8'h01}, "first GPU error captured");
+
+    // clear and capture again
+    csr_write(REG_ERROR_INFO, 32'h0);
+    csr_expect(REG_ERROR_INFO, {16'h0, first_id, 8'h01}, "ERROR_INFO after writing 0");
+    csr_write(REG_ERROR_INFO, 32'h1);
+    csr_expect_bit(REG_ERROR_INFO, 0, 1'b0, "ERROR_INFO valid after clearing");
+    late = line_address(3, 2, 32'h1234_5678) | 48'd4;
+    first_id = next_id;
+    push_read(late, 3);
+    wait_gpu_idle();
+    push_write(signal, 6'b010010, 3, data, '1);
+    wait_gpu_idle();
+    wait_cycles(20);
+    csr_expect(REG_ERROR_LO, late[31:0], "re-armed GPU error address");
+    csr_expect(REG_ERROR_HI, {16'h0, late[47:32]}, "re-armed GPU error address");
+    csr_expect(REG_ERROR_INFO, {16'h0, first_id, 8'h01}, "re-armed GPU error captured");
+    csr_write(REG_ERROR_INFO, 32'h1);
+
+    // memory read error on a fill: the data is used and the error captured
+    bad_line = line_address(7, 34, 32'h7000_0001);
+    memory.read_error_line = bad_line[47:6];
+    memory.read_error_armed = 1;
+    push_read(bad_line | 48'd32, 4);
+    wait_gpu_idle();
+    drain("errors memory read");
+    csr_expect(REG_MEM_ERRORS, 32'd1, "memory read error counted");
+    csr_expect(REG_ERROR_LO, bad_line[31:0], "memory read error address");
+    csr_expect(REG_ERROR_HI, {16'h0, bad_line[47:32]}, "memory read error address");
+    csr_expect(REG_ERROR_INFO, 32'h0000_0703, "memory read error captured");
+    csr_write(REG_ERROR_INFO, 32'h1);
+
+    // memory write error on an eviction
+    bad_line = line_address(7, 35, 32'h7000_0002);
+    push_atomic(OP_ADD, bad_line, 64'd9);
+    wait_gpu_idle();
+    memory.write_error_line = bad_line[47:6];
+    memory.write_error_armed = 1;
+    for (int i = 0; i < 8; i++)
+      push_read(line_address(7, 35, 32'h7000_0010 + i));
+    drain("errors memory write");
+    if (memory.write_error_armed)
+      fail("dirty line was not written back, write error not injected");
+    csr_expect(REG_MEM_ERRORS, 32'd2, "memory write error counted");
+    csr_expect(REG_ERROR_LO, bad_line[31:0], "memory write error address");
+    csr_expect(REG_ERROR_HI, {16'h0, bad_line[47:32]}, "memory write error address");
+    csr_expect(REG_ERROR_INFO, 32'h0000_0703, "memory write error captured");
+    csr_expect(REG_GPU_ERRORS, model.gpu_errors, "GPU errors unchanged by memory errors");
+    push_atomic(OP_ADD, bad_line, 64'd0, 1);
+    wait_gpu_idle();
+  endtask
+
+  // ------------------------------------------------------------ run: random
+  task automatic test_random();
+    int target;
+    target = 3000;
+    $display("CHECK  random: %0d mixed requests, waits, back-pressure and misses against the model", target);
+    memory.latency_spread = 6;
+    memory.ready_random = 1;
+    response_ready_percent = 75;
+    answer_ready_percent = 70;
+    stash_ready_percent = 70;
+    traffic_tags = 7;
+    traffic_sets = 3;
+    traffic_words = 2;
+    traffic_on = 1;
+    while (traffic_requests < target) begin
+      @(tick);
+      stash_block = (cycle % 700) < 60;
+    end
+    traffic_on = 0;
+    stash_block = 0;
+    drain("random", 8000);
+    csr_expect(REG_ATOMIC_COUNT, model.atomics_ok, "random atomics counted");
+    csr_expect(REG_ACCESS_COUNT, model.accesses_ok, "random accesses counted");
+    csr_expect(REG_GPU_ERRORS, model.gpu_errors, "random GPU errors counted");
+    csr_expect(REG_STASH_COUNT, stash_count, "random stashes counted");
+    csr_expect(REG_EVICT_COUNT, memory.writes_seen, "random evictions counted");
+    $display("INFO   %0d atomics, %0d accesses, %0d errors, %0d stashes, %0d fills, %0d writebacks",
+             model.atomics_ok, model.accesses_ok, model.gpu_errors, stash_count, memory.reads_seen,
+             memory.writes_seen);
+  endtask
+
+  // ------------------------------------------------------------ run: registers
+  task automatic csr_expect_response(bit write, bit [11:0] addr, bit [1:0] expected_resp, bit [31:0] expected_data);
+    bit [31:0] value;
+    bit [1:0]  resp;
+    bit        done;
+    csr_access(write, addr, 32'hFFFF_FFFF, 4'hF, value, resp, done);
+    if (!done || resp !== expected_resp || (!write && value !== expected_data))
+      fail($sformatf("register %s of %03h: expected resp %0d data %h, seen resp %0d data %h",
+                     write ? "write" : "read", addr, expected_resp, expected_data, resp, value));
+  endtask
+
+  task automatic small_traffic(bit [47:0] signal);
+    push_atomic(OP_ADD, signal, 64'd1);
+    push_atomic(OP_SET, signal, 64'h10, 1);
+    push_beat_read(signal);
+    wait_gpu_idle();
+    push_registration(3, signal, COND_NE, model.word_value(signal));
+    wait_gpu_idle();
+    push_atomic(OP_ADD, signal, 64'd1);
+    drain("registers traffic");
+  endtask
+
+  task automatic test_registers();
+    bit [11:0] read_only[13] = '{REG_ID, REG_CONFIG, REG_STATUS, REG_ATOMIC_COUNT, REG_ACCESS_COUNT,
+                                 REG_WAKE_COUNT, REG_STASH_COUNT, REG_MISS_COUNT, REG_EVICT_COUNT,
+                                 REG_GPU_ERRORS, REG_MEM_ERRORS, REG_ERROR_LO, REG_ERROR_HI};
+    bit [31:0] defaults[13];
+    bit [11:0] unmapped[8] = '{12'h014, 12'h018, 12'h01C, 12'h04C, 12'h080, 12'h100, 12'h800, 12'hFFC};
+    bit [31:0] value;
+    bit [31:0] fills;
+    bit [47:0] signal;
+
+    $display("CHECK  registers: reset values, access types, strobes, counters and unmapped offsets");
+    defaults = '{ID_VALUE, CONFIG_VALUE, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+    foreach (read_only[i])
+      csr_expect(read_only[i], defaults[i], "reset value");
+    csr_expect(REG_CTRL, 32'h1, "reset value");
+    csr_expect(REG_SCRATCH, 32'h0, "reset value");
+    csr_expect(REG_ERROR_INFO, 32'h0, "reset value");
+
+    // read-only registers ignore writes
+    foreach (read_only[i])
+      csr_expect_response(1, read_only[i], RESP_OKAY, 0);
+    foreach (read_only[i])
+      csr_expect(read_only[i], defaults[i], "read-only after write");
+
+    // strobes on the read-write registers
+    csr_write(REG_SCRATCH, 32'hFFFF_FFFF);
+    csr_expect(REG_SCRATCH, 32'hFFFF_FFFF, "SCRATCH write");
+    csr_write(REG_SCRATCH, 32'h1234_5678, 4'b0101);
+    csr_expect(REG_SCRATCH, 32'hFF34_FF78, "SCRATCH strobes 0101");
+    csr_write(REG_SCRATCH, 32'h0000_0000, 4'b1010);
+    csr_expect(REG_SCRATCH, 32'h0034_0078, "SCRATCH strobes 1010");
+    csr_write(REG_SCRATCH, 32'hAAAA_AAAA, 4'b0000);
+    csr_expect(REG_SCRATCH, 32'h0034_0078, "SCRATCH strobes 0000");
+    csr_write(REG_CTRL, 32'h0, 4'b0000);
+    csr_expect(REG_CTRL, 32'h1, "CTRL strobes 0000");
+
+    // counting disabled, then enabled, then cleared
+    signal = line_address(5, 7, 'h0C00) | 48'd8;
+    csr_write(REG_CTRL, 32'h0);
+    csr_expect(REG_CTRL, 32'h0, "CTRL count disabled");
+    small_traffic(signal);
+    for (int i = 3; i < 11; i++)
+      csr_expect(read_only[i], 32'h0, "counter with counting disabled");
+    csr_write(REG_CTRL, 32'h1);
+    fills = memory.reads_seen;
+    small_traffic(signal);
+    csr_expect(REG_ATOMIC_COUNT, 32'd3, "ATOMIC_COUNT");
+    csr_expect(REG_ACCESS_COUNT, 32'd1, "ACCESS_COUNT");
+    csr_expect(REG_WAKE_COUNT, 32'd1, "WAKE_COUNT");
+    csr_expect(REG_STASH_COUNT, 32'd1, "STASH_COUNT");
+    csr_expect(REG_MISS_COUNT, memory.reads_seen - fills, "MISS_COUNT");
+    push_write(signal, 6'b010010, 3, '1, '1);
+    wait_gpu_idle();
+    wait_cycles(20);
+    csr_expect(REG_GPU_ERRORS, 32'd1, "GPU_ERROR_COUNT");
+    csr_write(REG_CTRL, 32'h3);
+    csr_expect(REG_CTRL, 32'h1, "CTRL after counter clear");
+    for (int i = 3; i < 11; i++)
+      csr_expect(read_only[i], 32'h0, "counter after clear");
+
+    // error capture is write-one-to-clear
+    csr_expect(REG_ERROR_INFO, {16'h0, next_id - 8'd1, 8'h01}, "ERROR_INFO capture");
+    csr_write(REG_ERROR_INFO, 32'hFFFF_FFFE);
+    csr_expect(REG_ERROR_INFO, {16'h0, next_id - 8'd1, 8'h01}, "ERROR_INFO after writing 0 to bit 0");
+    csr_write(REG_ERROR_INFO, 32'h1);
+    csr_expect_bit(REG_ERROR_INFO, 0, 1'b0, "ERROR_INFO valid cleared");
+
+    // unmapped offsets
+    foreach (unmapped[i]) begin
+      csr_expect_response(0, unmapped[i], RESP_SLVERR, 32'h0);
+      csr_expect_response(1, unmapped[i], RESP_SLVERR, 32'h0);
+    end
+    csr_expect(REG_SCRATCH, 32'h0034_0078, "SCRATCH after unmapped writes");
+    csr_expect(REG_CTRL, 32'h1, "CTRL after unmapped writes");
+
+    // a response held until taken
+    begin
+      bit [1:0] resp;
+      bit       done;
+      csr_access(0, REG_ID, 32'h0, 4'h0, value, resp, done, 3);
+      if (value !== ID_VALUE || resp !== RESP_OKAY)
+        fail($sformatf("delayed read of ID gave %h resp %0d", value, resp));
+      csr_access(1, REG_SCRATCH, 32'h0BAD_F00D, 4'hF, value, resp, done, 3);
+      csr_expect(REG_SCRATCH, 32'h0BAD_F00D, "SCRATCH after a held write response");
+    end
+  endtask
+
+  // ------------------------------------------------------------ main
+  initial begin
+    model = new;
+    memory.model = model;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random = new(64'(seed) * 64'h1000_0001 + 64'(test_name.len()));
+    memory.random = new(64'(seed) + 64'h77);
+    $display("INFO   test %s seed %0d", test_name, seed);
+    initial_reset();
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "race":         test_race();
+      "forward":      test_forward();
+      "evict":        test_evict();
+      "backpressure": test_backpressure();
+      "reset_core":   test_reset_core();
+      "reset_csr":    test_reset_csr();
+      "reset_both":   test_reset_both();
+      "errors":       test_errors();
+      "random":       test_random();
+      "registers":    test_registers();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // ------------------------------------------------------------ watchdog
+  initial begin
+    int limit;
+    limit = 60000;
+    void'($value$plusargs("max_cycles=%d", limit));
+    wait (cycle >= limit);
+    fail($sformatf("watchdog: run still going after %0d cycles", limit));
+    finish_run();
+  end
+
+endmodule
