@@ -16,27 +16,37 @@ module esu_atomic_alu
   logic        signed_less;
   logic        unsigned_less;
   logic        equal;
+  logic        take_operand;
+  logic [63:0] computed;
 
   // ------------------------------------------------------------ arithmetic
+  // Both orderings come from one unsigned compare. With the signs different,
+  // the negative value is the smaller.
   assign sum           = old_value + operand;
-  assign signed_less   = $signed(old_value) < $signed(operand);
   assign unsigned_less = old_value < operand;
+  assign signed_less   = (old_value[63] != operand[63]) ? old_value[63] : unsigned_less;
   assign equal         = old_value == compare;
 
   // ------------------------------------------------------------ result select
+  // The operations that pick one of two values share the last select.
   always_comb begin
     case (op)
-      OP_ADD:  new_value = sum;
-      OP_CLR:  new_value = old_value & ~operand;
-      OP_SET:  new_value = old_value | operand;
-      OP_SWAP: new_value = operand;
-      OP_CMP:  new_value = equal ? operand : old_value;
-      OP_SMAX: new_value = signed_less ? operand : old_value;
-      OP_SMIN: new_value = signed_less ? old_value : operand;
-      OP_UMAX: new_value = unsigned_less ? operand : old_value;
-      OP_UMIN: new_value = unsigned_less ? old_value : operand;
-      default: new_value = old_value;
+      OP_SWAP: take_operand = 1'b1;
+      OP_CMP:  take_operand = equal;
+      OP_SMAX: take_operand = signed_less;
+      OP_SMIN: take_operand = !signed_less;
+      OP_UMAX: take_operand = unsigned_less;
+      OP_UMIN: take_operand = !unsigned_less;
+      default: take_operand = 1'b0;
+    endcase
+    case (op)
+      OP_ADD:  computed = sum;
+      OP_CLR:  computed = old_value & ~operand;
+      OP_SET:  computed = old_value | operand;
+      default: computed = old_value;
     endcase
   end
+
+  assign new_value = take_operand ? operand : computed;
 
 endmodule

@@ -29,11 +29,11 @@ module esu_bank
   input  logic [3:0]   wreq_core,
   input  logic [2:0]   wreq_cond,
   input  logic [63:0]  wreq_threshold,
-  input  logic [1:0]   wreq_tag,
+  input  logic [3:0]   wreq_tag,
   input  logic         wreq_probe,
   output logic         wreq_credit,
   output logic         wans_valid,
-  output logic [1:0]   wans_tag,
+  output logic [3:0]   wans_tag,
   output logic [63:0]  wans_value,
   output logic         wans_met,
 
@@ -70,7 +70,7 @@ module esu_bank
   localparam int WAKE_DEPTH = 3;
   localparam int LINE_DEPTH = 2;
   localparam int GPU_W      = 197;
-  localparam int WAIT_W     = 119;
+  localparam int WAIT_W     = 121;
   localparam int LREAD_W    = 58;
   localparam int WAKE_W     = 58;
   localparam int ENTRY_W    = 571;
@@ -116,15 +116,6 @@ module esu_bank
     MISS_FORWARD      = 3'd5,
     MISS_FORWARD_SENT = 3'd6
   } miss_e;
-
-  typedef enum logic [2:0] {
-    SOURCE_FILL   = 3'd0,
-    SOURCE_EVICT  = 3'd1,
-    SOURCE_LREAD  = 3'd2,
-    SOURCE_REPLAY = 3'd3,
-    SOURCE_GPU    = 3'd4,
-    SOURCE_WAIT   = 3'd5
-  } source_e;
 
   // ------------------------------------------------------------ operation properties
   // Each property reads a few fields of the record, so the rest is unused here.
@@ -174,6 +165,11 @@ module esu_bank
     return (r.kind == KIND_LREAD) || (r.kind == KIND_FORWARD) || ((r.kind == KIND_EVICT) && r.dirty);
   endfunction
 
+  // macros read in the tag stage: {waiter table, high half, low half}
+  function automatic logic [2:0] accesses(input op_t r);
+    return {reads_waiter(r), reads_half(r, 1'b1), reads_half(r, 1'b0)};
+  endfunction
+
   function automatic logic [SET_BITS+1:0] set_way(input op_t r);
     return {line_set(r.line, NUM_BANKS), r.way};
   endfunction
@@ -187,10 +183,19 @@ module esu_bank
   op_t                d_op;
   logic               w_valid;
   op_t                w_op;
+  logic               w_store;
+  logic               w_store_data;
+  logic               w_waiter_load;
+  logic [1:0]         w_buffer_load;
+  logic               w_atomic;
+  logic               w_registration_met;
+  logic               w_value_from_result;
+  logic               w_same_half;
   logic [255:0]       w_half_old;
   logic [63:0]        w_result;
   logic [86:0]        w_entry;
   logic               w_present;
+  logic               w_reserve_kept;
 
   // write buffers, one per data half and one for the waiter table
   logic [1:0]         buffer_valid;
@@ -217,75 +222,97 @@ module esu_bank
   logic [1:0]         miss_way;
   logic               miss_dirty;
   logic               miss_spurious;
-  logic               miss_victim_held;
+  logic [3:0]         set_present;
+  logic [3:0]         set_dirty;
   logic [1:0]         fill_beats;
   logic [255:0]       fill_buffer [2];
   logic               evict_pending;
+  logic               miss_idle;
 
   // arbiter state
   logic [1:0]         block_half;
   logic               block_waiter;
   logic [LINE_W-1:0]  last_half_line [2];
   logic [LINE_W-1:0]  last_waiter_line;
-  logic               lread_hold;
   logic [2:0]         wake_reserved;
   logic [1:0]         line_reserved;
+  logic               line_place;
   logic [5:0]         sweep_set;
+  logic               arbiter_run;
 
   // ------------------------------------------------------------ input queues
   logic               gpu_available;
   logic [GPU_W-1:0]   gpu_entry;
   logic               gpu_pop;
-  logic               gpu_offset;
+  logic               gpu_update;
+  logic               gpu_half;
   logic               wait_available;
+  logic               wait_store;
+  logic               wait_half;
   logic [WAIT_W-1:0]  wait_entry;
   logic               wait_pop;
-  logic               wait_offset;
   logic               lread_available;
   logic [LREAD_W-1:0] lread_entry;
   logic               lread_pop;
-  logic               lread_offset;
+  // The line read queue has no admission flags.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic               lread_flag;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   esu_request_queue #(.WIDTH(GPU_W), .DEPTH(4)) gpu_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (req_valid),
-    .push_data ({req_op, req_addr[47:3], req_data, req_strb, req_tag}),
-    .pop       (gpu_pop),
-    .offset    (gpu_offset),
-    .available (gpu_available),
-    .read_data (gpu_entry),
-    .credit    (req_credit)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (req_valid),
+    .push_data  ({req_op, req_addr[47:3], req_data, req_strb, req_tag}),
+    .push_flags ({req_op != OP_READ, req_addr[5]}),
+    .pop        (gpu_pop),
+    .available  (gpu_available),
+    .read_data  (gpu_entry),
+    .head_flags ({gpu_update, gpu_half}),
+    .credit     (req_credit)
   );
 
   esu_request_queue #(.WIDTH(WAIT_W), .DEPTH(2)) wait_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (wreq_valid),
-    .push_data ({wreq_addr[47:3], wreq_core, wreq_cond, wreq_threshold, wreq_tag, wreq_probe}),
-    .pop       (wait_pop),
-    .offset    (wait_offset),
-    .available (wait_available),
-    .read_data (wait_entry),
-    .credit    (wreq_credit)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (wreq_valid),
+    .push_data  ({wreq_addr[47:3], wreq_core, wreq_cond, wreq_threshold, wreq_tag, wreq_probe}),
+    .push_flags ({!wreq_probe, wreq_addr[5]}),
+    .pop        (wait_pop),
+    .available  (wait_available),
+    .read_data  (wait_entry),
+    .head_flags ({wait_store, wait_half}),
+    .credit     (wreq_credit)
   );
 
-  esu_request_queue #(.WIDTH(LREAD_W), .DEPTH(2)) lread_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (lread_valid),
-    .push_data ({lread_line, lread_mask}),
-    .pop       (lread_pop),
-    .offset    (lread_offset),
-    .available (lread_available),
-    .read_data (lread_entry),
-    .credit    (lread_credit)
+  esu_request_queue #(.WIDTH(LREAD_W), .FLAG_W(1), .DEPTH(2)) lread_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (lread_valid),
+    .push_data  ({lread_line, lread_mask}),
+    .push_flags (1'b0),
+    .pop        (lread_pop),
+    .available  (lread_available),
+    .read_data  (lread_entry),
+    .head_flags (lread_flag),
+    .credit     (lread_credit)
   );
 
-  // The operation of a queue in the tag stage is its head, so the arbiter offers the next one.
-  assign gpu_offset   = t_valid && (t_op.kind == KIND_GPU) && !t_op.replay;
-  assign wait_offset  = t_valid && (t_op.kind == KIND_WAIT) && !t_op.replay;
-  assign lread_offset = t_valid && (t_op.kind == KIND_LREAD);
+  // ------------------------------------------------------------ retry registers
+  // An operation leaves its input queue, and returns its credit, when the
+  // arbiter takes it. One that fails in the tag stage waits here instead and
+  // blocks its queues until it is issued again. A GPU request or registration
+  // fails only while the miss register is busy, and none is admitted then, so
+  // one place is enough for both queues. A line read is admitted behind
+  // another line read only while the miss register is idle, for the same
+  // reason.
+  logic              retry_valid;
+  op_t               retry_op;
+  logic              lread_retry_valid;
+  logic [LINE_W-1:0] lread_retry_line;
+  logic [15:0]       lread_retry_mask;
+  logic              t_request;
+  logic              t_lread;
 
   // ------------------------------------------------------------ candidates
   op_t gpu_candidate;
@@ -312,20 +339,25 @@ module esu_bank
     wait_candidate           = '0;
     wait_candidate.kind      = KIND_WAIT;
     wait_candidate.op        = OP_READ;
-    wait_candidate.line      = wait_entry[118:77];
-    wait_candidate.word      = wait_entry[76:74];
-    wait_candidate.core      = wait_entry[73:70];
-    wait_candidate.cond      = wait_entry[69:67];
-    wait_candidate.data      = {64'd0, wait_entry[66:3]};
-    wait_candidate.tag       = {2'd0, wait_entry[2:1]};
+    wait_candidate.line      = wait_entry[120:79];
+    wait_candidate.word      = wait_entry[78:76];
+    wait_candidate.core      = wait_entry[75:72];
+    wait_candidate.cond      = wait_entry[71:69];
+    wait_candidate.data      = {64'd0, wait_entry[68:5]};
+    wait_candidate.tag       = wait_entry[4:1];
     wait_candidate.probe     = wait_entry[0];
   end
 
   always_comb begin
     lread_candidate      = '0;
     lread_candidate.kind = KIND_LREAD;
-    lread_candidate.line = lread_entry[57:16];
-    lread_candidate.strb = lread_entry[15:0];
+    if (lread_retry_valid) begin
+      lread_candidate.line = lread_retry_line;
+      lread_candidate.strb = lread_retry_mask;
+    end else begin
+      lread_candidate.line = lread_entry[57:16];
+      lread_candidate.strb = lread_entry[15:0];
+    end
   end
 
   assign victim_line = line_join(TAG_MAX_W'(miss_ways_tag[miss_way]), line_set(miss_op.line, NUM_BANKS),
@@ -357,81 +389,105 @@ module esu_bank
   logic [3:0] wake_count;
   logic [1:0] queue_line_count;
   logic [3:0] wake_free;
-  logic [2:0] line_free;
   logic       run;
   logic       fill_go;
   logic       evict_go;
   logic       lread_go;
   logic       replay_go;
+  logic       retry_go;
   logic       gpu_go;
   logic       wait_go;
+  logic       take_fill;
+  logic       take_evict;
+  logic       take_lread;
+  logic       take_replay;
+  logic       take_retry;
+  logic       take_gpu;
+  logic       take_wait;
   logic       arb_valid;
-  source_e    arb_source;
   op_t        arb_op;
   logic       arb_wake;
-  logic       squash;
   logic       admitted;
   logic       miss_busy;
+  logic [2:0] blocks;
+  logic [2:0] fill_access;
+  logic [2:0] evict_access;
+  logic [2:0] gpu_access;
+  logic [2:0] wait_access;
+  logic [2:0] replay_access;
+  logic [2:0] retry_access;
 
-  function automatic logic blocked(input op_t r, input logic [1:0] halves, input logic waiter);
-    return (halves[0] && reads_half(r, 1'b0)) || (halves[1] && reads_half(r, 1'b1)) || (waiter && reads_waiter(r));
-  endfunction
+  assign blocks        = {block_waiter, block_half};
+  assign fill_access   = (miss_state == MISS_FILL) ? 3'b011 : 3'b000;
+  assign evict_access  = {miss_spurious, miss_dirty, miss_dirty};
+  assign gpu_access    = {gpu_update, gpu_half, !gpu_half};
+  assign wait_access   = {wait_store, wait_half, !wait_half};
 
   assign wake_free = 4'(WAKE_DEPTH) - wake_count - 4'(wake_reserved);
-  assign line_free = 3'(LINE_DEPTH) - 3'(queue_line_count) - 3'(line_reserved);
-  assign run       = !sweep_busy;
-  assign miss_busy = miss_state != MISS_IDLE;
+  assign run       = arbiter_run;
+  assign miss_busy = !miss_idle;
 
   assign fill_go   = run && (fill_beats == 2'b11)
-                         && ((miss_state == MISS_FILL) || ((miss_state == MISS_FORWARD) && (line_free != 3'd0)))
-                         && !blocked(fill_candidate, block_half, block_waiter);
+                         && ((miss_state == MISS_FILL) || ((miss_state == MISS_FORWARD) && line_place))
+                         && !(|(fill_access & blocks));
   assign evict_go  = run && (miss_state == MISS_EVICT)
-                         && (!miss_dirty || (line_free != 3'd0))
-                         && !blocked(evict_candidate, block_half, block_waiter);
-  assign lread_go  = run && lread_available && !lread_hold && (line_free != 3'd0)
-                         && !blocked(lread_candidate, block_half, block_waiter);
+                         && (!miss_dirty || line_place)
+                         && !(|(evict_access & blocks));
+  assign lread_go  = run && line_place
+                         && (lread_retry_valid ? !miss_busy : (lread_available && (!miss_busy || !t_lread)))
+                         && !(|block_half);
   assign replay_go = run && (miss_state == MISS_REPLAY) && !evict_pending
-                         && !blocked(replay_candidate, block_half, block_waiter);
-  assign gpu_go    = run && gpu_available && !miss_busy
-                         && (!gpu_candidate.reserved || (wake_free != 4'd0))
-                         && !blocked(gpu_candidate, block_half, block_waiter);
-  assign wait_go   = run && wait_available && !miss_busy
-                         && !blocked(wait_candidate, block_half, block_waiter);
+                         && !(|(replay_access & blocks));
+  assign retry_go  = run && retry_valid && !miss_busy
+                         && (!retry_op.reserved || (wake_free != 4'd0))
+                         && !(|(retry_access & blocks));
+  assign gpu_go    = run && !retry_valid && gpu_available && !miss_busy
+                         && (!gpu_update || (wake_free != 4'd0))
+                         && !(|(gpu_access & blocks));
+  assign wait_go   = run && !retry_valid && wait_available && !miss_busy
+                         && !(|(wait_access & blocks));
 
-  always_comb begin
-    arb_valid  = 1'b1;
-    arb_source = SOURCE_WAIT;
-    arb_op     = wait_candidate;
-    if (fill_go) begin
-      arb_source = SOURCE_FILL;
-      arb_op     = fill_candidate;
-    end else if (evict_go) begin
-      arb_source = SOURCE_EVICT;
-      arb_op     = evict_candidate;
-    end else if (lread_go) begin
-      arb_source = SOURCE_LREAD;
-      arb_op     = lread_candidate;
-    end else if (replay_go) begin
-      arb_source = SOURCE_REPLAY;
-      arb_op     = replay_candidate;
-    end else if (gpu_go) begin
-      arb_source = SOURCE_GPU;
-      arb_op     = gpu_candidate;
-    end else if (!wait_go) begin
-      arb_valid  = 1'b0;
-    end
-  end
+  // Priority: fill, eviction, line read, replay, retry, GPU, registration.
+  // Fill, eviction and replay each need their own miss state, and retry,
+  // GPU and registration need the idle state, so only the line read takes
+  // part in every decision. A full retry register holds back both queues.
+  assign take_fill   = fill_go;
+  assign take_evict  = evict_go;
+  assign take_lread  = lread_go && !fill_go && !evict_go;
+  assign take_replay = replay_go && !lread_go;
+  assign take_retry  = retry_go && !lread_go;
+  assign take_gpu    = gpu_go && !lread_go;
+  assign take_wait   = wait_go && !lread_go && !gpu_go;
 
-  assign arb_wake = arb_valid && (arb_source == SOURCE_GPU) && arb_op.reserved;
+  assign arb_valid = fill_go || evict_go || lread_go || replay_go || retry_go || gpu_go || wait_go;
+  assign arb_op    = ({$bits(op_t){take_fill}}   & fill_candidate)
+                   | ({$bits(op_t){take_evict}}  & evict_candidate)
+                   | ({$bits(op_t){take_lread}}  & lread_candidate)
+                   | ({$bits(op_t){take_replay}} & replay_candidate)
+                   | ({$bits(op_t){take_retry}}  & retry_op)
+                   | ({$bits(op_t){take_gpu}}    & gpu_candidate)
+                   | ({$bits(op_t){take_wait}}   & wait_candidate);
+
+  assign arb_wake = (take_retry && retry_op.reserved) || (take_gpu && gpu_update);
+  assign admitted = arb_valid;
+
+  assign gpu_pop   = take_gpu;
+  assign wait_pop  = take_wait;
+  assign lread_pop = take_lread && !lread_retry_valid;
 
   // ------------------------------------------------------------ drain rule
   // After a write is admitted whose macro still has a pending write for another
   // line, the next slot leaves that macro idle so the older write can drain
-  // before the write buffer is needed again.
+  // before the write buffer is needed again. The line compare is made for each
+  // writing candidate beside the arbiter, so only three bits pass its select.
   logic [1:0] pending_half;
   logic       pending_waiter;
   logic [1:0] block_half_next;
   logic       block_waiter_next;
+  logic [2:0] replay_block;
+  logic [2:0] retry_block;
+  logic [2:0] gpu_block;
+  logic [2:0] wait_block;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -439,8 +495,6 @@ module esu_bank
                      || (t_valid && writes_half(t_op, h[0]))
                      || (d_valid && writes_half(d_op, h[0]))
                      || (w_valid && writes_half(w_op, h[0]));
-      block_half_next[h] = arb_valid && writes_half(arb_op, h[0]) && pending_half[h]
-                        && (last_half_line[h] != arb_op.line);
     end
   end
 
@@ -448,8 +502,28 @@ module esu_bank
                        || (t_valid && writes_waiter(t_op))
                        || (d_valid && writes_waiter(d_op))
                        || (w_valid && writes_waiter(w_op));
-  assign block_waiter_next = arb_valid && writes_waiter(arb_op) && pending_waiter
-                          && (last_waiter_line != arb_op.line);
+
+  function automatic logic [2:0] drain_block(input op_t r, input logic [1:0] pending_h, input logic pending_w,
+                                             input logic [LINE_W-1:0] line_low, input logic [LINE_W-1:0] line_high,
+                                             input logic [LINE_W-1:0] line_waiter);
+    return {writes_waiter(r) && pending_w && (line_waiter != r.line),
+            writes_half(r, 1'b1) && pending_h[1] && (line_high != r.line),
+            writes_half(r, 1'b0) && pending_h[0] && (line_low != r.line)};
+  endfunction
+
+  assign replay_block = drain_block(replay_candidate, pending_half, pending_waiter,
+                                    last_half_line[0], last_half_line[1], last_waiter_line);
+  assign retry_block  = drain_block(retry_op, pending_half, pending_waiter,
+                                    last_half_line[0], last_half_line[1], last_waiter_line);
+  assign gpu_block    = drain_block(gpu_candidate, pending_half, pending_waiter,
+                                    last_half_line[0], last_half_line[1], last_waiter_line);
+  assign wait_block   = drain_block(wait_candidate, pending_half, pending_waiter,
+                                    last_half_line[0], last_half_line[1], last_waiter_line);
+
+  always_comb begin
+    {block_waiter_next, block_half_next} = ({3{take_replay}} & replay_block) | ({3{take_retry}} & retry_block)
+                                         | ({3{take_gpu}} & gpu_block) | ({3{take_wait}} & wait_block);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -493,9 +567,29 @@ module esu_bank
     fill_tag_word[62:61] = miss_way + 2'd1;
   end
 
-  assign tag_enable  = sweep_busy || (arb_valid && (looks_up(arb_op) || (arb_op.kind == KIND_FILL)));
-  assign tag_write   = sweep_busy || (arb_valid && (arb_op.kind == KIND_FILL));
-  assign tag_address = sweep_busy ? sweep_set : line_set(arb_op.line, NUM_BANKS);
+  // The controls come from the go signals, not from the loaded take
+  // signals. A line read that loses to an eviction reads the tag macro for
+  // nothing, which is harmless. A fill and a replay both address the miss set.
+  logic [5:0] arb_set;
+
+  always_comb begin
+    if (fill_go || (replay_go && !lread_go)) begin
+      arb_set = line_set(miss_op.line, NUM_BANKS);
+    end else if (lread_go) begin
+      arb_set = line_set(lread_candidate.line, NUM_BANKS);
+    end else if (retry_go) begin
+      arb_set = line_set(retry_op.line, NUM_BANKS);
+    end else if (gpu_go) begin
+      arb_set = line_set(gpu_candidate.line, NUM_BANKS);
+    end else begin
+      arb_set = line_set(wait_candidate.line, NUM_BANKS);
+    end
+  end
+
+  assign tag_enable  = sweep_busy || (fill_go && (miss_state == MISS_FILL))
+                    || lread_go || replay_go || retry_go || gpu_go || wait_go;
+  assign tag_write   = sweep_busy || (fill_go && (miss_state == MISS_FILL));
+  assign tag_address = sweep_busy ? sweep_set : arb_set;
 
   esu_sram_tag tag_ram (
     .clk        (clk),
@@ -515,13 +609,11 @@ module esu_bank
   logic [1:0]       hit_way;
   logic [1:0]       t_way;
   logic             t_lookup;
-  logic             victim_place_ok;
   logic             t_conflict;
   logic             t_miss;
   logic             t_take;
   logic             t_fail;
   logic             t_pass;
-  logic             t_from_queue;
 
   assign t_set    = line_set(t_op.line, NUM_BANKS);
   assign t_tag    = line_tag(t_op.line, NUM_BANKS)[TAG_W-1:0];
@@ -533,67 +625,91 @@ module esu_bank
     end
   end
 
+  // A set-way compare against the tag stage takes the hit vector directly,
+  // without waiting for the encoded way.
+  function automatic logic t_matches(input logic [7:0] other, input logic [5:0] set, input logic lookup,
+                                     input logic [3:0] hits, input logic [1:0] way);
+    return (other[7:2] == set) && (lookup ? hits[other[1:0]] : (other[1:0] == way));
+  endfunction
+
   assign t_hit   = |hit_vector;
   assign hit_way = {hit_vector[3] | hit_vector[2], hit_vector[3] | hit_vector[1]};
   assign t_way   = t_lookup ? hit_way : t_op.way;
-
-  // A miss needs a wake place in case every way of its set has waiters. A
-  // request behind it in the GPU queue is squashed by the take, so it does not
-  // compete for that place.
-  assign victim_place_ok = wake_free > 4'(arb_wake && !gpu_offset);
 
   // Requests to a set whose victim is still being chosen, or to the chosen victim, wait behind the miss.
   assign t_conflict = t_valid && t_lookup && (line_set(miss_op.line, NUM_BANKS) == t_set)
                    && ((miss_state == MISS_CHOOSE)
                        || (((miss_state == MISS_EVICT) || (miss_state == MISS_FILL)) && t_hit && (hit_way == miss_way)));
   assign t_miss     = t_valid && t_lookup && !t_hit && !t_conflict;
-  assign t_take     = t_miss && (miss_state == MISS_IDLE) && ((t_op.kind == KIND_LREAD) || victim_place_ok);
+  assign t_take     = t_miss && (miss_state == MISS_IDLE);
   assign t_fail     = t_conflict || (t_miss && !t_take);
   assign t_pass     = t_valid && !t_fail && !t_take;
 
-  assign t_from_queue = (t_op.kind == KIND_LREAD) || (((t_op.kind == KIND_GPU) || (t_op.kind == KIND_WAIT)) && !t_op.replay);
-
-  assign gpu_pop   = gpu_offset && (t_pass || t_take);
-  assign wait_pop  = wait_offset && (t_pass || t_take);
-  assign lread_pop = lread_offset && (t_pass || t_take);
-
-  // The younger operation of a queue whose head left the pipeline is dropped and issued again.
-  always_comb begin
-    squash = 1'b0;
-    if (t_valid && t_from_queue && (t_fail || t_take)) begin
-      case (arb_source)
-        SOURCE_GPU:   squash = gpu_offset;
-        SOURCE_WAIT:  squash = wait_offset;
-        SOURCE_LREAD: squash = lread_offset;
-        default:      squash = 1'b0;
-      endcase
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_valid       <= 1'b0;
+      lread_retry_valid <= 1'b0;
+    end else begin
+      retry_valid       <= (t_request && t_fail) || (retry_valid && !take_retry);
+      lread_retry_valid <= (t_lread && t_fail) || (lread_retry_valid && !take_lread);
     end
   end
 
-  assign admitted = arb_valid && !squash;
+  // Loaded from every queue operation in the tag stage, so the enable does
+  // not wait for the tag compare.
+  always_ff @(posedge clk) begin
+    if (t_request) begin
+      retry_op     <= t_op;
+      retry_access <= accesses(t_op);
+    end
+    if (t_lread) begin
+      lread_retry_line <= t_op.line;
+      lread_retry_mask <= t_op.strb;
+    end
+  end
+
+  // The source and macro flags of the tag stage are registers of their own,
+  // because t_valid has a large fan-out and the flags feed the arbiter and
+  // the macro controls.
+  logic [1:0] t_access_half;
+  logic       t_access_waiter;
+  logic       t_fill;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      t_valid <= 1'b0;
+      t_valid         <= 1'b0;
+      t_request       <= 1'b0;
+      t_lread         <= 1'b0;
+      t_fill          <= 1'b0;
+      t_access_half   <= 2'b00;
+      t_access_waiter <= 1'b0;
     end else begin
-      t_valid <= admitted;
+      t_valid         <= admitted;
+      t_request       <= take_retry || take_gpu || take_wait;
+      t_lread         <= take_lread;
+      t_fill          <= take_fill && (miss_state == MISS_FILL);
+      {t_access_waiter, t_access_half} <= ({3{take_fill}}   & fill_access)
+                                        | ({3{take_evict}}  & evict_access)
+                                        | ({3{take_lread}}  & 3'b011)
+                                        | ({3{take_replay}} & replay_access)
+                                        | ({3{take_retry}}  & retry_access)
+                                        | ({3{take_gpu}}    & gpu_access)
+                                        | ({3{take_wait}}   & wait_access);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (arb_valid) begin
-      t_op <= arb_op;
-    end
+    t_op <= arb_op;
   end
 
   // ------------------------------------------------------------ data and waiter macros
-  logic [1:0]   t_access_half;
-  logic         t_fill;
   logic [7:0]   t_set_way;
+  logic [7:0]   fill_set_way;
   logic [7:0]   w_set_way;
   logic [7:0]   d_set_way;
   logic [255:0] w_new_half;
   logic [1:0]   w_writes_half;
+  logic [1:0]   write_direct;
   logic [1:0]   direct_half;
   logic [1:0]   drain_half;
   logic [1:0]   data_enable;
@@ -602,29 +718,33 @@ module esu_bank
   logic [255:0] data_write_data [2];
   logic [255:0] data_read_data [2];
 
-  assign t_fill    = t_valid && (t_op.kind == KIND_FILL);
-  assign t_set_way = {t_set, t_way};
-  assign w_set_way = set_way(w_op);
-  assign d_set_way = set_way(d_op);
+  assign t_set_way    = {t_set, t_way};
+  assign fill_set_way = {t_set, t_op.way};
+  assign w_set_way    = set_way(w_op);
+  assign d_set_way    = set_way(d_op);
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      t_access_half[h] = t_valid && reads_half(t_op, h[0]);
       w_writes_half[h] = w_valid && writes_half(w_op, h[0]);
-      direct_half[h]   = !t_access_half[h] && w_writes_half[h]
-                      && (!buffer_valid[h] || (buffer_set_way[h] == w_set_way));
+      write_direct[h]  = w_writes_half[h] && (!buffer_valid[h] || (buffer_set_way[h] == w_set_way));
+      direct_half[h]   = !t_access_half[h] && write_direct[h];
       drain_half[h]    = !t_access_half[h] && buffer_valid[h]
                       && !(w_writes_half[h] && (buffer_set_way[h] == w_set_way));
       data_enable[h]   = t_access_half[h] || direct_half[h] || drain_half[h];
       data_write[h]    = t_access_half[h] ? t_fill : 1'b1;
       if (t_access_half[h]) begin
-        data_address[h]    = t_set_way;
-        data_write_data[h] = fill_buffer[h];
+        data_address[h] = t_set_way;
       end else if (direct_half[h]) begin
-        data_address[h]    = w_set_way;
+        data_address[h] = w_set_way;
+      end else begin
+        data_address[h] = buffer_set_way[h];
+      end
+      // The write data of a read cycle is unused, so the select leaves the read out.
+      if (t_fill) begin
+        data_write_data[h] = fill_buffer[h];
+      end else if (write_direct[h]) begin
         data_write_data[h] = w_new_half;
       end else begin
-        data_address[h]    = buffer_set_way[h];
         data_write_data[h] = buffer_data[h];
       end
     end
@@ -660,16 +780,19 @@ module esu_bank
           buffer_valid[h] <= 1'b1;
         end else if (direct_half[h] || drain_half[h]) begin
           buffer_valid[h] <= 1'b0;
-        end else if (t_fill && (buffer_set_way[h] == t_set_way)) begin
+        end else if (t_fill && (buffer_set_way[h] == fill_set_way)) begin
           buffer_valid[h] <= 1'b0;
         end
       end
     end
   end
 
+  // Loaded on every write. A write that goes straight to the macro leaves
+  // the buffer invalid, so the copy is harmless and the direct decision stays
+  // out of the wide enable, which has a register of its own.
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
-      if (w_writes_half[h] && !direct_half[h]) begin
+      if (w_buffer_load[h]) begin
         buffer_set_way[h] <= w_set_way;
         buffer_data[h]    <= w_new_half;
       end
@@ -677,8 +800,7 @@ module esu_bank
   end
 
   // waiter table
-  logic         t_access_waiter;
-  logic         w_store;
+  logic         d_store;
   logic [127:0] w_new_entry;
   logic         direct_waiter;
   logic         drain_waiter;
@@ -687,14 +809,15 @@ module esu_bank
   logic [127:0] waiter_write_data;
   logic [127:0] waiter_read_data;
 
-  assign t_access_waiter = t_valid && reads_waiter(t_op);
   assign direct_waiter   = !t_access_waiter && w_store
                         && (!waiter_buffer_valid || (waiter_buffer_set_way == w_set_way));
   assign drain_waiter    = !t_access_waiter && waiter_buffer_valid
                         && !(w_store && (waiter_buffer_set_way == w_set_way));
   assign waiter_enable   = t_access_waiter || direct_waiter || drain_waiter;
   assign waiter_address  = t_access_waiter ? t_set_way : (direct_waiter ? w_set_way : waiter_buffer_set_way);
-  assign waiter_write_data = direct_waiter ? w_new_entry : waiter_buffer_data;
+  // w_store_data is a copy of w_store for this 128-bit select.
+  assign waiter_write_data = (w_store_data && (!waiter_buffer_valid || (waiter_buffer_set_way == w_set_way)))
+                           ? w_new_entry : waiter_buffer_data;
 
   esu_sram_waiter waiter_ram (
     .clk        (clk),
@@ -717,7 +840,7 @@ module esu_bank
   end
 
   always_ff @(posedge clk) begin
-    if (w_store && !direct_waiter) begin
+    if (w_waiter_load) begin
       waiter_buffer_set_way <= w_set_way;
       waiter_buffer_data    <= w_new_entry;
     end
@@ -730,13 +853,55 @@ module esu_bank
   logic [7:0] t_word_select;
   logic       t_forward_write;
   logic       t_forward_result;
-  logic [7:0] d_word_select;
-  logic       d_forward_result;
-  logic       d_forward_half;
+  logic [1:0] t_forward_buffer;
+  logic [3:0] t_old_source;
+  logic       t_entry_from_buffer;
+  logic [1:0] d_forward_buffer;
+  logic [7:0] d_sram_select;
+  logic [7:0] d_buffer_select;
+  logic [3:0] d_written_select;
+  logic       d_result_select;
+  logic       d_entry_from_buffer;
+  logic       d_match_write;
+  logic       d_entry_from_write;
+  logic       d_match_update;
+  logic [3:0] d_set_present;
 
   assign t_word_select    = 8'd1 << t_op.word;
-  assign t_forward_write  = d_valid && writes_half(d_op, t_op.word[2]) && (d_set_way == t_set_way);
+  assign t_forward_write  = d_valid && writes_half(d_op, t_op.word[2])
+                         && t_matches(d_set_way, t_set, t_lookup, hit_vector, t_op.way);
   assign t_forward_result = t_forward_write && is_atomic(d_op) && (d_op.word[1:0] == t_op.word[1:0]);
+
+  // old word source, one-hot: result register, write-back half, write buffer, macro
+  always_comb begin
+    t_old_source = 4'b1000;
+    if (t_forward_result) begin
+      t_old_source = 4'b0001;
+    end else if (t_forward_write) begin
+      t_old_source = 4'b0010;
+    end else if (t_forward_buffer[t_op.word[2]]) begin
+      t_old_source = 4'b0100;
+    end
+  end
+
+  // Match against the waiter buffer as it will be after this edge. An
+  // operation that uses the entry reads the waiter table in this cycle, so the
+  // buffer neither drains nor is bypassed now, and a registration in
+  // write-back goes into it.
+  assign t_entry_from_buffer = w_store ? t_matches(w_set_way, t_set, t_lookup, hit_vector, t_op.way)
+                                       : (waiter_buffer_valid
+                                          && t_matches(waiter_buffer_set_way, t_set, t_lookup, hit_vector, t_op.way));
+
+  // Match against the write buffer as it will be after this edge. Only a
+  // half that the operation reads in this cycle matters, and that half
+  // neither drains nor is written directly now.
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      t_forward_buffer[h] = w_writes_half[h] ? t_matches(w_set_way, t_set, t_lookup, hit_vector, t_op.way)
+                                             : (buffer_valid[h]
+                                                && t_matches(buffer_set_way[h], t_set, t_lookup, hit_vector, t_op.way));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -746,13 +911,27 @@ module esu_bank
     end
   end
 
+  // Loaded every cycle, because each use of the data stage is qualified by d_valid.
   always_ff @(posedge clk) begin
-    if (t_valid) begin
-      d_op             <= t_op;
-      d_op.way         <= t_way;
-      d_word_select    <= t_word_select;
-      d_forward_result <= t_forward_result;
-      d_forward_half   <= t_forward_write && !t_forward_result;
+    d_op                <= t_op;
+    d_op.way            <= t_way;
+    d_forward_buffer    <= t_forward_buffer;
+    d_sram_select       <= t_word_select & {8{t_old_source[3]}};
+    d_buffer_select     <= t_word_select & {8{t_old_source[2]}};
+    d_written_select    <= (t_word_select[3:0] | t_word_select[7:4]) & {4{t_old_source[1]}};
+    d_result_select     <= t_old_source[0];
+    d_entry_from_buffer <= t_entry_from_buffer;
+    d_match_write       <= t_matches(d_set_way, t_set, t_lookup, hit_vector, t_op.way);
+    d_match_update      <= t_matches(w_set_way, t_set, t_lookup, hit_vector, t_op.way);
+    for (int w = 0; w < 4; w++) begin
+      d_set_present[w] <= present[{t_set, 2'(w)}];
+      if (u_set_way == {t_set, 2'(w)}) begin
+        if (u_present_set) begin
+          d_set_present[w] <= 1'b1;
+        end else if (u_present_clear) begin
+          d_set_present[w] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -767,6 +946,7 @@ module esu_bank
   logic [63:0]  buffer_word;
   logic [63:0]  written_word;
   logic [63:0]  old_word;
+  logic [63:0]  early_word;
   logic [63:0]  d_result;
   logic [255:0] half_merged;
   logic [255:0] write_half;
@@ -778,29 +958,43 @@ module esu_bank
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       forward_write[h]  = w_writes_half[h] && (w_set_way == d_set_way);
-      forward_buffer[h] = buffer_valid[h] && (buffer_set_way[h] == d_set_way);
+      forward_buffer[h] = d_forward_buffer[h];
       early_half[h]     = forward_write[h] ? w_new_half : buffer_data[h];
       merged_half[h]    = (forward_write[h] || forward_buffer[h]) ? early_half[h] : data_read_data[h];
     end
   end
 
-  // old word: result register, write-back half, write buffer or macro, newest first
+  // old word: result register, write-back half, write buffer or macro, one
+  // select register for each word of each source
   always_comb begin
     sram_word    = '0;
     buffer_word  = '0;
     written_word = '0;
     for (int i = 0; i < 8; i++) begin
-      sram_word   = sram_word   | ({64{d_word_select[i]}} & data_read_data[i/4][64*(i%4) +: 64]);
-      buffer_word = buffer_word | ({64{d_word_select[i]}} & buffer_data[i/4][64*(i%4) +: 64]);
+      sram_word   = sram_word   | ({64{d_sram_select[i]}} & data_read_data[i/4][64*(i%4) +: 64]);
+      buffer_word = buffer_word | ({64{d_buffer_select[i]}} & buffer_data[i/4][64*(i%4) +: 64]);
     end
     for (int i = 0; i < 4; i++) begin
-      written_word = written_word | ({64{d_word_select[i] | d_word_select[i+4]}} & w_half_old[64*i +: 64]);
+      written_word = written_word | ({64{d_written_select[i]}} & w_half_old[64*i +: 64]);
     end
   end
 
-  assign old_word    = d_forward_result ? w_result
-                     : (d_forward_half ? written_word : (forward_buffer[d_half] ? buffer_word : sram_word));
+  assign early_word = ({64{d_result_select}} & w_result) | written_word | buffer_word;
+  assign old_word   = early_word | sram_word;
   assign half_merged = merged_half[d_half];
+
+  // The registration is checked against the old word here, beside the ALU,
+  // so the write-back stage knows early whether it stores an entry.
+  logic registration_met;
+
+  esu_waiter_check registration_check (
+    .condition (d_op.cond),
+    .value     (old_word),
+    .threshold (d_op.data[63:0]),
+    .met       (registration_met)
+  );
+
+  assign d_store = d_valid && (d_op.kind == KIND_WAIT) && !d_op.probe && !registration_met;
 
   esu_atomic_alu alu (
     .op        (d_op.op),
@@ -828,33 +1022,57 @@ module esu_bank
   logic         entry_from_buffer;
   logic [86:0]  d_entry;
   logic         d_present;
+  logic         d_present_early;
 
-  assign entry_from_write  = w_store && (w_set_way == d_set_way);
-  assign entry_cleared     = w_clears && (w_set_way == d_set_way);
-  assign entry_from_buffer = waiter_buffer_valid && (waiter_buffer_set_way == d_set_way);
+  assign entry_from_write  = d_entry_from_write;
+  assign entry_cleared     = w_clears && d_match_write;
+  assign entry_from_buffer = d_entry_from_buffer;
   assign d_entry           = entry_from_write ? w_new_entry[86:0]
                            : (entry_from_buffer ? waiter_buffer_data[86:0] : waiter_read_data[86:0]);
+  // The same without the clear by the write-back stage, which is late.
+  assign d_present_early   = entry_from_write
+                          || (u_present_set && d_match_update)
+                          || (!(u_present_clear && d_match_update) && d_set_present[d_op.way]);
   assign d_present         = entry_from_write
-                          || (!entry_cleared && ((u_present_set && (u_set_way == d_set_way))
-                                                 || (!(u_present_clear && (u_set_way == d_set_way))
-                                                     && present[d_set_way])));
+                          || (!entry_cleared && ((u_present_set && d_match_update)
+                                                 || (!(u_present_clear && d_match_update)
+                                                     && d_set_present[d_op.way])));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      w_valid <= 1'b0;
+      w_valid            <= 1'b0;
+      w_store            <= 1'b0;
+      w_store_data       <= 1'b0;
+      w_waiter_load      <= 1'b0;
+      w_buffer_load      <= 2'b00;
+      d_entry_from_write <= 1'b0;
     end else begin
-      w_valid <= d_valid && ((d_op.kind == KIND_GPU) || (d_op.kind == KIND_WAIT) || (d_op.kind == KIND_EVICT));
+      w_valid            <= d_valid && ((d_op.kind == KIND_GPU) || (d_op.kind == KIND_WAIT) || (d_op.kind == KIND_EVICT));
+      w_store            <= d_store;
+      w_store_data       <= d_store;
+      w_waiter_load      <= d_store;
+      w_buffer_load      <= {d_valid && writes_half(d_op, 1'b1), d_valid && writes_half(d_op, 1'b0)};
+      d_entry_from_write <= d_store && t_matches(d_set_way, t_set, t_lookup, hit_vector, t_op.way);
     end
   end
 
+  // Loaded every cycle, because each use of the write-back stage is qualified
+  // by w_valid or by a flag that it qualifies.
   always_ff @(posedge clk) begin
-    if (d_valid) begin
-      w_op       <= d_op;
-      w_half_old <= d_half_old;
-      w_result   <= d_result;
-      w_entry    <= d_entry;
-      w_present  <= d_present;
-    end
+    w_op                <= d_op;
+    w_half_old          <= d_half_old;
+    w_result            <= d_result;
+    w_entry             <= d_entry;
+    w_present           <= d_present;
+    w_reserve_kept      <= d_op.reserved && d_present_early;
+    w_atomic            <= is_atomic(d_op);
+    w_registration_met  <= registration_met;
+    w_value_from_result <= is_atomic(d_op) && (entry_from_write ? (w_new_entry[84:83] == d_op.word[1:0])
+                                             : entry_from_buffer ? (waiter_buffer_data[84:83] == d_op.word[1:0])
+                                             : (waiter_read_data[84:83] == d_op.word[1:0]));
+    w_same_half         <= entry_from_write ? (w_new_entry[85] == d_op.word[2])
+                         : entry_from_buffer ? (waiter_buffer_data[85] == d_op.word[2])
+                         : (waiter_read_data[85] == d_op.word[2]);
   end
 
   // ------------------------------------------------------------ write-back stage
@@ -866,7 +1084,6 @@ module esu_bank
   logic [63:0] entry_value;
   logic [63:0] w_old_word;
   logic        entry_met;
-  logic        registration_met;
   logic        w_met;
   logic        w_update;
   logic        w_wake_update;
@@ -882,17 +1099,16 @@ module esu_bank
 
   always_comb begin
     w_new_half = w_half_old;
-    if (is_atomic(w_op)) begin
+    if (w_atomic) begin
       w_new_half[64*w_op.word[1:0] +: 64] = w_result;
     end
   end
 
   // The old word and the entry's word are taken from the registered half, not
   // from w_new_half, to keep the wake decision short. Only an atomic on the
-  // same word sees its result.
+  // same word sees its result, which the data stage flags.
   assign w_old_word  = w_half_old[64*w_op.word[1:0] +: 64];
-  assign entry_value = (is_atomic(w_op) && (entry_word[1:0] == w_op.word[1:0])) ? w_result
-                     : w_half_old[64*entry_word[1:0] +: 64];
+  assign entry_value = w_value_from_result ? w_result : w_half_old[64*entry_word[1:0] +: 64];
 
   esu_waiter_check wake_check (
     .condition (entry_cond),
@@ -901,21 +1117,13 @@ module esu_bank
     .met       (entry_met)
   );
 
-  esu_waiter_check registration_check (
-    .condition (w_op.cond),
-    .value     (w_old_word),
-    .threshold (w_op.data[63:0]),
-    .met       (registration_met)
-  );
-
   // Only a write to the half that holds the waited word can meet the condition.
   assign w_update      = w_valid && is_update(w_op);
-  assign w_wake_update = w_update && w_present && (entry_any || ((entry_word[2] == w_op.word[2]) && entry_met));
+  assign w_wake_update = w_update && w_present && (entry_any || (w_same_half && entry_met));
   assign w_wake_evict  = w_valid && (w_op.kind == KIND_EVICT) && w_present;
   assign w_clears      = w_wake_update || w_wake_evict;
 
-  assign w_met    = w_op.probe || registration_met;
-  assign w_store  = w_valid && (w_op.kind == KIND_WAIT) && !w_met;
+  assign w_met    = w_op.probe || w_registration_met;
   assign core_bit = 16'd1 << w_op.core;
 
   assign entry_same = (entry_word == w_op.word) && (entry_cond == w_op.cond) && (entry_threshold == w_op.data[63:0]);
@@ -950,7 +1158,7 @@ module esu_bank
   always_ff @(posedge clk) begin
     if (w_valid) begin
       rsp_tag    <= w_op.tag;
-      wans_tag   <= w_op.tag[1:0];
+      wans_tag   <= w_op.tag;
       wans_value <= w_old_word;
       wans_met   <= w_met;
       if (w_op.op == OP_READ) begin
@@ -966,13 +1174,30 @@ module esu_bank
   // ------------------------------------------------------------ per-line dirty and waiter bits
   // The write-back decision is registered and applied one cycle later. The data
   // stage forwards the pending update, and the victim choice excludes its way.
-  logic [255:0] u_select;
+  logic [31:0]  u_select;
   logic [255:0] fill_select;
-  logic [7:0]   fill_set_way;
+  logic [7:0]   u_dirty_group;
+  logic [7:0]   u_present_set_group;
+  logic [7:0]   u_present_clear_group;
 
-  assign fill_set_way = {t_set, t_op.way};
-  assign u_select     = 256'd1 << u_set_way;
+  assign u_select     = 32'd1 << u_set_way[4:0];
   assign fill_select  = {256{t_fill}} & (256'd1 << fill_set_way);
+
+  // Each eighth of the arrays takes its own copy of the update flags, which
+  // cuts their fan-out to 32 bits.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      u_dirty_group         <= 8'd0;
+      u_present_set_group   <= 8'd0;
+      u_present_clear_group <= 8'd0;
+    end else begin
+      for (int g = 0; g < 8; g++) begin
+        u_dirty_group[g]         <= w_update && (w_set_way[7:5] == 3'(g));
+        u_present_set_group[g]   <= w_store && (w_set_way[7:5] == 3'(g));
+        u_present_clear_group[g] <= w_clears && (w_set_way[7:5] == 3'(g));
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1001,13 +1226,13 @@ module esu_bank
         if (fill_select[i]) begin
           dirty[i]   <= 1'b0;
           present[i] <= 1'b0;
-        end else if (u_select[i]) begin
-          if (u_dirty) begin
+        end else if (u_select[i % 32]) begin
+          if (u_dirty_group[i / 32]) begin
             dirty[i] <= 1'b1;
           end
-          if (u_present_set) begin
+          if (u_present_set_group[i / 32]) begin
             present[i] <= 1'b1;
-          end else if (u_present_clear) begin
+          end else if (u_present_clear_group[i / 32]) begin
             present[i] <= 1'b0;
           end
         end
@@ -1019,9 +1244,8 @@ module esu_bank
   logic             wake_release_tag;
   logic             wake_release_data;
   logic             wake_release_write;
-  logic             wake_release_choice;
   logic             wake_add_admit;
-  logic             wake_add_take;
+  logic             wake_add_choice;
   logic [WAKE_W-1:0] wake_out;
 
   esu_wake_queue #(.WIDTH(WAKE_W), .DEPTH(WAKE_DEPTH)) wake_queue (
@@ -1044,23 +1268,31 @@ module esu_bank
   logic victim_spurious;
   logic choose_now;
 
-  assign wake_add_admit      = admitted && arb_wake;
-  assign wake_add_take       = t_take && (t_op.kind != KIND_LREAD);
-  assign wake_release_tag    = t_valid && t_fail && t_op.reserved;
+  assign wake_add_admit     = admitted && arb_wake;
+  assign wake_add_choice    = choose_now && victim_spurious;
   // An update whose line has no waiter entry cannot wake, so its place is
   // returned from the data stage. This keeps back-to-back atomics on one bank
-  // at full rate with two places.
-  assign wake_release_data   = d_valid && d_op.reserved && !d_present;
-  assign wake_release_write  = w_valid && w_op.reserved && w_present;
-  assign wake_release_choice = choose_now && !victim_spurious && miss_victim_held;
+  // at full rate with two places. An entry that the write-back stage clears
+  // in the same cycle is not seen here, and that place is returned a cycle
+  // later.
+  assign wake_release_data  = d_valid && d_op.reserved && !d_present_early;
+  assign wake_release_write = w_valid && w_reserve_kept;
 
+  // The admission, which is decided late, selects between two sums.
+  logic [2:0] wake_reserved_base;
+
+  assign wake_reserved_base = wake_reserved + 3'(wake_add_choice)
+                            - 3'(wake_release_tag) - 3'(wake_release_data) - 3'(wake_release_write);
+
+  // The place of an operation that failed in the tag stage is returned one
+  // cycle late, to keep the tag compare out of the count.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wake_reserved <= 3'd0;
+      wake_release_tag <= 1'b0;
+      wake_reserved    <= 3'd0;
     end else begin
-      wake_reserved <= wake_reserved + 3'(wake_add_admit) + 3'(wake_add_take)
-                     - 3'(wake_release_tag) - 3'(wake_release_data) - 3'(wake_release_write)
-                     - 3'(wake_release_choice);
+      wake_release_tag <= t_valid && t_fail && t_op.reserved;
+      wake_reserved    <= wake_add_admit ? wake_reserved_base + 3'd1 : wake_reserved_base;
     end
   end
 
@@ -1070,6 +1302,7 @@ module esu_bank
   logic [ENTRY_W-1:0] line_head;
   logic               line_release_tag;
   logic [1:0]         queue_line_count_next;
+  logic [1:0]         line_reserved_next;
   logic               line_landing;
 
   assign line_push = d_valid && makes_line(d_op);
@@ -1095,17 +1328,24 @@ module esu_bank
     .head_data (line_head)
   );
 
-  assign line_release_tag      = t_valid && (t_op.kind == KIND_LREAD) && (t_fail || t_take);
   assign queue_line_count_next = queue_line_count + 2'(line_push) - 2'(line_grant);
+  assign line_reserved_next    = line_reserved + 2'(take_lread || (take_fill && (miss_state == MISS_FORWARD))
+                                                    || (take_evict && miss_dirty))
+                               - 2'(line_release_tag) - 2'(line_push);
   assign line_landing          = t_pass && makes_line(t_op);
 
+  // A line read that failed or missed returns its place one cycle late.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      line_reserved <= 2'd0;
-      line_count    <= 2'd0;
+      line_release_tag <= 1'b0;
+      line_reserved    <= 2'd0;
+      line_place       <= 1'b1;
+      line_count       <= 2'd0;
     end else begin
-      line_reserved <= line_reserved + 2'(admitted && makes_line(arb_op)) - 2'(line_release_tag) - 2'(line_push);
-      line_count    <= queue_line_count_next + 2'(line_landing);
+      line_release_tag <= t_lread && !t_pass;
+      line_reserved    <= line_reserved_next;
+      line_place       <= (3'(queue_line_count_next) + 3'(line_reserved_next)) < 3'(LINE_DEPTH);
+      line_count       <= queue_line_count_next + 2'(line_landing);
     end
   end
 
@@ -1125,15 +1365,52 @@ module esu_bank
   assign miss_set      = line_set(miss_op.line, NUM_BANKS);
   assign fill_req_line = miss_op.line;
 
-  // Ways with an update past the tag stage are not yet final in the dirty and waiter bits.
-  always_comb begin
+  // The waiter and dirty bits of the miss set are copied every cycle with the
+  // update of this edge applied, so the victim choice reads four registers
+  // instead of two 256-bit arrays. The copy is valid from the second cycle in
+  // MISS_CHOOSE, which costs no time because the fill is still on its way.
+  logic       set_loaded;
+
+  always_ff @(posedge clk) begin
     for (int w = 0; w < 4; w++) begin
-      victim_excluded[w] = (d_valid && changes_line_state(d_op) && (d_set_way == {miss_set, 2'(w)}))
-                        || (w_valid && changes_line_state(w_op) && (w_set_way == {miss_set, 2'(w)}))
-                        || ((u_dirty || u_present_set || u_present_clear) && (u_set_way == {miss_set, 2'(w)}));
-      victim_waiters[w]  = present[{miss_set, 2'(w)}];
+      set_present[w] <= present[{miss_set, 2'(w)}];
+      set_dirty[w]   <= dirty[{miss_set, 2'(w)}];
+      if (t_fill && (fill_set_way == {miss_set, 2'(w)})) begin
+        set_present[w] <= 1'b0;
+        set_dirty[w]   <= 1'b0;
+      end else if (u_set_way == {miss_set, 2'(w)}) begin
+        if (u_dirty) begin
+          set_dirty[w] <= 1'b1;
+        end
+        if (u_present_set) begin
+          set_present[w] <= 1'b1;
+        end else if (u_present_clear) begin
+          set_present[w] <= 1'b0;
+        end
+      end
     end
   end
+
+  // Ways with an update past the tag stage are not yet final in the dirty and
+  // waiter bits. The exclusion is taken one stage early, from the operations
+  // that will be in the data, write-back and update stages, and may exclude a
+  // way that a failing operation only appears to hit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_loaded <= 1'b0;
+    end else begin
+      set_loaded <= miss_state == MISS_CHOOSE;
+    end
+    for (int w = 0; w < 4; w++) begin
+      victim_excluded[w] <= (t_valid && changes_line_state(t_op)
+                             && t_matches({miss_set, 2'(w)}, t_set, t_lookup, hit_vector, t_op.way))
+                         || (d_valid && changes_line_state(d_op) && (d_set_way == {miss_set, 2'(w)}))
+                         || (w_valid && (changes_line_state(w_op) || (w_op.kind == KIND_EVICT))
+                             && (w_set_way == {miss_set, 2'(w)}));
+    end
+  end
+
+  assign victim_waiters = set_present;
 
   esu_victim_select victim_select (
     .pointer  (miss_pointer),
@@ -1144,18 +1421,23 @@ module esu_bank
     .spurious (victim_spurious)
   );
 
-  assign choose_now = (miss_state == MISS_CHOOSE) && victim_found;
+  // A victim whose every way has waiters needs a wake place for the spurious
+  // wake, so the choice waits for one.
+  assign choose_now = (miss_state == MISS_CHOOSE) && set_loaded && victim_found
+                   && (!victim_spurious || (wake_free != 4'd0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      miss_state       <= MISS_IDLE;
-      miss_victim_held <= 1'b0;
-      evict_pending    <= 1'b0;
-      fill_beats       <= 2'b00;
-      fill_req_valid   <= 1'b0;
+      miss_state     <= MISS_IDLE;
+      miss_idle      <= 1'b1;
+      evict_pending  <= 1'b0;
+      fill_beats     <= 2'b00;
+      fill_req_valid <= 1'b0;
     end else begin
       fill_req_valid <= t_take;
-      if (fill_valid && (fill_bank == BANK_ID)) begin
+      if (miss_state == MISS_IDLE) begin
+        fill_beats <= 2'b00;
+      end else if (fill_valid && (fill_bank == BANK_ID)) begin
         fill_beats[fill_beat] <= 1'b1;
       end
       if (evict_done) begin
@@ -1164,54 +1446,57 @@ module esu_bank
       case (miss_state)
         MISS_IDLE: begin
           if (t_take) begin
-            miss_state       <= (t_op.kind == KIND_LREAD) ? MISS_FORWARD : MISS_CHOOSE;
-            miss_victim_held <= t_op.kind != KIND_LREAD;
-            fill_beats       <= 2'b00;
+            miss_state <= (t_op.kind == KIND_LREAD) ? MISS_FORWARD : MISS_CHOOSE;
+            miss_idle  <= 1'b0;
           end
         end
         MISS_CHOOSE: begin
-          if (victim_found) begin
-            miss_state       <= (dirty[{miss_set, victim_way}] || victim_spurious) ? MISS_EVICT : MISS_FILL;
-            miss_victim_held <= 1'b0;
+          if (choose_now) begin
+            miss_state <= (set_dirty[victim_way] || victim_spurious) ? MISS_EVICT : MISS_FILL;
           end
         end
         MISS_EVICT: begin
-          if (admitted && (arb_source == SOURCE_EVICT)) begin
+          if (take_evict) begin
             miss_state    <= MISS_FILL;
             evict_pending <= miss_dirty;
           end
         end
         MISS_FILL: begin
-          if (admitted && (arb_source == SOURCE_FILL)) begin
+          if (take_fill) begin
             miss_state <= MISS_REPLAY;
           end
         end
         MISS_REPLAY: begin
-          if (admitted && (arb_source == SOURCE_REPLAY)) begin
+          if (take_replay) begin
             miss_state <= MISS_IDLE;
+            miss_idle  <= 1'b1;
           end
         end
         MISS_FORWARD: begin
-          if (admitted && (arb_source == SOURCE_FILL)) begin
+          if (take_fill) begin
             miss_state <= MISS_FORWARD_SENT;
           end
         end
         MISS_FORWARD_SENT: begin
           if (d_valid && (d_op.kind == KIND_FORWARD)) begin
             miss_state <= MISS_IDLE;
+            miss_idle  <= 1'b1;
           end
         end
         default: begin
           miss_state <= MISS_IDLE;
+          miss_idle  <= 1'b1;
         end
       endcase
     end
   end
 
-  // miss payload
+  // The payload follows the tag stage while the register is idle, so it holds
+  // the operation that takes it without waiting for the tag compare.
   always_ff @(posedge clk) begin
-    if (t_take) begin
+    if ((miss_state == MISS_IDLE) && t_valid && t_lookup) begin
       miss_op       <= t_op;
+      replay_access <= accesses(t_op);
       miss_pointer  <= tag_read_data[62:61];
       for (int w = 0; w < 4; w++) begin
         miss_ways_valid[w] <= tag_read_data[64*w+63];
@@ -1220,7 +1505,7 @@ module esu_bank
     end
     if (choose_now) begin
       miss_way      <= victim_way;
-      miss_dirty    <= dirty[{miss_set, victim_way}];
+      miss_dirty    <= set_dirty[victim_way];
       miss_spurious <= victim_spurious;
     end
     if (fill_valid && (fill_bank == BANK_ID)) begin
@@ -1228,27 +1513,19 @@ module esu_bank
     end
   end
 
-  // ------------------------------------------------------------ line read hold
-  // A line read that found the miss register busy waits until it frees.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lread_hold <= 1'b0;
-    end else if (t_valid && (t_op.kind == KIND_LREAD) && t_fail) begin
-      lread_hold <= 1'b1;
-    end else if (miss_state == MISS_IDLE) begin
-      lread_hold <= 1'b0;
-    end
-  end
-
   // ------------------------------------------------------------ tag sweep
+  // arbiter_run is the complement of sweep_busy, kept apart because
+  // sweep_busy also drives the 256-bit tag write data.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sweep_busy <= 1'b1;
-      sweep_set  <= 6'd0;
+      sweep_busy  <= 1'b1;
+      arbiter_run <= 1'b0;
+      sweep_set   <= 6'd0;
     end else if (sweep_busy) begin
       sweep_set <= sweep_set + 6'd1;
       if (sweep_set == 6'd63) begin
-        sweep_busy <= 1'b0;
+        sweep_busy  <= 1'b0;
+        arbiter_run <= 1'b1;
       end
     end
   end

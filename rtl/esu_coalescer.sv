@@ -5,7 +5,7 @@
 module esu_coalescer
   import esu_pkg::*;
 #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 4
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -76,21 +76,23 @@ module esu_coalescer
   assign wake_credit = wake_credit_q;
 
   // ------------------------------------------------------------ wake selection
-  // Queues are not popped while every entry is taken.
+  // A wake is taken only when the table can hold it and the held wake, so
+  // the held wake always settles in one cycle.
   logic [4:0]           used_q;
-  logic                 full;
+  logic                 held_valid_q;
+  logic                 room;
   logic                 take;
   logic [LINE_W-1:0]    take_line;
   logic [MASK_W-1:0]    take_mask;
 
-  assign full = used_q[4];
+  assign room = !used_q[4] && !((used_q[3:0] == 4'd15) && held_valid_q);
 
   esu_round_robin #(
     .WIDTH (NUM_BANKS)
   ) u_wake_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (first_valid_q & {NUM_BANKS{!full}}),
+    .request (first_valid_q & {NUM_BANKS{room}}),
     .advance (take),
     .grant   (grant)
   );
@@ -150,29 +152,54 @@ module esu_coalescer
   end
 
   // ------------------------------------------------------------ issue
-  // Entries issue in allocation order. A wake that finds the table empty
-  // issues in the cycle it is taken without being written.
+  // Order of age: table entries, then the held wake, then the wake taken in
+  // this cycle. The oldest issues when its bank and the egress have credit.
+  // A wake with nothing older issues in the cycle it is taken, unwritten.
   logic [ENTRIES-1:0]    entry_valid_q;
   logic [LINE_W-1:0]     entry_line_q [ENTRIES];
   logic [MASK_W-1:0]     entry_mask_q [ENTRIES];
   logic [INDEX_BITS-1:0] oldest_q;
   logic [INDEX_BITS-1:0] next_free_q;
+  logic [LINE_W-1:0]     held_line_q;
+  logic [MASK_W-1:0]     held_mask_q;
   logic [LINE_W-1:0]     oldest_line;
   logic [MASK_W-1:0]     oldest_mask;
   logic [BANK_BITS-1:0]  oldest_bank;
+  logic [BANK_BITS-1:0]  held_bank;
+  logic                  table_empty;
   logic                  issue_oldest;
-  logic                  bypass;
+  logic                  issue_held;
+  logic                  issue_take;
+
+  // Each entry looks up its own bank credit, so the oldest pointer selects
+  // a ready bit rather than a bank number and then a credit.
+  logic [ENTRIES-1:0]    entry_ready;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_ready[i] = lread_ok[entry_line_q[i][BANK_BITS-1:0]];
+    end
+  end
 
   assign oldest_line  = entry_line_q[oldest_q];
   assign oldest_mask  = entry_mask_q[oldest_q];
   assign oldest_bank  = oldest_line[BANK_BITS-1:0];
-  assign issue_oldest = (used_q != 5'd0) && egress_ok && lread_ok[oldest_bank];
-  assign bypass       = (used_q == 5'd0) && egress_ok && |(grant & lread_ok);
-  assign issue        = issue_oldest || bypass;
+  assign held_bank    = held_line_q[BANK_BITS-1:0];
+  assign table_empty  = used_q == 5'd0;
+  assign issue_oldest = !table_empty && egress_ok && entry_ready[oldest_q];
+  assign issue_held   = table_empty && held_valid_q && egress_ok && lread_ok[held_bank];
+  assign issue_take   = table_empty && !held_valid_q && egress_ok && |(grant & lread_ok);
+  assign issue        = issue_oldest || issue_held || issue_take;
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      issue_bank[b] = issue_oldest ? (oldest_bank == BANK_BITS'(b)) : (bypass && grant[b]);
+      if (issue_oldest) begin
+        issue_bank[b] = oldest_bank == BANK_BITS'(b);
+      end else if (issue_held) begin
+        issue_bank[b] = held_bank == BANK_BITS'(b);
+      end else begin
+        issue_bank[b] = issue_take && grant[b];
+      end
     end
   end
 
@@ -189,13 +216,37 @@ module esu_coalescer
   end
 
   always_ff @(posedge clk) begin
-    lread_line_q <= issue_oldest ? oldest_line : take_line;
-    lread_mask_q <= issue_oldest ? oldest_mask : take_mask;
+    if (issue_oldest) begin
+      lread_line_q <= oldest_line;
+      lread_mask_q <= oldest_mask;
+    end else if (held_valid_q) begin
+      lread_line_q <= held_line_q;
+      lread_mask_q <= held_mask_q;
+    end else begin
+      lread_line_q <= take_line;
+      lread_mask_q <= take_mask;
+    end
   end
 
   assign lread_valid = lread_valid_q;
   assign lread_line  = lread_line_q;
   assign lread_mask  = lread_mask_q;
+
+  // ------------------------------------------------------------ held wake
+  // A taken wake that does not issue at once is held one cycle, so its
+  // compare with the table starts from a register and not from the arbiter.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid_q <= 1'b0;
+    end else begin
+      held_valid_q <= take && !issue_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_line_q <= take_line;
+    held_mask_q <= take_mask;
+  end
 
   // ------------------------------------------------------------ merge and allocate
   // The entry that issues in this cycle takes no more wakes, so a wake on
@@ -208,12 +259,12 @@ module esu_coalescer
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       leaving[i]   = issue_oldest && (oldest_q == INDEX_BITS'(i));
-      match[i]     = take && entry_valid_q[i] && !leaving[i] && (entry_line_q[i] == take_line);
+      match[i]     = held_valid_q && entry_valid_q[i] && !leaving[i] && (entry_line_q[i] == held_line_q);
       free_slot[i] = (next_free_q == INDEX_BITS'(i)) && !entry_valid_q[i];
     end
   end
 
-  assign allocate = take && !(|match) && !bypass;
+  assign allocate = held_valid_q && !(|match) && !issue_held;
 
   // Both counts after the issue are ready before the compare ends, so the
   // late allocate only selects between them.
@@ -245,17 +296,17 @@ module esu_coalescer
     end
   end
 
-  // The free entry at the allocation pointer is written in every cycle, so
-  // the payload write does not wait for the compare.
+  // The free entry at the allocation pointer takes the held wake in every
+  // cycle, so the payload write does not wait for the compare.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (free_slot[i]) begin
-        entry_line_q[i] <= take_line;
+        entry_line_q[i] <= held_line_q;
       end
       if (match[i]) begin
-        entry_mask_q[i] <= entry_mask_q[i] | take_mask;
+        entry_mask_q[i] <= entry_mask_q[i] | held_mask_q;
       end else if (free_slot[i]) begin
-        entry_mask_q[i] <= take_mask;
+        entry_mask_q[i] <= held_mask_q;
       end
     end
   end

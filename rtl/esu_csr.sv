@@ -5,7 +5,7 @@
 module esu_csr
   import esu_pkg::*;
 #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 4
 ) (
   input  logic               clk,
   input  logic               reg_clk,
@@ -75,12 +75,17 @@ module esu_csr
   logic                     offer;
   logic                     read_turn;
   logic                     write_pair;
+  logic                     read_pick;
   logic                     write_accept;
   logic                     read_accept;
-  logic                     bvalid_next;
-  logic                     rvalid_next;
+  logic                     write_pending;
+  logic                     read_pending;
+  logic                     bvalid_held;
+  logic                     rvalid_held;
 
   logic [9:0]               write_word;
+  logic [31:0]              write_data;
+  logic [3:0]               write_strobe;
   logic [9:0]               read_word;
   logic                     write_mapped;
   logic                     read_mapped;
@@ -91,12 +96,14 @@ module esu_csr
   logic                     clear_counters;
   logic                     clear_error;
 
+  logic                     core_csr_reset_n;
   logic                     clear_counters_seen;
   logic                     clear_error_seen;
-  logic                     clear_counters_pulse;
   logic                     clear_error_pulse;
+  logic [NUM_COUNTERS-1:0]  counter_clear;
 
   logic [NUM_COUNTERS-1:0]  event_pulse;
+  logic [NUM_COUNTERS-1:0]  count_step;
   logic [31:0]              counter [NUM_COUNTERS];
 
   logic                     error_valid;
@@ -112,33 +119,50 @@ module esu_csr
   // AW and W are taken together, and one access is in flight at a time.
   // When a write and a read are both offered, they take turns.
   assign write_pair   = csr_awvalid & csr_wvalid;
-  assign write_accept = offer & write_pair & (!csr_arvalid | !read_turn);
-  assign read_accept  = offer & csr_arvalid & (!write_pair | read_turn);
+  assign read_pick    = csr_arvalid & (!write_pair | read_turn);
+  assign write_accept = offer & write_pair & !read_pick;
+  assign read_accept  = offer & read_pick;
 
-  assign csr_awready  = offer & csr_wvalid & (!csr_arvalid | !read_turn);
-  assign csr_wready   = offer & csr_awvalid & (!csr_arvalid | !read_turn);
+  assign csr_awready  = offer & csr_wvalid & !read_pick;
+  assign csr_wready   = offer & csr_awvalid & !read_pick;
   assign csr_arready  = offer & (!write_pair | read_turn);
 
-  assign bvalid_next  = write_accept | (csr_bvalid & !csr_bready);
-  assign rvalid_next  = read_accept | (csr_rvalid & !csr_rready);
+  // An accepted access is carried out on the next reg_clk edge, from
+  // registered address and data, and its response is then raised.
+  assign bvalid_held = csr_bvalid & !csr_bready;
+  assign rvalid_held = csr_rvalid & !csr_rready;
 
   always_ff @(posedge reg_clk) begin
     if (!csr_reset_n) begin
-      offer      <= 1'b0;
-      read_turn  <= 1'b0;
-      csr_bvalid <= 1'b0;
-      csr_rvalid <= 1'b0;
+      offer         <= 1'b0;
+      read_turn     <= 1'b0;
+      write_pending <= 1'b0;
+      read_pending  <= 1'b0;
+      csr_bvalid    <= 1'b0;
+      csr_rvalid    <= 1'b0;
     end else begin
-      offer      <= core_reset_n & !bvalid_next & !rvalid_next;
-      read_turn  <= write_accept | (read_turn & !read_accept);
-      csr_bvalid <= bvalid_next;
-      csr_rvalid <= rvalid_next;
+      offer         <= core_reset_n & !write_accept & !read_accept & !write_pending & !read_pending & !bvalid_held & !rvalid_held;
+      read_turn     <= write_accept | (read_turn & !read_accept);
+      write_pending <= write_accept;
+      read_pending  <= read_accept;
+      csr_bvalid    <= write_pending | bvalid_held;
+      csr_rvalid    <= read_pending | rvalid_held;
+    end
+  end
+
+  // ------------------------------------------------------------ request registers
+  // Address and data are taken in every cycle that offers, so no input
+  // reaches the register enables.
+  always_ff @(posedge reg_clk) begin
+    if (offer) begin
+      write_word   <= csr_awaddr[11:2];
+      write_data   <= csr_wdata;
+      write_strobe <= csr_wstrb;
+      read_word    <= csr_araddr[11:2];
     end
   end
 
   // ------------------------------------------------------------ address decode
-  assign write_word   = csr_awaddr[11:2];
-  assign read_word    = csr_araddr[11:2];
   assign write_mapped = (write_word <= WORD_SCRATCH) | ((write_word >= WORD_COUNTER_FIRST) & (write_word <= WORD_ERROR_INFO));
   assign read_mapped  = (read_word <= WORD_SCRATCH) | ((read_word >= WORD_COUNTER_FIRST) & (read_word <= WORD_ERROR_INFO));
 
@@ -146,7 +170,7 @@ module esu_csr
   always_ff @(posedge reg_clk) begin
     if (!csr_reset_n) begin
       csr_bresp <= RESP_OKAY;
-    end else if (write_accept) begin
+    end else if (write_pending) begin
       csr_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
     end
   end
@@ -161,19 +185,19 @@ module esu_csr
     end else begin
       clear_counters <= 1'b0;
       clear_error    <= 1'b0;
-      if (write_accept && write_word == WORD_CTRL && csr_wstrb[0]) begin
-        count_enable   <= csr_wdata[0];
-        clear_counters <= csr_wdata[1];
+      if (write_pending && write_word == WORD_CTRL && write_strobe[0]) begin
+        count_enable   <= write_data[0];
+        clear_counters <= write_data[1];
       end
-      if (write_accept && write_word == WORD_SCRATCH) begin
+      if (write_pending && write_word == WORD_SCRATCH) begin
         for (int byte_index = 0; byte_index < 4; byte_index++) begin
-          if (csr_wstrb[byte_index]) begin
-            scratch[8*byte_index +: 8] <= csr_wdata[8*byte_index +: 8];
+          if (write_strobe[byte_index]) begin
+            scratch[8*byte_index +: 8] <= write_data[8*byte_index +: 8];
           end
         end
       end
-      if (write_accept && write_word == WORD_ERROR_INFO && csr_wstrb[0]) begin
-        clear_error <= csr_wdata[0];
+      if (write_pending && write_word == WORD_ERROR_INFO && write_strobe[0]) begin
+        clear_error <= write_data[0];
       end
     end
   end
@@ -181,9 +205,14 @@ module esu_csr
   // ------------------------------------------------------------ clear pulses
   // A clear request stays high for one reg_clk period, which is two core
   // cycles. It is cut to one core cycle so that an error captured in the
-  // second cycle is not lost.
+  // second cycle is not lost. The register reset and the counter clear are
+  // registered again in the core domain before they fan out.
   always_ff @(posedge clk) begin
-    if (!csr_reset_n) begin
+    core_csr_reset_n <= csr_reset_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_csr_reset_n) begin
       clear_counters_seen <= 1'b0;
       clear_error_seen    <= 1'b0;
     end else begin
@@ -192,8 +221,11 @@ module esu_csr
     end
   end
 
-  assign clear_counters_pulse = clear_counters & !clear_counters_seen;
-  assign clear_error_pulse    = clear_error & !clear_error_seen;
+  assign clear_error_pulse = clear_error & !clear_error_seen;
+
+  always_ff @(posedge clk) begin
+    counter_clear <= {NUM_COUNTERS{!core_csr_reset_n | (clear_counters & !clear_counters_seen)}};
+  end
 
   // ------------------------------------------------------------ counters
   assign event_pulse[0] = atomic_ok;
@@ -205,12 +237,22 @@ module esu_csr
   assign event_pulse[6] = gpu_error;
   assign event_pulse[7] = mem_error;
 
+  // Events are registered once before they count, and each counter
+  // increments in two halves. The upper half steps when the lower one wraps,
+  // which keeps the carry chain to 16 bits.
+  always_ff @(posedge clk) begin
+    count_step <= {NUM_COUNTERS{count_enable}} & event_pulse;
+  end
+
   for (genvar index = 0; index < NUM_COUNTERS; index++) begin : g_counter
     always_ff @(posedge clk) begin
-      if (!csr_reset_n || clear_counters_pulse) begin
+      if (counter_clear[index]) begin
         counter[index] <= 32'd0;
-      end else if (count_enable && event_pulse[index]) begin
-        counter[index] <= counter[index] + 32'd1;
+      end else if (count_step[index]) begin
+        counter[index][15:0] <= counter[index][15:0] + 16'd1;
+        if (&counter[index][15:0]) begin
+          counter[index][31:16] <= counter[index][31:16] + 16'd1;
+        end
       end
     end
   end
@@ -220,7 +262,7 @@ module esu_csr
   assign error_event = gpu_error | mem_error;
 
   always_ff @(posedge clk) begin
-    if (!csr_reset_n) begin
+    if (!core_csr_reset_n) begin
       error_valid <= 1'b0;
     end else if (error_event && (!error_valid || clear_error_pulse)) begin
       error_valid <= 1'b1;
@@ -230,7 +272,7 @@ module esu_csr
   end
 
   always_ff @(posedge clk) begin
-    if (!csr_reset_n) begin
+    if (!core_csr_reset_n) begin
       error_source <= 1'b0;
       error_addr   <= '0;
       error_info   <= 8'd0;
@@ -275,7 +317,7 @@ module esu_csr
     if (!csr_reset_n) begin
       csr_rdata <= 32'd0;
       csr_rresp <= RESP_OKAY;
-    end else if (read_accept) begin
+    end else if (read_pending) begin
       csr_rdata <= read_value;
       csr_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
     end

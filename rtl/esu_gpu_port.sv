@@ -5,7 +5,7 @@
 module esu_gpu_port
   import esu_pkg::*;
 #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 4
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
@@ -83,10 +83,20 @@ module esu_gpu_port
   logic                        write_pair;
   logic                        write_accept;
   logic                        read_accept;
+  logic                        read_pick;
   logic                        accept;
 
   logic                        ingress_valid;
   logic                        ingress_write;
+  logic [7:0]                  write_id;
+  logic [ADDR_W-1:0]           write_addr;
+  logic [7:0]                  write_len;
+  logic [2:0]                  write_size;
+  logic [5:0]                  write_atop;
+  logic [7:0]                  read_id;
+  logic [ADDR_W-1:0]           read_addr;
+  logic [7:0]                  read_len;
+  logic [2:0]                  read_size;
   logic [7:0]                  ingress_id;
   logic [ADDR_W-1:0]           ingress_addr;
   logic [7:0]                  ingress_len;
@@ -97,15 +107,9 @@ module esu_gpu_port
   logic [3:0]                  ingress_tag;
   logic [BANK_BITS-1:0]        ingress_bank;
 
-  logic                        size_legal;
-  logic                        aligned;
-  logic                        plain_legal;
   logic                        atomic;
-  logic                        store_or_load;
   logic                        atomic_swap;
   logic                        atomic_compare;
-  logic                        atop_legal;
-  logic                        atomic_shape_legal;
   logic                        ingress_error;
   logic                        ingress_move;
   logic                        dispatch;
@@ -117,11 +121,23 @@ module esu_gpu_port
   logic [2:0]                  credit_next [NUM_BANKS];
   logic [NUM_BANKS-1:0]        credit_ok;
   logic [NUM_BANKS-1:0]        credit_ok_next;
+  logic [NUM_BANKS-1:0]        ok_if_sent;
+  logic [NUM_BANKS-1:0]        ok_if_kept;
+  logic [NUM_BANKS-1:0]        sent;
 
   logic                        ingress_valid_next;
-  logic [BANK_BITS-1:0]        ingress_bank_next;
+  logic                        ingress_stays;
+  logic                        drain_stays;
+  logic [BANK_BITS-1:0]        write_bank;
+  logic [BANK_BITS-1:0]        read_bank;
+  logic                        offer_if_write;
+  logic                        offer_if_read;
+  logic                        offer_if_idle;
   logic [4:0]                  count;
-  logic [4:0]                  count_next;
+  logic [4:0]                  count_down;
+  logic [4:0]                  count_up;
+  logic                        room_if_accept;
+  logic                        room_if_idle;
   logic [3:0]                  alloc_ptr;
   logic [3:0]                  head_ptr;
 
@@ -140,6 +156,7 @@ module esu_gpu_port
   logic                        output_free;
   logic                        load;
   logic                        retire;
+  logic [3:0]                  present_ptr;
   logic [7:0]                  beats_left;
   logic [7:0]                  response_id;
   logic                        response_error;
@@ -157,9 +174,10 @@ module esu_gpu_port
   // AW and the first W beat are taken together, so the ready of each channel
   // follows the valid of the other. These are the only input-to-output paths.
   assign write_pair   = gpu_awvalid & gpu_wvalid;
-  assign write_accept = offer & write_pair & (!gpu_arvalid | !read_turn);
-  assign read_accept  = offer & gpu_arvalid & (!write_pair | read_turn);
-  assign accept       = write_accept | read_accept;
+  assign read_pick    = gpu_arvalid & (!write_pair | read_turn);
+  assign write_accept = offer & write_pair & !read_pick;
+  assign read_accept  = offer & read_pick;
+  assign accept       = offer & (write_pair | gpu_arvalid);
 
   assign gpu_awready  = offer & gpu_wvalid & (!gpu_arvalid | !read_turn);
   assign gpu_wready   = drain | (offer & gpu_awvalid & (!gpu_arvalid | !read_turn));
@@ -178,8 +196,9 @@ module esu_gpu_port
   // ------------------------------------------------------------ burst drain
   // An erroneous write of more than one beat keeps wready high until its
   // remaining awlen beats are taken. Nothing else is accepted meanwhile.
-  assign drain_last = drain & gpu_wvalid & (drain_count == 8'd1);
-  assign drain_next = (write_accept & (gpu_awlen != 8'd0)) | (drain & !drain_last);
+  assign drain_last  = drain & gpu_wvalid & (drain_count == 8'd1);
+  assign drain_stays = drain & !drain_last;
+  assign drain_next  = (write_accept & (gpu_awlen != 8'd0)) | drain_stays;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -189,8 +208,10 @@ module esu_gpu_port
     end
   end
 
+  // The port offers only while no drain runs, so the length can be taken in
+  // every offered cycle.
   always_ff @(posedge clk) begin
-    if (write_accept) begin
+    if (offer) begin
       drain_count <= gpu_awlen;
     end else if (drain && gpu_wvalid) begin
       drain_count <= drain_count - 8'd1;
@@ -206,50 +227,71 @@ module esu_gpu_port
     end
   end
 
+  // Both channels are taken in every cycle that offers, because the register
+  // is then empty or its request leaves at this edge. The registered channel
+  // choice selects between them, so no valid reaches a wide enable or select.
   always_ff @(posedge clk) begin
-    if (write_accept) begin
-      ingress_write <= 1'b1;
-      ingress_id    <= gpu_awid;
-      ingress_addr  <= gpu_awaddr;
-      ingress_len   <= gpu_awlen;
-      ingress_size  <= gpu_awsize;
-      ingress_atop  <= gpu_awatop;
+    if (offer) begin
+      ingress_write <= !read_pick;
+      write_id      <= gpu_awid;
+      write_addr    <= gpu_awaddr;
+      write_len     <= gpu_awlen;
+      write_size    <= gpu_awsize;
+      write_atop    <= gpu_awatop;
       ingress_data  <= gpu_wdata;
       ingress_strb  <= gpu_wstrb;
-      ingress_tag   <= alloc_ptr;
-    end else if (read_accept) begin
-      ingress_write <= 1'b0;
-      ingress_id    <= gpu_arid;
-      ingress_addr  <= gpu_araddr;
-      ingress_len   <= gpu_arlen;
-      ingress_size  <= gpu_arsize;
-      ingress_atop  <= 6'd0;
+      read_id       <= gpu_arid;
+      read_addr     <= gpu_araddr;
+      read_len      <= gpu_arlen;
+      read_size     <= gpu_arsize;
       ingress_tag   <= alloc_ptr;
     end
   end
 
-  assign ingress_bank = ingress_addr[6 +: BANK_BITS];
+  assign ingress_id   = ingress_write ? write_id : read_id;
+  assign ingress_addr = ingress_write ? write_addr : read_addr;
+  assign ingress_len  = ingress_write ? write_len : read_len;
+  assign ingress_size = ingress_write ? write_size : read_size;
+  assign ingress_atop = ingress_write ? write_atop : 6'd0;
+
+  assign atomic         = ingress_atop != 6'd0;
+  assign atomic_swap    = ingress_atop == 6'b110000;
+  assign atomic_compare = ingress_atop == 6'b110001;
 
   // ------------------------------------------------------------ request checks
-  assign size_legal = ingress_size <= 3'd4;
-
-  always_comb begin
+  // The checks run on the port inputs of both channels, so that the ingress
+  // register holds the verdict and the bank of its request.
+  function automatic logic request_error(input logic [7:0] len, input logic [2:0] size,
+                                         input logic [3:0] low_addr, input logic [5:0] atop);
+    logic aligned;
+    logic plain_legal;
+    logic store_or_load;
+    logic swap;
+    logic compare;
+    logic atop_legal;
+    logic shape_legal;
     aligned = 1'b1;
     for (int bit_index = 0; bit_index < 4; bit_index++) begin
-      if (ingress_size > 3'(bit_index)) begin
-        aligned = aligned & !ingress_addr[bit_index];
+      if (size > 3'(bit_index)) begin
+        aligned = aligned & !low_addr[bit_index];
       end
     end
-  end
+    plain_legal   = (len == 8'd0) & (size <= 3'd4) & aligned;
+    store_or_load = atop[5] ^ atop[4];
+    swap          = atop == 6'b110000;
+    compare       = atop == 6'b110001;
+    atop_legal    = (store_or_load & !atop[3] & (atop[2:0] != 3'b010)) | swap | compare;
+    shape_legal   = (len == 8'd0) & (low_addr[2:0] == 3'd0) & (size == (compare ? 3'd4 : 3'd3));
+    return (atop != 6'd0) ? !(atop_legal & shape_legal) : !plain_legal;
+  endfunction
 
-  assign plain_legal        = (ingress_len == 8'd0) & size_legal & aligned;
-  assign atomic             = ingress_atop != 6'd0;
-  assign store_or_load      = ingress_atop[5] ^ ingress_atop[4];
-  assign atomic_swap        = ingress_atop == 6'b110000;
-  assign atomic_compare     = ingress_atop == 6'b110001;
-  assign atop_legal         = (store_or_load & !ingress_atop[3] & (ingress_atop[2:0] != 3'b010)) | atomic_swap | atomic_compare;
-  assign atomic_shape_legal = (ingress_len == 8'd0) & (ingress_addr[2:0] == 3'd0) & (ingress_size == (atomic_compare ? 3'd4 : 3'd3));
-  assign ingress_error      = atomic ? !(atop_legal & atomic_shape_legal) : !plain_legal;
+  always_ff @(posedge clk) begin
+    if (offer) begin
+      ingress_error <= read_pick ? request_error(gpu_arlen, gpu_arsize, gpu_araddr[3:0], 6'd0)
+                                 : request_error(gpu_awlen, gpu_awsize, gpu_awaddr[3:0], gpu_awatop);
+      ingress_bank  <= read_pick ? read_bank : write_bank;
+    end
+  end
 
   // ------------------------------------------------------------ opcode
   always_comb begin
@@ -305,8 +347,12 @@ module esu_gpu_port
       end
     end
 
+    // Whether a credit is left after this cycle, prepared for both cases
+    assign sent[bank]           = dispatch & (ingress_bank == BANK_BITS'(bank));
+    assign ok_if_sent[bank]     = (credit[bank] > 3'd1) | req_credit[bank];
+    assign ok_if_kept[bank]     = (credit[bank] != 3'd0) | req_credit[bank];
     assign credit_ok[bank]      = credit[bank] != 3'd0;
-    assign credit_ok_next[bank] = credit_next[bank] != 3'd0;
+    assign credit_ok_next[bank] = sent[bank] ? ok_if_sent[bank] : ok_if_kept[bank];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -320,23 +366,32 @@ module esu_gpu_port
   // ------------------------------------------------------------ offer
   // The next cycle may accept only if the ingress register will then be free
   // or certain to pass its request on, that is when its bank has a credit.
-  assign ingress_valid_next = accept | (ingress_valid & !ingress_move);
-  assign count_next         = count + 5'(accept) - 5'(retire);
+  // The three outcomes are prepared from registers, and the valids only
+  // choose among them.
+  assign ingress_valid_next = accept | ingress_stays;
+  assign ingress_stays      = ingress_valid & !ingress_move;
+  assign count_down         = count - 5'd1;
+  assign count_up           = count + 5'd1;
+  assign room_if_accept     = retire | (count < 5'(QUEUE_DEPTH - 1));
+  assign room_if_idle       = retire | (count != 5'(QUEUE_DEPTH));
+  assign write_bank         = gpu_awaddr[6 +: BANK_BITS];
+  assign read_bank          = gpu_araddr[6 +: BANK_BITS];
 
-  always_comb begin
-    ingress_bank_next = ingress_bank;
-    if (write_accept) begin
-      ingress_bank_next = gpu_awaddr[6 +: BANK_BITS];
-    end else if (read_accept) begin
-      ingress_bank_next = gpu_araddr[6 +: BANK_BITS];
-    end
-  end
+  assign offer_if_write = room_if_accept & (gpu_awlen == 8'd0) & credit_ok_next[write_bank];
+  assign offer_if_read  = room_if_accept & credit_ok_next[read_bank];
+  assign offer_if_idle  = room_if_idle & !drain_stays & (!ingress_stays | ok_if_kept[ingress_bank]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offer <= 1'b0;
+    end else if (sweep_seen) begin
+      offer <= 1'b0;
+    end else if (write_accept) begin
+      offer <= offer_if_write;
+    end else if (read_accept) begin
+      offer <= offer_if_read;
     end else begin
-      offer <= !sweep_seen & !drain_next & (count_next != 5'(QUEUE_DEPTH)) & (!ingress_valid_next | credit_ok_next[ingress_bank_next]);
+      offer <= offer_if_idle;
     end
   end
 
@@ -366,7 +421,7 @@ module esu_gpu_port
       alloc_ptr <= 4'd0;
       head_ptr  <= 4'd0;
     end else begin
-      count     <= count_next;
+      count     <= accept ? (retire ? count : count_up) : (retire ? count_down : count);
       alloc_ptr <= alloc_ptr + 4'(accept);
       head_ptr  <= head_ptr + 4'(load);
     end
@@ -456,12 +511,23 @@ module esu_gpu_port
   always_ff @(posedge clk) begin
     if (load) begin
       response_id <= entry_id[head_ptr];
-      gpu_rdata   <= entry_error[head_ptr] ? '0 : entry_data[head_ptr];
       beats_left  <= entry_beats[head_ptr];
     end else if (gpu_rvalid && gpu_rready) begin
       beats_left  <= beats_left - 8'd1;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      present_ptr <= 4'd0;
+    end else if (load) begin
+      present_ptr <= head_ptr;
+    end
+  end
+
+  // The presented entry drives rdata directly. It cannot be written again
+  // before it retires, because it still counts as outstanding.
+  assign gpu_rdata = response_error ? '0 : entry_data[present_ptr];
 
   assign gpu_bid   = response_id;
   assign gpu_rid   = response_id;

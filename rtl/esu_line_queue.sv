@@ -17,6 +17,10 @@ module esu_line_queue #(
   logic [WIDTH-1:0] entries [2];
   logic             head;
   logic             tail;
+  logic [1:0]       count_next;
+  logic             full;
+
+  assign count_next = count + 2'(push) - 2'(pop);
 
   // ------------------------------------------------------------ pointers
   always_ff @(posedge clk) begin
@@ -24,6 +28,7 @@ module esu_line_queue #(
       head  <= 1'b0;
       tail  <= 1'b0;
       count <= 2'd0;
+      full  <= 1'b0;
     end else begin
       if (push) begin
         tail <= ~tail;
@@ -31,13 +36,16 @@ module esu_line_queue #(
       if (pop) begin
         head <= ~head;
       end
-      count <= count + 2'(push) - 2'(pop);
+      count <= count_next;
+      full  <= count_next == 2'd2;
     end
   end
 
   // ------------------------------------------------------------ storage
+  // The free place at the tail is loaded on every cycle, so the push stays
+  // out of the wide enable.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (!full) begin
       entries[tail] <= push_data;
     end
   end

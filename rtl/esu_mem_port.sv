@@ -5,7 +5,7 @@
 module esu_mem_port
   import esu_pkg::*;
 #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 4
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

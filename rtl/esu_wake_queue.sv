@@ -26,12 +26,16 @@ module esu_wake_queue #(
   logic                 send;
   logic                 bypass;
   logic                 store;
+  logic [COUNT_W-1:0]   count_next;
+  logic                 empty;
+  logic                 full;
 
   // A wake that finds the queue empty goes straight to the output register, so
   // it leaves at the edge that decides it.
-  assign send   = (count != '0) && (credits != 2'd0);
-  assign bypass = push && (count == '0) && (credits != 2'd0);
-  assign store  = push && !bypass;
+  assign send       = !empty && (credits != 2'd0);
+  assign bypass     = push && empty && (credits != 2'd0);
+  assign store      = push && !bypass;
+  assign count_next = count + COUNT_W'(store) - COUNT_W'(send);
 
   // ------------------------------------------------------------ pointers and credits
   always_ff @(posedge clk) begin
@@ -39,6 +43,8 @@ module esu_wake_queue #(
       head      <= '0;
       tail      <= '0;
       count     <= '0;
+      empty     <= 1'b1;
+      full      <= 1'b0;
       credits   <= 2'd2;
       out_valid <= 1'b0;
     end else begin
@@ -48,22 +54,24 @@ module esu_wake_queue #(
       if (send) begin
         head <= (head == POINTER_W'(DEPTH - 1)) ? '0 : head + POINTER_W'(1);
       end
-      count     <= count + COUNT_W'(store) - COUNT_W'(send);
+      count     <= count_next;
+      empty     <= count_next == '0;
+      full      <= count_next == COUNT_W'(DEPTH);
       credits   <= credits + 2'(credit) - 2'(send | bypass);
       out_valid <= send | bypass;
     end
   end
 
   // ------------------------------------------------------------ storage
+  // The free place at the tail and the output register are loaded on every
+  // cycle, not only on a push, to keep the late push out of their enables.
+  // out_data is read only with out_valid. empty and full are decoded from the
+  // next count, so the wide selects start at a register.
   always_ff @(posedge clk) begin
-    if (store) begin
+    if (!full) begin
       entries[tail] <= push_data;
     end
-    if (send) begin
-      out_data <= entries[head];
-    end else if (bypass) begin
-      out_data <= push_data;
-    end
+    out_data <= empty ? push_data : entries[head];
   end
 
 endmodule

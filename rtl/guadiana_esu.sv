@@ -5,7 +5,7 @@
 module guadiana_esu
   import esu_pkg::*;
 #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 4
 ) (
   // ------------------------------------------------------------ clock, reset, test
   input  logic          clk,
@@ -141,11 +141,11 @@ module guadiana_esu
   logic [3:0]              wreq_core;
   cond_e                   wreq_cond;
   logic [WORD_W-1:0]       wreq_threshold;
-  logic [1:0]              wreq_tag;
+  logic [3:0]              wreq_tag;
   logic                    wreq_probe;
   logic [NUM_BANKS-1:0]    wreq_credit;
   logic [NUM_BANKS-1:0]    wans_valid;
-  logic [1:0]              wans_tag       [NUM_BANKS];
+  logic [3:0]              wans_tag       [NUM_BANKS];
   logic [WORD_W-1:0]       wans_value     [NUM_BANKS];
   logic [NUM_BANKS-1:0]    wans_met;
 
