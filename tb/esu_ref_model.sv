@@ -22,6 +22,23 @@ package esu_tb_pkg;
     bit [15:0]  strb;
   } gpu_request_t;
 
+  // ------------------------------------------------------------ sizes
+  localparam int NUM_BANKS        = 4;
+  localparam int BANK_BITS        = $clog2(NUM_BANKS);
+  localparam int SET_BITS         = 6;
+  localparam int WAYS             = 4;
+  localparam int CACHE_LINES      = NUM_BANKS * (1 << SET_BITS) * WAYS;
+  localparam int WAIT_OUTSTANDING = 16;
+
+  function automatic int bank_of(bit [47:0] addr);
+    return int'(addr[6 +: BANK_BITS]);
+  endfunction
+
+  // bank and set of a line, the key of one set of ways
+  function automatic int set_key(bit [41:0] line);
+    return int'(line[0 +: BANK_BITS + SET_BITS]);
+  endfunction
+
   // ------------------------------------------------------------ encodings
   localparam int OP_ADD     = 0;
   localparam int OP_CLR     = 1;
@@ -120,8 +137,8 @@ package esu_tb_pkg;
   class esu_ref_model;
     line_data_t  memory[line_addr_t];
     line_record  lines[line_addr_t];
-    bit          crowded[bit [8:0]];
-    bit          evicting[bit [8:0]];
+    bit          crowded[int];
+    bit          evicting[int];
     gpu_expect   gpu_queue[$];
     wait_record  wait_queue[$];
     wait_record  pending[$];
@@ -427,7 +444,7 @@ package esu_tb_pkg;
               (pending[i].word != record.word || pending[i].cond != record.cond ||
                pending[i].threshold != record.threshold))
             line.mixed = 1;
-          if (pending[i].line[8:0] == record.line[8:0]) begin
+          if (set_key(pending[i].line) == set_key(record.line)) begin
             bit known;
             known = pending[i].line == record.line;
             foreach (seen[j])
@@ -438,7 +455,7 @@ package esu_tb_pkg;
           end
         end
       if (seen.size() >= 3)
-        crowded[record.line[8:0]] = 1;
+        crowded[set_key(record.line)] = 1;
       wait_queue.push_back(record);
       if (record.cond < 6) begin
         pending.push_back(record);
@@ -528,8 +545,8 @@ package esu_tb_pkg;
     // A fill in a set whose ways may all hold waiters can evict one of them
     // with a spurious wake.
     function void note_fill(line_addr_t line);
-      if (crowded.exists(line[8:0]))
-        evicting[line[8:0]] = 1;
+      if (crowded.exists(set_key(line)))
+        evicting[set_key(line)] = 1;
     endfunction
 
     // A wake with no write that meets the condition is allowed only where
@@ -544,7 +561,7 @@ package esu_tb_pkg;
           justified = 1;
       if (!justified) begin
         spurious_wakes++;
-        if (!line.mixed && !evicting.exists(record.line[8:0]))
+        if (!line.mixed && !evicting.exists(set_key(record.line)))
           fail($sformatf("spurious wake of core %0d on line %h: registered at version %0d, stash data version %0d, no write met condition %0d threshold %h",
                          record.core, record.line, record.k_min, data_version, record.cond, record.threshold));
       end

@@ -143,7 +143,7 @@ module esu_tb_memory
   // ------------------------------------------------------------ manager checks
   function void check_request(string channel, bit [2:0] id, bit [47:0] addr, bit [7:0] len,
                               bit [2:0] size, bit [1:0] burst);
-    if (len !== 8'd1 || size !== 3'd5 || burst !== 2'd1 || addr[5:0] !== 6'd0 || id !== addr[8:6])
+    if (len !== 8'd1 || size !== 3'd5 || burst !== 2'd1 || addr[5:0] !== 6'd0 || id !== 3'(bank_of(addr)))
       fail($sformatf("%s id %0d addr %h len %0d size %0d burst %0d is not one aligned line of two beats from its bank",
                      channel, id, addr, len, size, burst));
   endfunction

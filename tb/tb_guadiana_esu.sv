@@ -140,7 +140,7 @@ module tb_guadiana_esu;
   localparam bit [11:0] REG_ERROR_INFO   = 12'h048;
 
   localparam bit [31:0] ID_VALUE     = 32'h4553_0100;
-  localparam bit [31:0] CONFIG_VALUE = {12'b0, 4'd7, 3'b0, 5'd16, 4'b0, 4'd8};
+  localparam bit [31:0] CONFIG_VALUE = {12'b0, 4'd7, 3'b0, 5'd16, 4'b0, 4'(NUM_BANKS)};
 
   // ------------------------------------------------------------ bench state
   esu_ref_model model;
@@ -190,6 +190,9 @@ module tb_guadiana_esu;
   int           answer_first_cycle = 0;
   int           last_answer_latency = 0;
   bit           answer_open = 0;
+  int           wait_accepts = 0;
+  bit           log_accepts = 0;
+  int           accept_log[$];
 
   // stash sink
   int           stash_count = 0;
@@ -485,8 +488,12 @@ module tb_guadiana_esu;
       registration_busy = 0;
       if (first_wait_accept < 0)
         first_wait_accept = cycle;
-      if (model.wait_queue.size() > 4)
-        fail($sformatf("wait port took a fifth registration (%0d outstanding)", model.wait_queue.size()));
+      wait_accepts++;
+      if (log_accepts)
+        accept_log.push_back(cycle);
+      if (model.wait_queue.size() > WAIT_OUTSTANDING)
+        fail($sformatf("wait port took registration %0d while %0d were unanswered, limit %0d",
+                       model.wait_queue.size(), model.wait_queue.size() - 1, WAIT_OUTSTANDING));
     end
 
     // next requests
@@ -586,7 +593,7 @@ module tb_guadiana_esu;
 
   // ------------------------------------------------------------ request helpers
   function automatic bit [47:0] line_address(int bank, int set, int tag);
-    return {33'(tag), 6'(set), 3'(bank), 6'd0};
+    return (48'(tag) << (6 + BANK_BITS + SET_BITS)) | (48'(set) << (6 + BANK_BITS)) | (48'(bank) << 6);
   endfunction
 
   function automatic void push_write(bit [47:0] addr, bit [5:0] atop, bit [2:0] size, bit [127:0] data,
@@ -875,7 +882,7 @@ module tb_guadiana_esu;
     int bank;
     int set;
     int tag;
-    bank = random.below(8);
+    bank = random.below(NUM_BANKS);
     set = 50 + random.below(traffic_sets);
     tag = traffic_tag_base + random.below(traffic_tags);
     return line_address(bank, set, tag) | 48'(random.below(traffic_words) * 8);
@@ -992,8 +999,9 @@ module tb_guadiana_esu;
 
   // ------------------------------------------------------------ run: workload
   task automatic test_workload();
-    localparam int LINES = 2048;
+    localparam int LINES  = CACHE_LINES;
     localparam int WINDOW = 4000;
+    localparam int LEAD   = 24;
     bit [47:0] signal[LINES];
     int        prefill;
     int        registered;
@@ -1001,62 +1009,71 @@ module tb_guadiana_esu;
     int        window_start;
     int        atomics_start;
     int        stashes_start;
+    int        waits_start;
     int        atomics_window;
     int        stashes_window;
+    int        waits_window;
+    int        atomics_rate;
+    int        stashes_rate;
+    int        waits_rate;
     int        waited;
     real       start_ns;
 
-    $display("CHECK  workload: one atomic and one stash a cycle, 2048 lines over 8 banks, %0d cycles measured", WINDOW);
+    $display("CHECK  workload: one atomic, one registration and one stash a cycle, %0d lines over %0d banks, %0d cycles measured",
+             LINES, NUM_BANKS, WINDOW);
     for (int i = 0; i < LINES; i++)
-      signal[i] = line_address(i % 8, (i / 8) % 64, 'h0100 + i / 512) | 48'((i / 8) % 8 * 8);
+      signal[i] = line_address(i % NUM_BANKS, (i / NUM_BANKS) % 64, 'h0100 + i / (NUM_BANKS * 64)) |
+                  48'((i / NUM_BANKS) % 8 * 8);
 
-    // fill every way, then register one wait on each line
+    // fill every way of every set
     prefill = 0;
-    registered = 0;
     waited = 0;
-    while (registered < LINES && waited < 30000) begin
+    while (prefill < LINES && waited < 20000) begin
       @(tick);
       waited++;
-      if (prefill < LINES && read_queue.size() < 2) begin
+      while (prefill < LINES && read_queue.size() < 2) begin
         push_beat_read(signal[prefill]);
         prefill++;
       end
-      while (registered < model.retired_requests && registered < LINES && registration_queue.size() < 2) begin
-        push_registration(registered % 16, signal[registered], COND_NE, model.word_value(signal[registered]));
-        registered++;
-      end
     end
+    if (prefill < LINES)
+      fail($sformatf("workload warm-up: %0d of %0d lines read in %0d cycles", prefill, LINES, waited));
     wait_gpu_idle();
     $display("INFO   warm-up done at cycle %0d, %0d fills", cycle, memory.reads_seen);
 
-    // one atomic a cycle; registrations follow the wakes around the ring
+    // Each registration goes LEAD lines ahead of the atomic on its line, so
+    // every atomic meets a wait stored a little earlier and wakes it.
     atomics = 0;
+    registered = 0;
     window_start = -1;
     atomics_start = 0;
     stashes_start = 0;
+    waits_start = 0;
     start_ns = 0;
     forever begin
       @(tick);
-      while (write_queue.size() < 2) begin
-        push_atomic(OP_ADD, signal[atomics % LINES], 64'd1);
-        atomics++;
-      end
-      while (registration_queue.size() < 2 && registered - LINES < model.retired_atomics &&
+      while (registration_queue.size() < 2 && registered < atomics + LEAD &&
              !model.line_waiting(signal[registered % LINES][47:6])) begin
         push_registration(registered % 16, signal[registered % LINES], COND_NE,
                           model.word_value(signal[registered % LINES]));
         registered++;
       end
+      while (registered >= LEAD && write_queue.size() < 2) begin
+        push_atomic(OP_ADD, signal[atomics % LINES], 64'd1);
+        atomics++;
+      end
       if (window_start < 0 && atomic_accepts > 0)
-        window_start = cycle + 40;
+        window_start = cycle + 100;
       if (cycle == window_start) begin
         atomics_start = atomic_accepts;
         stashes_start = stash_count;
+        waits_start = wait_accepts;
         start_ns = $realtime;
       end
       if (window_start > 0 && cycle == window_start + WINDOW) begin
         atomics_window = atomic_accepts - atomics_start;
         stashes_window = stash_count - stashes_start;
+        waits_window = wait_accepts - waits_start;
         break;
       end
     end
@@ -1065,10 +1082,20 @@ module tb_guadiana_esu;
     write_queue.delete();
     drain("workload");
 
-    $display("FIGURE atomics_per_kcycle %0d", atomics_window * 1000 / WINDOW);
-    $display("FIGURE stashes_per_kcycle %0d", stashes_window * 1000 / WINDOW);
-    $display("INFO   window of %0d cycles: %0d atomics accepted, %0d stashes taken, %0d registrations",
-             WINDOW, atomics_window, stashes_window, registered);
+    atomics_rate = atomics_window * 1000 / WINDOW;
+    stashes_rate = stashes_window * 1000 / WINDOW;
+    waits_rate = waits_window * 1000 / WINDOW;
+    $display("FIGURE atomics_per_kcycle %0d", atomics_rate);
+    $display("FIGURE stashes_per_kcycle %0d", stashes_rate);
+    $display("FIGURE registrations_per_kcycle %0d", waits_rate);
+    $display("INFO   window of %0d cycles: %0d atomics accepted, %0d stashes taken, %0d registrations accepted",
+             WINDOW, atomics_window, stashes_window, waits_window);
+    if (atomics_rate < 1000)
+      fail($sformatf("%0d atomics accepted per 1000 cycles, one a cycle required", atomics_rate));
+    if (stashes_rate < 1000)
+      fail($sformatf("%0d stashes taken per 1000 cycles, one a cycle required", stashes_rate));
+    if (waits_rate < 1000)
+      fail($sformatf("%0d registrations accepted per 1000 cycles, one a cycle required", waits_rate));
 
     csr_expect(REG_ATOMIC_COUNT, model.atomics_ok, "workload atomics counted");
     csr_expect(REG_ACCESS_COUNT, model.accesses_ok, "workload accesses counted");
@@ -1093,7 +1120,7 @@ module tb_guadiana_esu;
     atomic_worst = 0;
     stash_worst = 0;
     answer_worst = 0;
-    for (int bank = 0; bank < 8; bank++) begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
       signal = line_address(bank, 3, 'h0200) | 48'(bank * 8);
       push_beat_read(signal);
       drain("latency warm-up");
@@ -1310,7 +1337,7 @@ module tb_guadiana_esu;
 
     $display("CHECK  evict: dirty victims, hits during eviction, memory after writeback, waiters in every way, stash of an evicted line");
     for (int i = 0; i < 4; i++)
-      lines_a[i] = line_address(5, 12, 'h0500 + i);
+      lines_a[i] = line_address(1, 12, 'h0500 + i);
 
     // dirty lines, then misses in the same set with hits on the victims
     for (int i = 0; i < 4; i++) begin
@@ -1318,21 +1345,21 @@ module tb_guadiana_esu;
       push_plain_write(lines_a[i] | 48'd48, 4, {random.next64(), random.next64()}, 16'hFFFF);
     end
     wait_gpu_idle();
-    push_read(line_address(5, 12, 'h0504));
+    push_read(line_address(1, 12, 'h0504));
     push_atomic(OP_ADD, lines_a[0], 64'd16, 1);
     push_atomic(OP_SET, lines_a[1] | 48'd8, 64'hF0, 1);
-    push_read(line_address(5, 12, 'h0505));
+    push_read(line_address(1, 12, 'h0505));
     push_atomic(OP_SWAP, lines_a[2] | 48'd16, 64'h1234, 1);
     push_atomic(OP_ADD, lines_a[3] | 48'd24, 64'd3);
-    push_read(line_address(5, 12, 'h0506));
-    push_read(line_address(5, 12, 'h0507));
+    push_read(line_address(1, 12, 'h0506));
+    push_read(line_address(1, 12, 'h0507));
     for (int i = 0; i < 4; i++)
       push_atomic(OP_ADD, lines_a[i] | 48'(i * 8), 64'd1, 1);
     wait_gpu_idle();
 
     // eight clean misses turn the set over twice
     for (int i = 0; i < 8; i++)
-      push_read(line_address(5, 12, 'h0508 + i));
+      push_read(line_address(1, 12, 'h0508 + i));
     drain("evict set turnover");
     for (int i = 0; i < 4; i++)
       if (model.memory_read(lines_a[i][47:6]) !== model.line_value(lines_a[i][47:6]))
@@ -1345,7 +1372,7 @@ module tb_guadiana_esu;
 
     // every way of a set holds a waiter, then a fifth line misses
     for (int i = 0; i < 5; i++)
-      lines_w[i] = line_address(5, 13, 'h0520 + i) | 48'(i * 8);
+      lines_w[i] = line_address(1, 13, 'h0520 + i) | 48'(i * 8);
     for (int i = 0; i < 4; i++)
       push_beat_read(lines_w[i]);
     drain("evict waiters warm-up");
@@ -1366,9 +1393,9 @@ module tb_guadiana_esu;
       fail($sformatf("four waiters in one set gave %0d stashes, expected 4", stash_count - stash_base));
 
     // a pending stash whose line is evicted before the line read issues
-    target = line_address(6, 20, 'h0540) | 48'd16;
+    target = line_address(2, 20, 'h0540) | 48'd16;
     for (int i = 0; i < 7; i++)
-      egress[i] = line_address(i, 30, 'h0540);
+      egress[i] = line_address(i % NUM_BANKS, 30 + i / NUM_BANKS, 'h0540);
     push_beat_read(target);
     foreach (egress[i])
       push_beat_read(egress[i]);
@@ -1389,7 +1416,7 @@ module tb_guadiana_esu;
     push_atomic(OP_SWAP, target, 64'h0BAD_CAFE_0000_0001, 1);
     wait_gpu_idle();
     for (int i = 0; i < 8; i++)
-      push_read(line_address(6, 20, 'h0541 + i));
+      push_read(line_address(2, 20, 'h0541 + i));
     wait_gpu_idle();
     wait_cycles(40);
     if (model.memory_read(target[47:6]) !== model.line_value(target[47:6]))
@@ -1413,6 +1440,7 @@ module tb_guadiana_esu;
     bit [47:0] merged[4];
     bit [47:0] flood[32];
     bit [47:0] extra[48];
+    bit [47:0] burst[16];
     bit [31:0] wakes_before;
     bit [31:0] stashes_before;
     bit [31:0] wakes_after;
@@ -1420,13 +1448,13 @@ module tb_guadiana_esu;
     bit [31:0] status;
     int        stash_base;
 
-    $display("CHECK  backpressure: stash_ready low with 7 slots and 16 entries full, merges, release");
+    $display("CHECK  backpressure: stash_ready low with 7 slots and 16 entries full, merges, release, 16 registrations back to back");
     for (int i = 0; i < 7; i++)
-      egress[i] = line_address(i, 40, 'h0600);
+      egress[i] = line_address(i % NUM_BANKS, 36 + i / NUM_BANKS, 'h0600);
     for (int i = 0; i < 4; i++)
       merged[i] = line_address(i, 41, 'h0600) | 48'd8;
     for (int i = 0; i < 32; i++)
-      flood[i] = line_address(i % 8, 42 + i / 8, 'h0600) | 48'd16;
+      flood[i] = line_address(i % NUM_BANKS, 42 + i / NUM_BANKS, 'h0600) | 48'd16;
     foreach (egress[i])
       push_beat_read(egress[i]);
     foreach (merged[i])
@@ -1497,7 +1525,7 @@ module tb_guadiana_esu;
     answer_ready_percent = 60;
     response_ready_percent = 70;
     for (int i = 0; i < 48; i++)
-      extra[i] = line_address(i % 8, 43 + i / 8, 'h0600) | 48'd24;
+      extra[i] = line_address(i % NUM_BANKS, 43 + i / NUM_BANKS, 'h0600) | 48'd24;
     foreach (extra[i])
       push_registration(i % 16, extra[i], COND_NE, model.word_value(extra[i]));
     wait_gpu_idle();
@@ -1507,7 +1535,57 @@ module tb_guadiana_esu;
     stash_ready_percent = 100;
     answer_ready_percent = 100;
     response_ready_percent = 100;
+
+    // sixteen registrations back to back with answers taken at once
+    for (int i = 0; i < 16; i++)
+      burst[i] = line_address(i % NUM_BANKS, 56 + i / NUM_BANKS, 'h0610) | 48'd32;
+    foreach (burst[i])
+      push_beat_read(burst[i]);
+    drain("backpressure burst warm-up");
+    accept_log.delete();
+    log_accepts = 1;
+    foreach (burst[i])
+      push_registration(i, burst[i], COND_NE, model.word_value(burst[i]));
+    wait_gpu_idle();
+    check_back_to_back("answers taken at once", 16);
+    stash_base = stash_count;
+    foreach (burst[i])
+      push_atomic(OP_ADD, burst[i], 64'd1);
+    drain("backpressure burst");
+    if (stash_count - stash_base != 16)
+      fail($sformatf("sixteen waits on sixteen lines gave %0d stashes", stash_count - stash_base));
+
+    // answers held back: all sixteen credits are taken, then the port stops
+    accept_log.delete();
+    answer_ready_percent = 0;
+    for (int i = 0; i < 20; i++)
+      push_registration(i % 16, burst[i % 16], COND_EQ, model.word_value(burst[i % 16]));
+    wait_cycles(60);
+    $display("INFO   %0d registrations accepted with answers held back", accept_log.size());
+    check_back_to_back("answers held back", 16);
+    if (accept_log.size() != WAIT_OUTSTANDING)
+      fail($sformatf("%0d registrations accepted with no answer taken, expected %0d", accept_log.size(),
+                     WAIT_OUTSTANDING));
+    answer_ready_percent = 100;
+    wait_gpu_idle();
+    log_accepts = 0;
+    if (accept_log.size() != 20)
+      fail($sformatf("%0d of 20 registrations accepted after the answers were released", accept_log.size()));
+    drain("backpressure held answers");
   endtask
+
+  function automatic void check_back_to_back(string where, int count);
+    if (accept_log.size() < count) begin
+      fail($sformatf("%s: %0d registrations accepted, %0d expected back to back", where, accept_log.size(), count));
+      return;
+    end
+    for (int i = 1; i < count; i++)
+      if (accept_log[i] != accept_log[i - 1] + 1) begin
+        fail($sformatf("%s: registration %0d accepted at cycle %0d, %0d cycles after the one before", where, i,
+                       accept_log[i], accept_log[i] - accept_log[i - 1]));
+        return;
+      end
+  endfunction
 
   // ------------------------------------------------------------ run: reset_core
   task automatic test_reset_core();
@@ -1701,7 +1779,7 @@ module tb_guadiana_esu;
     int         errors_before;
 
     $display("CHECK  errors: every GPU error case, memory read and write errors, counters and capture");
-    signal = line_address(4, 33, 'h0700);
+    signal = line_address(0, 33, 'h0700);
     for (int beat = 0; beat < 4; beat++)
       push_plain_write(signal | 48'(beat * 16), 4, {random.next64(), random.next64()}, 16'hFFFF);
     wait_gpu_idle();
@@ -1760,7 +1838,7 @@ module tb_guadiana_esu;
     csr_write(REG_ERROR_INFO, 32'h1);
 
     // memory read error on a fill: the data is used and the error captured
-    bad_line = line_address(7, 34, 32'h7000_0001);
+    bad_line = line_address(NUM_BANKS - 1, 34, 32'h7000_0001);
     memory.read_error_line = bad_line[47:6];
     memory.read_error_armed = 1;
     push_read(bad_line | 48'd32, 4);
@@ -1769,24 +1847,24 @@ module tb_guadiana_esu;
     csr_expect(REG_MEM_ERRORS, 32'd1, "memory read error counted");
     csr_expect(REG_ERROR_LO, bad_line[31:0], "memory read error address");
     csr_expect(REG_ERROR_HI, {16'h0, bad_line[47:32]}, "memory read error address");
-    csr_expect(REG_ERROR_INFO, 32'h0000_0703, "memory read error captured");
+    csr_expect(REG_ERROR_INFO, {16'h0, 8'(NUM_BANKS - 1), 8'h03}, "memory read error captured");
     csr_write(REG_ERROR_INFO, 32'h1);
 
     // memory write error on an eviction
-    bad_line = line_address(7, 35, 32'h7000_0002);
+    bad_line = line_address(NUM_BANKS - 1, 35, 32'h7000_0002);
     push_atomic(OP_ADD, bad_line, 64'd9);
     wait_gpu_idle();
     memory.write_error_line = bad_line[47:6];
     memory.write_error_armed = 1;
     for (int i = 0; i < 8; i++)
-      push_read(line_address(7, 35, 32'h7000_0010 + i));
+      push_read(line_address(NUM_BANKS - 1, 35, 32'h7000_0010 + i));
     drain("errors memory write");
     if (memory.write_error_armed)
       fail("dirty line was not written back, write error not injected");
     csr_expect(REG_MEM_ERRORS, 32'd2, "memory write error counted");
     csr_expect(REG_ERROR_LO, bad_line[31:0], "memory write error address");
     csr_expect(REG_ERROR_HI, {16'h0, bad_line[47:32]}, "memory write error address");
-    csr_expect(REG_ERROR_INFO, 32'h0000_0703, "memory write error captured");
+    csr_expect(REG_ERROR_INFO, {16'h0, 8'(NUM_BANKS - 1), 8'h03}, "memory write error captured");
     csr_expect(REG_GPU_ERRORS, model.gpu_errors, "GPU errors unchanged by memory errors");
     push_atomic(OP_ADD, bad_line, 64'd0, 1);
     wait_gpu_idle();
@@ -1882,7 +1960,7 @@ module tb_guadiana_esu;
     csr_expect(REG_CTRL, 32'h1, "CTRL strobes 0000");
 
     // counting disabled, then enabled, then cleared
-    signal = line_address(5, 7, 'h0C00) | 48'd8;
+    signal = line_address(1, 7, 'h0C00) | 48'd8;
     csr_write(REG_CTRL, 32'h0);
     csr_expect(REG_CTRL, 32'h0, "CTRL count disabled");
     small_traffic(signal);
@@ -1957,6 +2035,7 @@ module tb_guadiana_esu;
       "registers":    test_registers();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
+    model.check_lost_wakes();
     finish_run();
   end
 
