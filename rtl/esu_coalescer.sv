@@ -76,16 +76,19 @@ module esu_coalescer
   assign wake_credit = wake_credit_q;
 
   // ------------------------------------------------------------ wake selection
-  // A wake is taken only when the table can hold it and the held wake, so
-  // the held wake always settles in one cycle.
+  // A wake is taken only when the table can hold it and the two wakes in
+  // flight, so a settling wake always finds a free entry.
   logic [4:0]           used_q;
+  logic [4:0]           used_pending;
   logic                 held_valid_q;
+  logic                 settle_valid_q;
   logic                 room;
   logic                 take;
   logic [LINE_W-1:0]    take_line;
   logic [MASK_W-1:0]    take_mask;
 
-  assign room = !used_q[4] && !((used_q[3:0] == 4'd15) && held_valid_q);
+  assign used_pending = used_q + 5'(held_valid_q) + 5'(settle_valid_q);
+  assign room         = used_pending < 5'(ENTRIES);
 
   esu_round_robin #(
     .WIDTH (NUM_BANKS)
@@ -152,22 +155,27 @@ module esu_coalescer
   end
 
   // ------------------------------------------------------------ issue
-  // Order of age: table entries, then the held wake, then the wake taken in
-  // this cycle. The oldest issues when its bank and the egress have credit.
-  // A wake with nothing older issues in the cycle it is taken, unwritten.
+  // Order of age: table entries, the settling wake, the held wake, then the
+  // wake taken in this cycle. The oldest issues when its bank and the egress
+  // have credit. A wake with nothing older issues without entering the table.
   logic [ENTRIES-1:0]    entry_valid_q;
   logic [LINE_W-1:0]     entry_line_q [ENTRIES];
   logic [MASK_W-1:0]     entry_mask_q [ENTRIES];
-  logic [INDEX_BITS-1:0] oldest_q;
+  logic [ENTRIES-1:0]    oldest_q;
+  logic [INDEX_BITS-1:0] oldest_index_q;
   logic [INDEX_BITS-1:0] next_free_q;
   logic [LINE_W-1:0]     held_line_q;
   logic [MASK_W-1:0]     held_mask_q;
+  logic [LINE_W-1:0]     settle_line_q;
+  logic [MASK_W-1:0]     settle_mask_q;
   logic [LINE_W-1:0]     oldest_line;
   logic [MASK_W-1:0]     oldest_mask;
   logic [BANK_BITS-1:0]  oldest_bank;
   logic [BANK_BITS-1:0]  held_bank;
+  logic [BANK_BITS-1:0]  settle_bank;
   logic                  table_empty;
   logic                  issue_oldest;
+  logic                  issue_settle;
   logic                  issue_held;
   logic                  issue_take;
 
@@ -181,20 +189,24 @@ module esu_coalescer
     end
   end
 
-  assign oldest_line  = entry_line_q[oldest_q];
-  assign oldest_mask  = entry_mask_q[oldest_q];
+  assign oldest_line  = entry_line_q[oldest_index_q];
+  assign oldest_mask  = entry_mask_q[oldest_index_q];
   assign oldest_bank  = oldest_line[BANK_BITS-1:0];
   assign held_bank    = held_line_q[BANK_BITS-1:0];
+  assign settle_bank  = settle_line_q[BANK_BITS-1:0];
   assign table_empty  = used_q == 5'd0;
-  assign issue_oldest = !table_empty && egress_ok && entry_ready[oldest_q];
-  assign issue_held   = table_empty && held_valid_q && egress_ok && lread_ok[held_bank];
-  assign issue_take   = table_empty && !held_valid_q && egress_ok && |(grant & lread_ok);
-  assign issue        = issue_oldest || issue_held || issue_take;
+  assign issue_oldest = !table_empty && egress_ok && |(entry_ready & oldest_q);
+  assign issue_settle = table_empty && settle_valid_q && egress_ok && lread_ok[settle_bank];
+  assign issue_held   = table_empty && !settle_valid_q && held_valid_q && egress_ok && lread_ok[held_bank];
+  assign issue_take   = table_empty && !settle_valid_q && !held_valid_q && egress_ok && |(grant & lread_ok);
+  assign issue        = issue_oldest || issue_settle || issue_held || issue_take;
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (issue_oldest) begin
         issue_bank[b] = oldest_bank == BANK_BITS'(b);
+      end else if (issue_settle) begin
+        issue_bank[b] = settle_bank == BANK_BITS'(b);
       end else if (issue_held) begin
         issue_bank[b] = held_bank == BANK_BITS'(b);
       end else begin
@@ -219,6 +231,9 @@ module esu_coalescer
     if (issue_oldest) begin
       lread_line_q <= oldest_line;
       lread_mask_q <= oldest_mask;
+    end else if (settle_valid_q) begin
+      lread_line_q <= settle_line_q;
+      lread_mask_q <= settle_mask_q;
     end else if (held_valid_q) begin
       lread_line_q <= held_line_q;
       lread_mask_q <= held_mask_q;
@@ -233,40 +248,65 @@ module esu_coalescer
   assign lread_mask  = lread_mask_q;
 
   // ------------------------------------------------------------ held wake
-  // A taken wake that does not issue at once is held one cycle, so its
-  // compare with the table starts from a register and not from the arbiter.
+  // A taken wake that does not issue at once is held one cycle, in which it
+  // is compared with the table, and settles in the next from the registered
+  // result. So the line compare ends in a register, and only the match bits
+  // reach the counts and pointers.
+  logic [ENTRIES-1:0] equal_q;
+  logic               same_q;
+  logic               allocated_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held_valid_q <= 1'b0;
+      held_valid_q   <= 1'b0;
+      settle_valid_q <= 1'b0;
     end else begin
-      held_valid_q <= take && !issue_take;
+      held_valid_q   <= take && !issue_take;
+      settle_valid_q <= held_valid_q && !issue_held;
     end
   end
 
   always_ff @(posedge clk) begin
-    held_line_q <= take_line;
-    held_mask_q <= take_mask;
+    held_line_q   <= take_line;
+    held_mask_q   <= take_mask;
+    settle_line_q <= held_line_q;
+    settle_mask_q <= held_mask_q;
+    same_q        <= settle_line_q == held_line_q;
+    for (int i = 0; i < ENTRIES; i++) begin
+      equal_q[i] <= entry_line_q[i] == held_line_q;
+    end
   end
 
   // ------------------------------------------------------------ merge and allocate
   // The entry that issues in this cycle takes no more wakes, so a wake on
-  // its line allocates a new entry and gets a stash of its own.
+  // its line allocates a new entry and gets a stash of its own. The entry
+  // allocated in the last cycle was written after the compare, so the
+  // compare with the settling wake stands in for it.
   logic [ENTRIES-1:0] leaving;
+  logic [ENTRIES-1:0] fresh;
   logic [ENTRIES-1:0] match;
+  logic [ENTRIES-1:0] match_kept;
+  logic               match_other;
+  logic               match_oldest;
   logic [ENTRIES-1:0] free_slot;
   logic               allocate;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      leaving[i]   = issue_oldest && (oldest_q == INDEX_BITS'(i));
-      match[i]     = held_valid_q && entry_valid_q[i] && !leaving[i] && (entry_line_q[i] == held_line_q);
-      free_slot[i] = (next_free_q == INDEX_BITS'(i)) && !entry_valid_q[i];
+      leaving[i]    = issue_oldest && oldest_q[i];
+      fresh[i]      = allocated_q && (next_free_q == INDEX_BITS'(i + 1));
+      match_kept[i] = settle_valid_q && entry_valid_q[i] && (fresh[i] ? same_q : equal_q[i]);
+      match[i]      = match_kept[i] && !leaving[i];
+      free_slot[i]  = (next_free_q == INDEX_BITS'(i)) && !entry_valid_q[i];
     end
   end
 
-  assign allocate = held_valid_q && !(|match) && !issue_held;
+  // The issue of the oldest entry is the late signal, so it joins last.
+  assign match_other  = |(match_kept & ~oldest_q);
+  assign match_oldest = |(match_kept & oldest_q);
+  assign allocate     = settle_valid_q && !issue_settle && !match_other && !(match_oldest && !issue_oldest);
 
-  // Both counts after the issue are ready before the compare ends, so the
+  // Both counts after the issue are ready before the match ends, so the
   // late allocate only selects between them.
   logic [INDEX_BITS-1:0] next_free_step;
   logic [4:0]            used_kept;
@@ -279,34 +319,38 @@ module esu_coalescer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid_q <= '0;
-      oldest_q      <= '0;
+      oldest_q       <= ENTRIES'(1);
+      oldest_index_q <= '0;
       next_free_q   <= '0;
       used_q        <= '0;
+      allocated_q   <= 1'b0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
         entry_valid_q[i] <= (entry_valid_q[i] && !leaving[i]) || (allocate && free_slot[i]);
       end
       if (issue_oldest) begin
-        oldest_q <= oldest_q + INDEX_BITS'(1);
+        oldest_q       <= {oldest_q[ENTRIES-2:0], oldest_q[ENTRIES-1]};
+        oldest_index_q <= oldest_index_q + INDEX_BITS'(1);
       end
       if (allocate) begin
         next_free_q <= next_free_step;
       end
-      used_q <= allocate ? used_grown : used_kept;
+      used_q      <= allocate ? used_grown : used_kept;
+      allocated_q <= allocate;
     end
   end
 
-  // The free entry at the allocation pointer takes the held wake in every
-  // cycle, so the payload write does not wait for the compare.
+  // The free entry at the allocation pointer takes the settling wake in
+  // every cycle, so the payload write does not wait for the match.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (free_slot[i]) begin
-        entry_line_q[i] <= held_line_q;
+        entry_line_q[i] <= settle_line_q;
       end
       if (match[i]) begin
-        entry_mask_q[i] <= entry_mask_q[i] | held_mask_q;
+        entry_mask_q[i] <= entry_mask_q[i] | settle_mask_q;
       end else if (free_slot[i]) begin
-        entry_mask_q[i] <= held_mask_q;
+        entry_mask_q[i] <= settle_mask_q;
       end
     end
   end

@@ -73,7 +73,11 @@ module esu_csr
 
   // ------------------------------------------------------------ declarations
   logic                     offer;
+  logic                     offer_write;
+  logic                     offer_read;
+  logic                     offer_next;
   logic                     read_turn;
+  logic                     read_turn_next;
   logic                     write_pair;
   logic                     read_pick;
   logic                     write_accept;
@@ -123,26 +127,34 @@ module esu_csr
   assign write_accept = offer & write_pair & !read_pick;
   assign read_accept  = offer & read_pick;
 
-  assign csr_awready  = offer & csr_wvalid & !read_pick;
-  assign csr_wready   = offer & csr_awvalid & !read_pick;
-  assign csr_arready  = offer & (!write_pair | read_turn);
+  // The offer is kept split by turn, so each ready is one complex gate from
+  // registers and the valids of the other channels.
+  assign offer        = offer_write | offer_read;
+  assign csr_awready  = csr_wvalid & (offer_write | (offer_read & !csr_arvalid));
+  assign csr_wready   = csr_awvalid & (offer_write | (offer_read & !csr_arvalid));
+  assign csr_arready  = offer_read | (offer_write & !write_pair);
 
   // An accepted access is carried out on the next reg_clk edge, from
   // registered address and data, and its response is then raised.
   assign bvalid_held = csr_bvalid & !csr_bready;
   assign rvalid_held = csr_rvalid & !csr_rready;
 
+  assign offer_next     = core_reset_n & !write_accept & !read_accept & !write_pending & !read_pending & !bvalid_held & !rvalid_held;
+  assign read_turn_next = write_accept | (read_turn & !read_accept);
+
   always_ff @(posedge reg_clk) begin
     if (!csr_reset_n) begin
-      offer         <= 1'b0;
+      offer_write   <= 1'b0;
+      offer_read    <= 1'b0;
       read_turn     <= 1'b0;
       write_pending <= 1'b0;
       read_pending  <= 1'b0;
       csr_bvalid    <= 1'b0;
       csr_rvalid    <= 1'b0;
     end else begin
-      offer         <= core_reset_n & !write_accept & !read_accept & !write_pending & !read_pending & !bvalid_held & !rvalid_held;
-      read_turn     <= write_accept | (read_turn & !read_accept);
+      offer_write   <= offer_next & !read_turn_next;
+      offer_read    <= offer_next & read_turn_next;
+      read_turn     <= read_turn_next;
       write_pending <= write_accept;
       read_pending  <= read_accept;
       csr_bvalid    <= write_pending | bvalid_held;

@@ -74,6 +74,10 @@ module esu_gpu_port
   // ------------------------------------------------------------ declarations
   logic                        sweep_seen;
   logic                        offer;
+  logic                        offer_write;
+  logic                        offer_read;
+  logic                        offer_next;
+  logic                        read_turn_next;
   logic                        read_turn;
   logic                        drain;
   logic [7:0]                  drain_count;
@@ -139,7 +143,12 @@ module esu_gpu_port
   logic                        room_if_accept;
   logic                        room_if_idle;
   logic [3:0]                  alloc_ptr;
-  logic [3:0]                  head_ptr;
+  logic [QUEUE_DEPTH-1:0]      head;
+  logic [3:0]                  head_index;
+  logic [QUEUE_DEPTH-1:0]      head_after;
+  logic                        head_done;
+  logic                        done_at_head;
+  logic                        done_after_head;
 
   logic [QUEUE_DEPTH-1:0]      entry_done;
   logic [QUEUE_DEPTH-1:0]      entry_has_b;
@@ -147,16 +156,23 @@ module esu_gpu_port
   logic [QUEUE_DEPTH-1:0]      entry_error;
   logic [QUEUE_DEPTH-1:0]      entry_atomic;
   logic [7:0]                  entry_id    [QUEUE_DEPTH];
-  logic [7:0]                  entry_beats [QUEUE_DEPTH];
   logic [BEAT_W-1:0]           entry_data  [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0]      entry_fill;
+  logic [QUEUE_DEPTH-1:0]      done_next;
 
   logic [QUEUE_DEPTH-1:0]      rsp_hit;
   logic [BEAT_W-1:0]           rsp_merged  [QUEUE_DEPTH];
 
+  logic                        head_has_b;
+  logic                        head_has_r;
+  logic                        head_error;
+  logic                        head_atomic;
+  logic [7:0]                  head_id;
+  logic [BEAT_W-1:0]           head_data;
+
   logic                        output_free;
   logic                        load;
   logic                        retire;
-  logic [3:0]                  present_ptr;
   logic [7:0]                  beats_left;
   logic [7:0]                  response_id;
   logic                        response_error;
@@ -179,17 +195,20 @@ module esu_gpu_port
   assign read_accept  = offer & read_pick;
   assign accept       = offer & (write_pair | gpu_arvalid);
 
-  assign gpu_awready  = offer & gpu_wvalid & (!gpu_arvalid | !read_turn);
-  assign gpu_wready   = drain | (offer & gpu_awvalid & (!gpu_arvalid | !read_turn));
-  assign gpu_arready  = offer & (!write_pair | read_turn);
+  // The offer is kept split by turn, so each ready is one complex gate from
+  // registers and the valids of the other channels.
+  assign offer       = offer_write | offer_read;
+  assign gpu_awready = gpu_wvalid & (offer_write | (offer_read & !gpu_arvalid));
+  assign gpu_wready  = drain | (gpu_awvalid & (offer_write | (offer_read & !gpu_arvalid)));
+  assign gpu_arready = offer_read | (offer_write & !write_pair);
+
+  assign read_turn_next = write_accept | (read_turn & !read_accept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_turn <= 1'b0;
-    end else if (write_accept) begin
-      read_turn <= 1'b1;
-    end else if (read_accept) begin
-      read_turn <= 1'b0;
+    end else begin
+      read_turn <= read_turn_next;
     end
   end
 
@@ -333,7 +352,9 @@ module esu_gpu_port
   assign swap_lanes = atomic & (ingress_addr[3] ^ atomic_compare);
 
   // ------------------------------------------------------------ credits
-  assign ingress_move = ingress_valid & (ingress_error ? (!drain | drain_last) : credit_ok[ingress_bank]);
+  // An erroneous request leaves in the cycle after its burst drain, so no
+  // W valid reaches the queue entries.
+  assign ingress_move = ingress_valid & (ingress_error ? !drain : credit_ok[ingress_bank]);
   assign dispatch     = ingress_move & !ingress_error;
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_credit
@@ -379,19 +400,27 @@ module esu_gpu_port
 
   assign offer_if_write = room_if_accept & (gpu_awlen == 8'd0) & credit_ok_next[write_bank];
   assign offer_if_read  = room_if_accept & credit_ok_next[read_bank];
-  assign offer_if_idle  = room_if_idle & !drain_stays & (!ingress_stays | ok_if_kept[ingress_bank]);
+  assign offer_if_idle  = room_if_idle & !drain_stays & (!ingress_stays | ingress_error | ok_if_kept[ingress_bank]);
+
+  always_comb begin
+    if (sweep_seen) begin
+      offer_next = 1'b0;
+    end else if (write_accept) begin
+      offer_next = offer_if_write;
+    end else if (read_accept) begin
+      offer_next = offer_if_read;
+    end else begin
+      offer_next = offer_if_idle;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      offer <= 1'b0;
-    end else if (sweep_seen) begin
-      offer <= 1'b0;
-    end else if (write_accept) begin
-      offer <= offer_if_write;
-    end else if (read_accept) begin
-      offer <= offer_if_read;
+      offer_write <= 1'b0;
+      offer_read  <= 1'b0;
     end else begin
-      offer <= offer_if_idle;
+      offer_write <= offer_next & !read_turn_next;
+      offer_read  <= offer_next & read_turn_next;
     end
   end
 
@@ -419,13 +448,19 @@ module esu_gpu_port
     if (!rst_n) begin
       count     <= 5'd0;
       alloc_ptr <= 4'd0;
-      head_ptr  <= 4'd0;
+      head      <= QUEUE_DEPTH'(1);
+      head_index <= 4'd0;
     end else begin
       count     <= accept ? (retire ? count : count_up) : (retire ? count_down : count);
       alloc_ptr <= alloc_ptr + 4'(accept);
-      head_ptr  <= head_ptr + 4'(load);
+      if (load) begin
+        head       <= head_after;
+        head_index <= head_index + 4'd1;
+      end
     end
   end
+
+  assign head_after = {head[QUEUE_DEPTH-2:0], head[QUEUE_DEPTH-1]};
 
   // ------------------------------------------------------------ queue entries
   // Each entry is filled from the bank response that carries its tag. Every
@@ -442,15 +477,16 @@ module esu_gpu_port
       end
     end
 
+    // An erroneous request gets no bank response, so its entry keeps the
+    // length of its R burst in the low byte of the data word instead.
+    assign entry_fill[entry] = ingress_move & ingress_error & (ingress_tag == 4'(entry));
+    assign done_next[entry]  = entry_done[entry] | rsp_hit[entry] | entry_fill[entry];
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         entry_done[entry] <= 1'b0;
-      end else if (load && head_ptr == 4'(entry)) begin
-        entry_done[entry] <= 1'b0;
-      end else if (rsp_hit[entry]) begin
-        entry_done[entry] <= 1'b1;
-      end else if (ingress_move && ingress_tag == 4'(entry)) begin
-        entry_done[entry] <= ingress_error;
+      end else begin
+        entry_done[entry] <= done_next[entry] & !(load & head[entry]);
       end
     end
 
@@ -461,22 +497,66 @@ module esu_gpu_port
         entry_error[entry]  <= ingress_error;
         entry_atomic[entry] <= atomic;
         entry_id[entry]     <= ingress_id;
-        entry_beats[entry]  <= ingress_write ? 8'd0 : ingress_len;
       end
     end
 
     always_ff @(posedge clk) begin
       if (rsp_hit[entry]) begin
-        entry_data[entry] <= rsp_merged[entry];
+        entry_data[entry][BEAT_W-1:8] <= rsp_merged[entry][BEAT_W-1:8];
+      end
+      if (rsp_hit[entry]) begin
+        entry_data[entry][7:0] <= rsp_merged[entry][7:0];
+      end else if (entry_fill[entry]) begin
+        entry_data[entry][7:0] <= ingress_write ? 8'd0 : ingress_len;
       end
     end
   end
+
+  // ------------------------------------------------------------ head entry
+  // Whether the head is done is prepared for the next cycle, for the kept
+  // and the advanced head, so a load starts from registers.
+  // The head looks up the bank tags itself, apart from the entry decode that
+  // steers the wide data.
+  always_comb begin
+    done_at_head    = |(head & entry_done) | (ingress_move & ingress_error & head[ingress_tag]);
+    done_after_head = |(head_after & entry_done) | (ingress_move & ingress_error & head_after[ingress_tag]);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      done_at_head    = done_at_head | (rsp_valid[bank] & head[rsp_tag[bank]]);
+      done_after_head = done_after_head | (rsp_valid[bank] & head_after[rsp_tag[bank]]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_done <= 1'b0;
+    end else begin
+      head_done <= load ? done_after_head : done_at_head;
+    end
+  end
+
+  // The one-hot head serves the narrow control, and the index selects the
+  // payload, where a binary mux tree is smaller.
+  always_comb begin
+    head_has_b  = 1'b0;
+    head_has_r  = 1'b0;
+    head_error  = 1'b0;
+    head_atomic = 1'b0;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      head_has_b  = head_has_b | (head[entry] & entry_has_b[entry]);
+      head_has_r  = head_has_r | (head[entry] & entry_has_r[entry]);
+      head_error  = head_error | (head[entry] & entry_error[entry]);
+      head_atomic = head_atomic | (head[entry] & entry_atomic[entry]);
+    end
+  end
+
+  assign head_id   = entry_id[head_index];
+  assign head_data = entry_data[head_index];
 
   // ------------------------------------------------------------ response output
   // One entry is presented at a time, with B and R of an atomic together.
   // The entry retires when the last of its transfers is taken.
   assign output_free = (!gpu_bvalid | gpu_bready) & (!gpu_rvalid | (gpu_rready & gpu_rlast));
-  assign load        = entry_done[head_ptr] & output_free;
+  assign load        = head_done & output_free;
   assign retire      = (gpu_bvalid | gpu_rvalid) & output_free;
 
   always_ff @(posedge clk) begin
@@ -484,8 +564,8 @@ module esu_gpu_port
       gpu_bvalid <= 1'b0;
       gpu_rvalid <= 1'b0;
     end else if (load) begin
-      gpu_bvalid <= entry_has_b[head_ptr];
-      gpu_rvalid <= entry_has_r[head_ptr];
+      gpu_bvalid <= head_has_b;
+      gpu_rvalid <= head_has_r;
     end else begin
       if (gpu_bready) begin
         gpu_bvalid <= 1'b0;
@@ -501,8 +581,8 @@ module esu_gpu_port
       response_error <= 1'b0;
       gpu_rlast      <= 1'b0;
     end else if (load) begin
-      response_error <= entry_error[head_ptr];
-      gpu_rlast      <= entry_beats[head_ptr] == 8'd0;
+      response_error <= head_error;
+      gpu_rlast      <= !head_error | (head_data[7:0] == 8'd0);
     end else if (gpu_rvalid && gpu_rready) begin
       gpu_rlast      <= beats_left == 8'd1;
     end
@@ -510,24 +590,18 @@ module esu_gpu_port
 
   always_ff @(posedge clk) begin
     if (load) begin
-      response_id <= entry_id[head_ptr];
-      beats_left  <= entry_beats[head_ptr];
-    end else if (gpu_rvalid && gpu_rready) begin
-      beats_left  <= beats_left - 8'd1;
+      response_id <= head_id;
+      gpu_rdata   <= head_error ? '0 : head_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      present_ptr <= 4'd0;
-    end else if (load) begin
-      present_ptr <= head_ptr;
+    if (load) begin
+      beats_left <= head_error ? head_data[7:0] : 8'd0;
+    end else if (gpu_rvalid && gpu_rready) begin
+      beats_left <= beats_left - 8'd1;
     end
   end
-
-  // The presented entry drives rdata directly. It cannot be written again
-  // before it retires, because it still counts as outstanding.
-  assign gpu_rdata = response_error ? '0 : entry_data[present_ptr];
 
   assign gpu_bid   = response_id;
   assign gpu_rid   = response_id;
@@ -541,8 +615,8 @@ module esu_gpu_port
       access_ok <= 1'b0;
       gpu_error <= 1'b0;
     end else begin
-      atomic_ok <= load & !entry_error[head_ptr] & entry_atomic[head_ptr];
-      access_ok <= load & !entry_error[head_ptr] & !entry_atomic[head_ptr];
+      atomic_ok <= load & !head_error & head_atomic;
+      access_ok <= load & !head_error & !head_atomic;
       gpu_error <= ingress_move & ingress_error;
     end
   end

@@ -58,6 +58,7 @@ module esu_mem_port
   output logic [HALF_W-1:0]      fill_data,
 
   // eviction lines from the line bus
+  input  logic [NUM_BANKS-1:0]   line_grant,
   input  logic                   line_bus_valid,
   input  logic                   line_bus_dest,
   input  logic [LINE_W-1:0]      line_bus_line,
@@ -204,13 +205,19 @@ module esu_mem_port
   logic [NUM_BANKS-1:0]   evict_pending_q;
   logic [LINE_W-1:0]      evict_line_q [NUM_BANKS];
   logic [LINE_DATA_W-1:0] evict_data_q [NUM_BANKS];
+  logic [NUM_BANKS-1:0]   evict_arrive;
   logic [NUM_BANKS-1:0]   evict_load;
   logic [NUM_BANKS-1:0]   evict_bank_q;
   logic                   evict_finish;
 
+  // An empty buffer takes every line its bank drives, stash lines too, so
+  // its enable comes from the registered grant and not from the bus. Only
+  // an eviction marks it pending. A bank has one writeback outstanding until
+  // evict_done, so its buffer is empty when the next eviction comes.
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      evict_load[b] = line_bus_valid && line_bus_dest && (line_bus_bank == 3'(b));
+      evict_arrive[b] = line_bus_valid && line_bus_dest && (line_bus_bank == 3'(b));
+      evict_load[b]   = line_grant[b] && !evict_pending_q[b];
     end
   end
 
@@ -218,7 +225,7 @@ module esu_mem_port
     if (!rst_n) begin
       evict_pending_q <= '0;
     end else begin
-      evict_pending_q <= (evict_pending_q & ~({NUM_BANKS{evict_finish}} & evict_bank_q)) | evict_load;
+      evict_pending_q <= (evict_pending_q & ~({NUM_BANKS{evict_finish}} & evict_bank_q)) | evict_arrive;
     end
   end
 

@@ -67,8 +67,13 @@ module esu_wait_port
   logic                        room_if_accept;
   logic                        room_if_idle;
   logic [3:0]                  alloc_ptr;
-  logic [3:0]                  head_ptr;
+  logic [SLOTS-1:0]            head;
+  logic [SLOTS-1:0]            head_after;
+  logic [SLOTS-1:0]            target;
+  logic [3:0]                  head_index;
+  logic [3:0]                  target_index;
   logic                        retire;
+  logic                        answer_load;
 
   logic [SLOTS-1:0]            slot_done;
   logic [SLOTS-1:0]            slot_probe;
@@ -80,6 +85,15 @@ module esu_wait_port
   logic [SLOTS-1:0]            answer_hit;
   logic [SLOTS-1:0]            answer_met;
   logic [WORD_W-1:0]           answer_value  [SLOTS];
+
+  logic                        bypass_hit;
+  logic                        bypass_met;
+  logic [WORD_W-1:0]           bypass_value;
+  logic                        stored_done;
+  logic                        stored_met;
+  logic                        stored_probe;
+  logic [3:0]                  stored_core;
+  logic [WORD_W-1:0]           stored_value;
 
   // ------------------------------------------------------------ sweep
   always_ff @(posedge clk) begin
@@ -177,13 +191,19 @@ module esu_wait_port
     if (!rst_n) begin
       count     <= 5'd0;
       alloc_ptr <= 4'd0;
-      head_ptr  <= 4'd0;
+      head      <= SLOTS'(1);
+      head_index <= 4'd0;
     end else begin
       count     <= (accept == retire) ? count : (accept ? count_up : count_down);
       alloc_ptr <= alloc_ptr + 4'(accept);
-      head_ptr  <= head_ptr + 4'(retire);
+      if (retire) begin
+        head       <= head_after;
+        head_index <= head_index + 4'd1;
+      end
     end
   end
+
+  assign head_after = {head[SLOTS-2:0], head[SLOTS-1]};
 
   // ------------------------------------------------------------ answer slots
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_select
@@ -209,7 +229,7 @@ module esu_wait_port
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_done[slot] <= 1'b0;
-      end else if (retire && head_ptr == 4'(slot)) begin
+      end else if (retire && head[slot]) begin
         slot_done[slot] <= 1'b0;
       end else if (answer_hit[slot]) begin
         slot_done[slot] <= 1'b1;
@@ -232,12 +252,58 @@ module esu_wait_port
   end
 
   // ------------------------------------------------------------ answer output
-  // The head slot drives the answer directly. It stays in place until taken,
-  // because a slot is reused only after it retires.
-  assign wait_rsp_valid = slot_done[head_ptr];
-  assign wait_rsp_value = slot_value[head_ptr];
-  assign wait_rsp_core  = slot_core[head_ptr];
-  assign wait_rsp_met   = slot_done[head_ptr] & (slot_met[head_ptr] | slot_probe[head_ptr]);
-  assign retire         = wait_rsp_valid & wait_rsp_ready;
+  // The output register holds the head slot. It loads the slot after the
+  // head when the head is taken, and the head itself when it is empty. An
+  // answer for that slot arriving in the same cycle is taken straight from
+  // the bank, so the register adds no cycle.
+  assign target       = wait_rsp_valid ? head_after : head;
+  assign target_index = head_index + 4'(wait_rsp_valid);
+
+  always_comb begin
+    bypass_hit   = 1'b0;
+    bypass_met   = 1'b0;
+    bypass_value = '0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      if (wans_valid[bank] && target[wans_tag[bank]]) begin
+        bypass_hit   = 1'b1;
+        bypass_met   = bypass_met | wans_met[bank];
+        bypass_value = bypass_value | wans_value[bank];
+      end
+    end
+  end
+
+  always_comb begin
+    stored_done  = 1'b0;
+    stored_met   = 1'b0;
+    stored_probe = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      stored_done  = stored_done | (target[slot] & slot_done[slot]);
+      stored_met   = stored_met | (target[slot] & slot_met[slot]);
+      stored_probe = stored_probe | (target[slot] & slot_probe[slot]);
+    end
+  end
+
+  assign stored_core  = slot_core[target_index];
+  assign stored_value = slot_value[target_index];
+
+  assign retire      = wait_rsp_valid & wait_rsp_ready;
+  assign answer_load = !wait_rsp_valid | wait_rsp_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_rsp_valid <= 1'b0;
+      wait_rsp_met   <= 1'b0;
+    end else if (answer_load) begin
+      wait_rsp_valid <= bypass_hit | stored_done;
+      wait_rsp_met   <= (bypass_hit | stored_done) & ((bypass_hit ? bypass_met : stored_met) | stored_probe);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (answer_load) begin
+      wait_rsp_value <= bypass_hit ? bypass_value : stored_value;
+      wait_rsp_core  <= stored_core;
+    end
+  end
 
 endmodule

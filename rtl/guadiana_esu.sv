@@ -466,6 +466,7 @@ module guadiana_esu
     .fill_bank      (fill_bank),
     .fill_beat      (fill_beat),
     .fill_data      (fill_data),
+    .line_grant     (line_grant),
     .line_bus_valid (line_bus_valid),
     .line_bus_dest  (line_bus_dest),
     .line_bus_line  (line_bus_line),
