@@ -4,12 +4,18 @@ Guadiana-ESU Design Review
 
 The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it step by step and by recomputing
-its budgets. Each finding below was shown with a failing case. Rows
-R1 to R12 are the findings of that review, and rows S1 to S6 are further cases
-found the same way in the ordering rules and the floorplan. Section numbers in
-the Fix column refer to Guadiana-ESU Specification. The last column names the
-bench run or flow step that must show the fix, and the table records no
-results.
+its budgets. Each finding below was shown with a failing case. Rows R1 to R12
+are the findings of that review, and rows S1 to S6 are further cases found the
+same way in the ordering rules and the floorplan. Rows M1 to M4 are
+counterexamples of the protocol models that needed a rule, and row F1 is the
+size finding of the first synthesis. The Fix column gives the design as built,
+and its section numbers refer to Guadiana-ESU Specification.
+
+The last column names the bench run, model or run record that covers the fix.
+The twelve bench runs and both protocol models have been run and pass
+(sections 7.3 and 12.1). The floorplan check, placement at four banks and the
+sign-off command have not yet been run, so the rows that name them are still
+open.
 
 .. list-table::
    :header-rows: 1
@@ -35,9 +41,10 @@ results.
        atomic to X a few cycles later still hits and is answered OKAY, and
        the fill then overwrites its update in the cache and in memory.
      - serious
-     - From victim choice until the fill is written, requests that hit the
-       victim's set and way wait behind the miss, and the fill discards
-       write-buffer entries for it (section 6.3).
+     - From the victim choice until the fill is written, a lookup that meets
+       the victim's set and way fails at tag compare and waits in the retry
+       register. The fill discards write-buffer entries for that way
+       (section 6.3).
      - ``test=evict``
    * - R3
      - Two coalescer entries for line X share one pin bit. The first line
@@ -53,16 +60,16 @@ results.
        cycle in which a line read admitted in t+1 addresses both data macros,
        two accesses to one single-port macro.
      - moderate
-     - Every operation passes the same four stages, and a new coalescer entry
-       issues in its allocation cycle, so the stash is valid in cycle 13 of 14
-       (sections 5.1 and 5.3).
+     - Every operation passes the same stages, and a wake with nothing older
+       issues in the cycle it is taken, so the stash is valid after edge 13
+       against a bound of 14 (sections 5.1 and 5.3).
      - ``test=latency``, ``test=workload``
    * - R5
      - A credit taken at issue returned six to seven cycles later, so an
        egress buffer of about three slots gave half a stash per cycle.
      - serious
      - Seven egress slots, with each credit returned the cycle after its line
-       leaves (section 5.3).
+       leaves and spent in the cycle it arrives (section 5.3).
      - ``test=workload``, ``test=backpressure``
    * - R6
      - After a core reset the tag macro still marks line A valid, so the
@@ -71,8 +78,9 @@ results.
      - serious
      - Tag sweep after every core reset with the ports not ready until it
        ends, dirty and waiter-present bits in registers, SRAM writes blocked
-       in test mode (sections 3 and 8.1).
-     - ``test=reset_core``, ``make xcheck``
+       in test mode (sections 3 and 8.1). The four-state reset simulation of
+       section 12.2 is planned and not yet run.
+     - ``test=reset_core``, ``test=reset_both``
    * - R7
      - A core reset between the two W beats of a writeback, or with fill
        beats in flight, leaves the memory link out of step. Accepted GPU
@@ -83,13 +91,14 @@ results.
        registration (section 8).
      - ``test=reset_core``
    * - R8
-     - With all 16 entries taken, banks 0 and 5 stall while holding wakes.
-       The line read that would free an entry cannot pass bank 0's stalled
-       arbiter, and nothing moves again.
+     - With all 16 entries taken, two banks stall while holding wakes. The
+       line read that would free an entry cannot pass the first bank's
+       stalled arbiter, and nothing moves again.
      - serious
-     - A bank holding a wake stops only the operations that can make one.
-       Fill writes and line reads keep passing (section 6.4).
-     - ``test=backpressure``, ``make model``
+     - A bank whose wake queue is full stops only the updates, which are the
+       operations that can make a wake. Fill writes, forwards, eviction reads
+       and line reads keep passing (section 6.4).
+     - ``test=backpressure``, ``make -C model``
    * - R9
      - A divider toggle cleared by the core reset alone holds the gate
        enable constant through that reset, so ``reg_clk`` either stops and
@@ -100,39 +109,42 @@ results.
        rises (sections 8.2 and 9.1).
      - ``test=reset_both``
    * - R10
-     - 7,472 SRAM inputs need 58 ps of hold at FF against 30 to 36 ps of flop
+     - The SRAM inputs need 58 ps of hold at FF against 30 to 36 ps of flop
        clock-to-output. Skew that covers the gap breaks hold on the paths
        into the driving registers and uses the whole 60 ps budget.
      - serious
-     - One hold buffer per SRAM input (3.6 % of cell area), macros clocked at
-       most 20 ps early, SRAM-driving registers not SLVT (section 11.2).
-     - ``make clock-check``, sign-off hold slack
+     - One hold buffer per SRAM input, 3,736 at four banks (1.1 % of the cell
+       area), macros clocked at most 20 ps early, SRAM-driving registers not
+       SLVT (section 11.2).
+     - sign-off command (hold), not yet run
    * - R11
-     - At 437.5 x 291.6 um each outer row needed 436.9 um, and a 20 um bank
-       channel reached about 90 % density next to 1,046 macro pins.
+     - At eight banks and 437.5 x 291.6 um each outer row needed 436.9 um,
+       and a 20 um bank channel reached about 90 % density next to 1,046
+       macro pins.
      - serious
-     - One waiter pair of each outer row moves to the centre row, the bank
-       channels widen (to 28 um, see S6), and the GPU port and east units use
-       the strips beside the tag macros (section 10.2).
+     - At four banks the outer rows hold only data macros, the tag and
+       waiter macros share the centre row, and the bank channels are 60 um
+       wide (section 10.2).
      - ``make floorplan-check``, placement runs in runs/
    * - R12
      - The SRAM read path held a 4:1 word select, the write-buffer merge, the
        forwarding choice and the ALU, about 570 ps of logic after 240 ps of
        macro, which left about 20 ps for wire.
      - moderate
-     - The word is selected first and the write-buffer merge is folded into
-       the forwarding choice, 770 ps in all with about 60 ps for wire
-       (section 11.3).
-     - placed timing in runs/
+     - The tag stage decides and registers the one-hot word select and the
+       source of the old word, so the data stage runs from the macro into
+       the ALU, 770 ps in all with about 60 ps for wire (sections 5.1 and
+       11.3).
+     - run r02, placement runs in runs/
    * - S1
      - A registration has hit way w and passed tag compare, but has not yet
        set its waiter-present bit when a miss in the same set picks w as
        victim. The registration is stored on a line being replaced, and its
        wake is lost.
      - serious
-     - Victim exclusion. Ways hit by operations between tag compare and
-       their waiter and dirty update cannot be chosen (section 6.3).
-     - ``test=race``, ``test=evict``
+     - Victim exclusion. Ways hit by an update or a registration in the
+       data, write-back or line-state stage cannot be chosen (section 6.3).
+     - ``test=race``, ``test=evict``, ``make -C model bugs``
    * - S2
      - A stash line read misses, and its victim has waiters whose wake needs
        a coalescer entry. With all 16 entries taken the line read cannot
@@ -140,40 +152,89 @@ results.
      - serious
      - A line read that misses does not allocate and makes no wake, and the
        arbiter reserves wake and line places (sections 6.3 and 6.4).
-     - ``test=backpressure``, ``make model``
+     - ``test=backpressure``, ``make -C model``
    * - S3
      - Atomics to lines A and B of one half are admitted in consecutive
        cycles. At B's admission the buffer is still empty because A is in
        flight, so no drain slot is left, and A's acknowledged update is
        overwritten.
      - serious
-     - The drain rule counts writes in flight as well as the buffer
-       (section 6.2).
+     - The drain rule counts the writes in the tag, data and write-back
+       stages as well as the buffer (section 6.2).
      - ``test=forward``
    * - S4
      - Lines of two banks are ready in the same cycle and both drive the
        shared line bus, which corrupts both stashes or a stash and an
        eviction.
      - serious
-     - Line-bus arbiter with a line queue per bank, ``line_count`` and
-       ``line_grant``, and line places reserved at the arbiter. Responses and
-       answers are point-to-point (sections 4.3, 4.5 and 6.5).
+     - Line-bus arbiter with a line queue of two places per bank,
+       ``line_count`` and ``line_grant``, and line places reserved at the
+       arbiter. Responses and answers are point-to-point (sections 4.3, 4.5
+       and 6.5).
      - ``test=workload``, ``test=evict``
    * - S5
      - An operation already past the arbiter fires a waiter entry while the
        coalescer is full. Its wake has nowhere to go, so the pipeline must
        stall after the arbiter or drop the wake.
      - serious
-     - A wake queue per bank, with a place reserved at the arbiter for every
-       operation that can make a wake (sections 4.4 and 6.4).
-     - ``test=backpressure``
+     - A wake queue of three places per bank. An update reserves a place at
+       admission and returns it in the data stage when its line has no
+       waiter entry, and a victim with waiters reserves one at the victim
+       choice (sections 4.4 and 6.4).
+     - ``test=backpressure``, ``test=workload``
    * - S6
-     - With 30 um bank channels and one waiter pair, an outer row needs
-       431.4 of its 437.4 um, not the 392 um first stated, which leaves 6 um
-       for the gaps of five macro groups. The strips beside the tag macros
-       are 18.6 um each, not 37 um.
+     - With 30 um bank channels and one waiter pair, an eight-bank outer row
+       needs 431.4 of its 437.4 um, not the 392 um first stated, which leaves
+       6 um for the gaps of five macro groups. The strips beside the tag
+       macros are 18.6 um each, not 37 um.
      - moderate
-     - Bank channels of 28 um, which leave 14 um per outer row at about 64 %
-       channel density, and the strip heights corrected (sections 10.1 and
-       10.2).
+     - At four banks the core is 292.2 x 291.6 um at 63 %, each outer row
+       has 39.2 um left beside two pairs with 60 um channels, and the strips
+       beside the tag macros are 18.6 um (sections 10.1 and 10.2).
      - ``make floorplan-check``, placement runs in runs/
+   * - M1
+     - With the write buffer loaded at the end of write-back, the drain
+       bubble falls one slot early. A replayed atomic to line 0, half 0 in
+       slot t-1, an atomic to line 1, half 0 in slot t, the bubble in t+1 and
+       a registration on line 1, half 0 in t+2 overwrite line 0's buffered
+       update after its response.
+     - serious
+     - An update is pending from the end of the data stage and is written in
+       the write-back cycle into the macro or the buffer, which is the
+       timing the drain rule needs (section 6.2).
+     - ``test=forward``, ``make -C model bugs``
+   * - M2
+     - Two atomics to a line that is not cached are admitted in consecutive
+       cycles. The first misses and takes the miss register, and the second
+       misses one cycle later with the register taken.
+     - serious
+     - An operation that fails at tag compare waits in the retry register,
+       and no GPU request or registration is admitted while the miss
+       register is taken (section 6.3).
+     - ``test=evict``, ``make -C model bugs``
+   * - M3
+     - The fill request is sent at the victim choice, memory answers at once,
+       and the fill write, which has the highest priority, overwrites a dirty
+       victim before its eviction read has passed the arbiter.
+     - serious
+     - The fill write is admitted only after the eviction read (section
+       6.3). The fill request itself goes out when the miss is found, which
+       differs from the models (section 12.3).
+     - ``test=evict``, ``make -C model bugs``
+   * - M4
+     - A registration misses, is replayed and stored, a GPU update meets its
+       condition, and the stash reaches the core before the wait answer.
+     - moderate
+     - The order is free, and a core must accept a stash while its answer is
+       outstanding (section 2.2 and Guadiana-ESU Interface, section 3.3).
+     - ``test=race``
+   * - F1
+     - The plan estimated about 85,000 cells. Run r01 measured 217,594 cells
+       and 68,817 registers at eight banks, twice what a whole sign-off run
+       on this machine can hold.
+     - serious
+     - ``NUM_BANKS`` is 4, with 1,024 lines and 16 macros, 120,954 cells in
+       run r01 and 114,178 after the bank revision of run r02. Eight banks
+       stay legal, and the macro count of the requirements stays listed as
+       unmet (section 1).
+     - run r01, run r02

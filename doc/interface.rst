@@ -214,12 +214,11 @@ atomic meets
 ==============================================  ===========================  =========
 
 A request that misses holds every younger response behind it. Atomics to one
-signal can be accepted back to back, and each result feeds the next. With at
-least four banks, addresses interleaved over the banks and ``stash_ready``
-high, the block sustains one atomic and one stash every cycle. A stash needs a
-stored wait, and with four registrations outstanding and an answer latency of
-up to 8 cycles the wait port takes about one registration every two cycles.
-The stash rate of one a cycle therefore holds for waits stored beforehand.
+signal can be accepted back to back, and each result feeds the next. With
+addresses interleaved over the banks and ``stash_ready`` and
+``wait_rsp_ready`` high, the block sustains one atomic, one registration and
+one stash every cycle. A stash consumes a stored wait, so one stash a cycle
+needs one registration a cycle.
 
 Wait port
 =========
@@ -274,9 +273,9 @@ Code  Name   Met when
 6, 7  none   always, answered with met 1 and never stored
 ====  =====  ==============================================================
 
-At most one registration is accepted per cycle, and at most four are
-outstanding, each until its answer is taken. Answers leave in registration
-order. A registration reads the signal in pipeline order with the atomics on
+At most one registration is accepted per cycle, one a cycle is sustained, and
+at most 16 are outstanding, each until its answer is taken. Answers leave in
+registration order. A registration reads the signal in pipeline order with the atomics on
 its line (section 8) and is answered with the current value, its core and
 whether its condition holds. When it holds, nothing is stored. Otherwise the
 core is added to the waiter entry of the line. A registration to a line that is
@@ -297,6 +296,10 @@ written half (address bit 5) and its condition holds on the new value. A firing
 entry sends its whole mask as a wake for the line and is cleared. The wake
 becomes a stash (section 4). A core reset voids every registration, and no wake
 is ever sent for it. No wake is lost otherwise.
+
+The answer to a registration and a stash that the registration later causes
+are not ordered. The stash can reach the core before the answer, so a core
+must accept a stash while its answer is outstanding.
 
 Spurious wakes
 --------------
@@ -379,7 +382,7 @@ Port                 Dir  Width  Description
 ``mem_rid``          in   3      bank number
 ``mem_rdata``        in   256    read data, beat 0 bytes 0 to 31
 ``mem_rresp``        in   2      read response
-``mem_rlast``        in   1      last beat, not used
+``mem_rlast``        in   1      last beat, marks beat 1
 ===================  ===  =====  ==========================================================
 
 Transfers
@@ -396,8 +399,8 @@ arrived, so a fill never reads a line whose writeback is still in flight.
 
 The W beats of a writeback follow its AW in AW order without interleaving,
 while a W beat may be offered before, with or after its AW. R beats of
-different IDs may arrive interleaved, and the beat number of each bank's fill is
-counted from the beats of its ID. The block takes every R and B beat in the
+different IDs may arrive interleaved. The beats of one fill must arrive in
+order, and the block takes the beat number from ``mem_rlast``. The block takes every R and B beat in the
 cycle it is offered. A response other than OKAY completes its transfer as
 normal. The fill data is used as received, and the response is counted in
 MEM_ERROR_COUNT and captured as given in section 6.3. The order of fills and
@@ -444,7 +447,7 @@ The registers are listed below. Bits that are not named read 0.
 Offset  Name               Access  Reset        Content
 ======  =================  ======  ===========  ==================================================
 0x000   ID                 RO      0x4553_0100  block identifier and version
-0x004   CONFIG             RO      0x0007_1008  bits 3:0 banks (0x0007_1004 with 4 banks), 12:8
+0x004   CONFIG             RO      0x0007_1004  bits 3:0 banks (0x0007_1008 with 8 banks), 12:8
                                                 coalescer entries (16), 19:16 egress slots (7)
 0x008   STATUS             RO      none         bit 0 core reset or tag sweep in progress, 12:8
                                                 coalescer entries in use, 19:16 egress slots in
@@ -484,6 +487,9 @@ The rules below hold for every access.
   high.
 - One access is served at a time. No access is accepted while a response is
   pending, and ``csr_bvalid`` and ``csr_rvalid`` stay high until taken.
+- An access is carried out on the ``reg_clk`` edge after the one that accepts
+  it, and its ``csr_bvalid`` or ``csr_rvalid`` rises at that edge, one
+  ``reg_clk`` period after acceptance.
 - A read of an unmapped offset returns 0 with SLVERR. A write to one is ignored
   and answered with SLVERR. A write to an RO register is ignored and answered
   with OKAY.
@@ -491,7 +497,8 @@ The rules below hold for every access.
   valid bit of ERROR_INFO act only when byte enable 0 is set.
 - The counters are 32 bits wide and wrap. They count only while CTRL bit 0
   is 1. A clear by CTRL wins over an event in the same cycle.
-- A counter counts its event within two ``clk`` cycles of the transfer. A read
+- A counter counts its event one ``clk`` cycle after the event, and within two
+  ``clk`` cycles of the transfer. A read
   returns the value of a counter or of STATUS at a ``clk`` edge
   between the edge that accepts the AR and the edge that raises
   ``csr_rvalid``, and no more than two ``clk`` cycles before the latter.
@@ -610,14 +617,17 @@ resource, or states that their order is free.
      - The second merges into the entry as given in section 3.3.
    * - Wait answers
      - They leave in registration order over all banks.
+   * - The answer to a registration and a stash that it causes
+     - Either may reach the core first. The core must accept the stash while
+       its answer is outstanding.
    * - Back-pressure on stashes (``stash_ready`` low)
      - The egress buffer fills, then the 16 pending stashes, then the bank
-       wake queues. A bank with no wake place takes no GPU request,
-       replay or registration, so the GPU and wait ports stop being ready
-       once their queues for that bank are full.
-       Fills, writebacks and line reads go on, and nothing is lost.
+       wake queues. A bank with no wake place takes no atomic or plain
+       write, so the GPU port stops being ready once its queue for that
+       bank is full. Registrations, fills, writebacks and line reads go on,
+       and nothing is lost.
    * - Back-pressure on answers (``wait_rsp_ready`` low)
-     - Answers wait in order, and ``wait_ready`` falls with four
+     - Answers wait in order, and ``wait_ready`` falls with 16
        outstanding. GPU traffic and stashes go on.
    * - Register accesses during traffic
      - Counter and STATUS values are read within two cycles as given in

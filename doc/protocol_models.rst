@@ -2,8 +2,8 @@ Protocol models
 ===============
 
 The ordering of updates, registrations, wakes, stashes and misses is a main
-job of the bank, so it is checked with two Murphi models in ``model/`` before
-the bank RTL is written. ``messages.m`` follows the messages between the GPU,
+job of the bank, so it was checked with two Murphi models in ``model/`` before
+the bank RTL was written. ``messages.m`` follows the messages between the GPU,
 the bank, the coalescer, the stash egress, the cores and memory, one message
 at a time. ``pipeline.m`` follows one bank clock by clock, with its arbiter,
 its four stages, the tag, data and waiter macros as single-port memories,
@@ -42,8 +42,8 @@ one way and the coalescer and egress fill.
    GPU input queue             2        4
    Registration queue          2        2
    Line read queue             2        2
-   Wake queue                  1        4 or more
-   Line queue                  2        3
+   Wake queue                  1        3
+   Line queue                  2        2
    Coalescer entries           2        16
    Egress slots and credits    1        7
    ==========================  =======  ===============
@@ -94,8 +94,8 @@ listed below.
    GPU atomics (add 1)         3        unbounded
    Registrations, one core     1        unbounded
    Stash line reads            1        unbounded
-   Wake queue                  4        4 or more
-   Line queue                  2        3
+   Wake queue                  4        3
+   Line queue                  2        2
    ==========================  =======  ===============
 
 It checks these properties:
@@ -121,8 +121,8 @@ finish within 300 s, so that size is not counted as checked.
 Results
 -------
 
-Both models are run with ``make model`` (or ``make -C model``), which fails
-when a model reports an error or runs past 300 s. The figures below are from
+Both models are run with ``make -C model``, which fails when a model reports
+an error or runs past 300 s. The figures below are from
 that command on 4 threads.
 
 .. table:: Results of ``make -C model``
@@ -209,8 +209,8 @@ older than an acknowledged update. Bench run for both: ``+test=evict``.
 Rules for the specification
 ---------------------------
 
-Writing the models required the following rules. The testbench must hold the
-bank to them.
+Writing the models required the following rules. The bank as built is
+described in section 6, and section 12.3 lists where it differs from them.
 
 * The result of an atomic or a stored registration enters its write buffer
   at the end of the data stage. When a write to a data half or to the waiter

@@ -19,10 +19,14 @@ written back to it over an AXI5 manager port. Registers sit on an AXI4-Lite
 port at half the core clock.
 
 The block is built flat as one level, ``guadiana_esu``, on ASAP7 with a 900 ps
-core clock. Its sizing parameter ``NUM_BANKS`` is 8, and 4 is also legal
-because the bank is selected by address bits. At 8 banks the block has 32 SRAM
-macros and an estimate of 85,000 cells. Figures in this document are for 8
-banks unless a figure for 4 is given beside them.
+core clock. Its sizing parameter ``NUM_BANKS`` is 4, which gives 1,024 lines in
+16 SRAM macros. Eight banks stay legal in the RTL, because the bank is selected
+by address bits. The first synthesis (run r01) gave 217,594 cells and 68,817
+registers at eight banks, twice what a whole sign-off run on this machine can
+hold, against 120,954 cells at four. The bank revision of run r02 brought four
+banks to 114,178 cells. The eight banks and 32 macros of the requirements are
+therefore not met and stay listed as unmet. Figures in this document are for
+four banks unless a figure for eight is given beside them.
 
 The block diagram below shows the units and the internal buses of section 4.
 
@@ -30,7 +34,7 @@ The block diagram below shows the units and the internal buses of section 4.
 
    gpu_* <-> esu_gpu_port ==requests==>  +-------------+ <==registrations== esu_wait_port <-> wait_*
                           <==responses== |  esu_bank   | ==answers========>
-                                         |  x 8        |
+                                         |  x 4        |
              esu_coalescer <==wakes===== |             | <==fill beats===== esu_mem_port <-> mem_*
                            ==line reads> |             | ==fill requests==>      ^
                                          +-------------+                         |
@@ -40,11 +44,11 @@ The block diagram below shows the units and the internal buses of section 4.
    csr_* <-> esu_csr (reg_clk)      clk --> esu_clock_divider --> reg_clk, reg_clk_phase
 
 GPU requests and registrations are steered to a bank by address. Each bank
-runs every operation through one four-stage pipeline, answers the two ports on
-buses of its own and sends wakes to the coalescer, which merges them per line
-and sends line reads back. Lines travel on the shared line bus to the stash
-port, and dirty victims on the same bus to the memory port. What is seen at the
-ports and registers is specified in Guadiana-ESU Interface.
+runs every operation through one pipeline, answers the two ports on buses of
+its own and sends wakes to the coalescer, which merges them per line and sends
+line reads back. Lines travel on the shared line bus to the stash port, and
+dirty victims on the same bus to the memory port. What is seen at the ports
+and registers is specified in Guadiana-ESU Interface.
 
 Function
 ========
@@ -55,18 +59,19 @@ Atomics and plain accesses
 The GPU port accepts one request a cycle. A request is a 64-bit atomic (add,
 clear, set, swap, compare, and signed and unsigned minimum and maximum) or a
 plain read or write of one 16-byte beat within a line. Encodings, errors and
-response rules are given in Guadiana-ESU Interface, section 2.
+response rules are given in Guadiana-ESU Interface, section 2. Responses leave
+the port in acceptance order through one 16-entry queue, and the response
+valids are driven from registers.
 
 In the bank an atomic reads the 256-bit half-line that holds its signal,
 selects the 64-bit word, computes the new value in the atomic ALU
-(``esu_atomic_alu``) and writes the merged half back through the half's write
-buffer. The response carries the original value. The write takes place even
-when the value does not change, because it still counts as a write for wakes.
-The result of one atomic reaches the next atomic on the same line in the
-following cycle, by a forwarding path from the result register to the ALU
-input, so atomics to one signal run at one a cycle. A plain write is a read,
-merge and write of its half with the byte enables of its beat. A plain read
-returns its 16-byte beat.
+(``esu_atomic_alu``) and writes the merged half back. The response carries the
+original value. The write takes place even when the value does not change,
+because it still counts as a write for wakes. The result of one atomic reaches
+the next atomic on the same word in the following cycle, by forwarding from
+the result register to the ALU input, so atomics to one signal run at one a
+cycle. A plain write is a read, merge and write of its half with the byte
+enables of its beat. A plain read returns its 16-byte beat.
 
 Waits and wakes
 ---------------
@@ -81,6 +86,14 @@ that turns the entry into a wake on any write to the line. A registration that
 differs from the stored entry in word, condition or threshold sets the flag, so
 merging never loses a wake, at the cost of spurious ones.
 
+The wait port takes one registration a cycle sustained and holds up to 16
+outstanding. A stash consumes a stored wait, so one stash a cycle needs one
+registration a cycle. Answers return from the banks in any order into a
+16-slot buffer, indexed by the registration's slot, and leave in registration
+order. The answer to a registration and a stash that the registration later
+causes can reach the core in either order (section 7.4), so the core must
+accept a stash while its answer is outstanding.
+
 After every write to a line its entry is checked in the write-back stage. The
 entry fires when the flag is set, or when its word lies in the written half and
 its condition holds on the new value. A firing entry sends its mask to the
@@ -90,30 +103,47 @@ Coalescer and stash
 -------------------
 
 The coalescer (``esu_coalescer``) holds 16 pending stashes, each a line
-address, a core mask and an issued flag. A wake for a line with an unissued
-entry ORs its mask into that entry. Any other wake allocates a free entry.
-Entries issue oldest first, each by sending a line read to its bank, and an
-entry frees at issue. Issue needs an egress credit, and a new entry with no
-older unissued entry issues in the cycle it is allocated.
+address, a core mask and an issued flag. Entries issue oldest first, each by
+sending a line read to its bank, and an entry frees at issue. Issue needs an
+egress credit and a credit for the bank's line-read queue.
+
+A wake with nothing older waiting issues in the cycle it is taken from its
+bank, without being written to the table. Any other wake is held for one cycle in a held register,
+and then merges into the unissued entry of its line, ORing its mask in, or
+allocates a free entry. The entry that issues in a cycle takes no more wakes,
+so a wake on its line in that cycle allocates a new entry and gets a stash of
+its own. A wake is taken from a bank only when the table has room for it and
+for the held wake.
 
 The line read passes the bank pipeline like any other operation and looks the
 tag up by address, so no line is pinned while a stash is pending. The line is
-read with every earlier write to it merged from the write buffers, so the
-newest value goes out. The stash port (``esu_stash_port``) holds seven egress
-slots and gives the coalescer one credit for every free slot.
+read with every earlier write to it merged from the pipeline and the write
+buffers, so the newest value goes out. The stash port (``esu_stash_port``)
+holds seven egress slots and gives the coalescer one credit for every free
+slot.
 
 Memory side
 -----------
 
 Each bank has one miss register and so at most one miss outstanding. The
-memory port (``esu_mem_port``) carries a fill as one AR with
-two 256-bit R beats and a writeback as one AW with two W beats, with the bank
-number as ID. A GPU request or registration that misses picks a victim in its
-set (section 6.3). A dirty victim is read through the write buffers and written
+memory port (``esu_mem_port``) carries a fill as one AR with two 256-bit R
+beats and a writeback as one AW with two W beats, with the bank number as ID.
+A GPU request or registration that misses picks a victim in its set
+(section 6.3). A dirty victim is read through the write buffers and written
 back. The fill then writes the line and its tag, and the missing operation is
 replayed as an ordinary request. A stash line read that misses does not
 allocate. Its line is fetched from memory and passed to the stash port
 directly.
+
+Registers
+---------
+
+The register block (``esu_csr``) serves one AXI4-Lite access at a time on
+``reg_clk``. An access is carried out on the ``reg_clk`` edge after the one
+that takes it, so its B or R comes one ``reg_clk`` period after acceptance.
+Each event is registered once in the core domain before it counts, so a
+counter counts one core cycle after its event. The register map is given in
+Guadiana-ESU Interface, section 6.2.
 
 Address map and memories
 ========================
@@ -122,37 +152,38 @@ Every 48-bit byte address can be cached, and the address splits as shown in the
 table below.
 
 ================  ==============  ==============
-Field             8 banks         4 banks
+Field             4 banks         8 banks
 ================  ==============  ==============
 line offset       5:0             5:0
 word index        5:3             5:3
 half              5               5
-bank              8:6             7:6
-set               14:9            13:8
-tag               47:15           47:14
+bank              7:6             8:6
+set               13:8            14:9
+tag               47:14           47:15
 ================  ==============  ==============
 
 Each bank holds 64 sets of four ways, 256 lines in all, in the macros listed
-below.
+below. The totals are for four banks.
 
 =======================  =====================  =========  ========  =====  ============  ==========
 Role                     Macro                  Words      Per bank  Total  Size (um)     Index
 =======================  =====================  =========  ========  =====  ============  ==========
-line data, halves 0, 1   ``fakeram7_256x256``   256 x 256  2         16     33.25 x 84.0  {set, way}
-tags, valid, pointer     ``fakeram7_64x256``    64 x 256   1         8      33.25 x 46.8  set
-waiter table             ``fakeram_256x128``    256 x 128  1         8      16.72 x 84.0  {set, way}
+line data, halves 0, 1   ``fakeram7_256x256``   256 x 256  2         8      33.25 x 84.0  {set, way}
+tags, valid, pointer     ``fakeram7_64x256``    64 x 256   1         4      33.25 x 46.8  set
+waiter table             ``fakeram_256x128``    256 x 128  1         4      16.72 x 84.0  {set, way}
 =======================  =====================  =========  ========  =====  ============  ==========
 
 Half 0 of a line holds bytes 0 to 31 and half 1 bytes 32 to 63. A tag word
 holds four 64-bit fields, one per way, with the tag and a valid bit, and the
-set's round-robin replacement pointer. It is written by a fill and by
-the invalidation sweep after a core reset. The dirty bit and the waiter-present
+set's round-robin replacement pointer. It is written by a fill and by the
+invalidation sweep after a core reset. The dirty bit and the waiter-present
 bit of every line change on ordinary traffic, so they are held in registers in
-the bank (256 of each) and cleared by the core reset. A waiter word holds the
-entry of one line, with the core mask (16 bits), condition (3 bits), word index
-(3 bits), threshold (64 bits) and the any flag, 87 of its 128 bits. The
-waiter-present bit is the entry's valid bit, so a wake or a victim clears an
-entry by clearing that bit, without a write to the macro.
+the bank (256 of each) and cleared by the core reset and by the fill of their
+way. A waiter word holds the entry of one line, with the core mask (16 bits),
+condition (3 bits), word index (3 bits), threshold (64 bits) and the any flag,
+87 of its 128 bits. The waiter-present bit is the entry's valid bit, so a wake
+or a victim clears an entry by clearing that bit, without a write to the
+macro.
 
 The macros have one port and no write mask. Every write is therefore a whole
 word, and an atomic is a read, merge and write of one half. Their views give
@@ -168,26 +199,30 @@ Units and internal buses
 Units
 -----
 
-The RTL has one module per file. The table below gives each unit, its job and
-its share of the cell estimate, which adds up to 84,500 cells.
+The RTL has one module per file. The table below gives each unit and its job.
 
-======================  ==========================================================  ===========
-Unit                    Job                                                         Cells
-======================  ==========================================================  ===========
-``esu_gpu_port``        AXI5 subordinate, atomic decode, errors, response queue     5,000
-``esu_bank`` (x8)       input queues, arbiter, tag lookup, read-merge-write         7,500 each
-                        pipeline, write buffers, waiter table and check, wake
-                        queue, line queue, one miss, tag sweep
-``esu_atomic_alu``      64-bit add, clear, set, swap, compare, minimum and          in the bank
-                        maximum, one per bank
-``esu_coalescer``       16 pending stashes, merge, issue of line reads              4,000
-``esu_stash_port``      seven egress slots, stash handshake, line-bus arbiter       7,000
-``esu_wait_port``       registration ingress, answers in registration order         1,500
-``esu_mem_port``        AXI5 manager, fill requests and beats, eviction buffers     3,500
-``esu_csr``             AXI4-Lite registers on ``reg_clk``, counters, errors        2,500
-wrappers                SRAM wrappers, ``esu_clock_gate``, ``esu_clock_divider``,   1,000
+======================  ==================================================================
+Unit                    Job
+======================  ==================================================================
+``esu_gpu_port``        AXI5 subordinate, atomic decode, errors, 16-entry response queue
+``esu_bank`` (x4)       input queues, arbiter, retry registers, tag lookup,
+                        read-merge-write pipeline, write buffers, waiter table and check,
+                        wake queue, line queue, one miss, tag sweep
+``esu_atomic_alu``      64-bit add, clear, set, swap, compare, minimum and maximum, one
+                        per bank
+``esu_coalescer``       16 pending stashes, held wake, merge, issue of line reads
+``esu_stash_port``      seven egress slots, stash handshake, line-bus arbiter
+``esu_wait_port``       registration ingress, 16 answer slots in registration order
+``esu_mem_port``        AXI5 manager, fill requests and beats, eviction buffers
+``esu_csr``             AXI4-Lite registers on ``reg_clk``, counters, error capture
+wrappers                SRAM wrappers, ``esu_clock_gate``, ``esu_clock_divider``,
                         ``esu_reset_pipeline``
-======================  ==========================================================  ===========
+======================  ==================================================================
+
+Run r01 found the registers dominant, led by the bank line queues, the bank
+request queues, the eviction buffers, the egress slots and the GPU response
+queue, with almost every register followed by an inverter because the only
+flops with a scan twin drive QN alone.
 
 Every signal that crosses the die is registered at its sender, and the receiver
 registers what it takes, so nothing crosses the die and back in one cycle. Flow
@@ -199,7 +234,9 @@ Request buses
 -------------
 
 Three buses carry work into the banks. Each is one broadcast bus with one valid
-per bank, and each bank has an input queue behind it, as listed below.
+per bank, and each bank has an input queue behind it, as listed below. A bank
+returns the credit when its arbiter takes the operation, so four GPU credits
+sustain one request a cycle to one bank.
 
 ==============  =================  ==============================================  =======
 Bus             Sender             Payload (bits)                                  Credits
@@ -207,7 +244,7 @@ Bus             Sender             Payload (bits)                               
 GPU requests    ``esu_gpu_port``   operation 4, address 48, data 128, byte         4
                                    enables 16, response slot 4
 registrations   ``esu_wait_port``  address 48, core 4, condition 3, threshold 64,  2
-                                   answer slot 2, probe 1
+                                   answer slot 4, probe 1
 line reads      ``esu_coalescer``  line address 42, core mask 16                   2
 ==============  =================  ==============================================  =======
 
@@ -218,32 +255,35 @@ Responses and answers
 ---------------------
 
 Each bank has a response bus of its own to the GPU port (valid, 4-bit slot,
-128 bits of data) and an answer bus of its own to the wait port (valid, 2-bit
+128 bits of data) and an answer bus of its own to the wait port (valid, 4-bit
 slot, 64-bit value, met). These buses are point-to-point and have no flow
-control, because a bank admits an operation only with a place reserved for its
-result (section 6.4) and the ports hold a slot for every outstanding request.
-The GPU port writes each response into its 16-entry queue by slot and returns
-responses in acceptance order. The wait port does the same with four slots.
+control, because each port holds a slot for every outstanding request and a
+bank never stalls after its arbiter (section 6.4). The GPU port writes each
+response into its 16-entry queue by slot and returns responses in acceptance
+order. The wait port does the same with its 16 answer slots.
 
 Wake path
 ---------
 
-A wake leaves the write-back stage into the bank's wake queue. The registered
-head of the queue (valid, line address, core mask) goes to the coalescer, which
-has a two-entry wake FIFO for each bank and returns a credit for each place it
-frees. The bank starts with two credits. When all 16 coalescer entries are
-taken, the coalescer stops reading its FIFOs, no credits return, and wakes
-collect in the bank wake queues (section 6.4).
+A wake leaves the write-back stage into the bank's wake queue of three places.
+The registered head of the queue (valid, line address, core mask) goes to the
+coalescer, which has a two-entry wake FIFO for each bank and returns a credit
+for each place it frees. The bank starts with two credits. When all 16
+coalescer entries are taken, the coalescer stops reading its FIFOs, no credits
+return, and wakes collect in the bank wake queues (section 6.4).
 
 Line bus
 --------
 
-Each bank has a line queue of three entries for stash lines and eviction lines.
-The shared line bus carries one line a cycle toward the east edge, with a
-valid, the destination (0 stash, 1 eviction), the line address (42 bits), the
-stash mask (16), the line (512, byte 0 in bits 7:0) and the bank number (3). A
-bank drives zeros unless it is granted, and the top ORs the bank outputs into
-one bus that reaches both the stash port and the memory port.
+Each bank has a line queue of two places for stash lines and eviction lines.
+Two places let a bank send a line every other cycle, since an admitted line
+read holds its place for three cycles with an immediate grant, and four
+interleaved banks need one every four cycles. The shared line bus carries one
+line a cycle toward the east edge, with a valid, the destination (0 stash,
+1 eviction), the line address (42 bits), the stash mask (16), the line (512,
+byte 0 in bits 7:0) and the bank number (3). A bank drives zeros unless it is
+granted, and the top ORs the bank outputs into one bus that reaches both the
+stash port and the memory port.
 
 The arbiter in the stash port grants the bus round-robin with the two signals
 per bank given below.
@@ -258,12 +298,12 @@ Signal          Direction           Meaning
 ==============  ==================  ==================================================
 
 The count runs one cycle ahead of the queue, so a line that lands at edge t is
-on a free bus in the cycle after t. A grant issued at one edge pops the queue only
-at the next, so the arbiter never grants bank b when the count of b less the
-grant given to b in the previous cycle is zero. A stash line goes into an egress
-slot, which is always free because the coalescer spent a credit for it. An
-eviction line goes into the memory port's eviction buffer for its bank, which
-is free because the bank has one miss at a time.
+on a free bus in the cycle after t. A grant issued at one edge pops the queue
+only at the next, so the arbiter never grants bank b when the count of b less
+the grant given to b in the previous cycle is zero. A stash line goes into an
+egress slot, which is always free because the coalescer spent a credit for it.
+An eviction line goes into the memory port's eviction buffer for its bank,
+which is free because the bank has one miss at a time.
 
 Fills and evictions
 -------------------
@@ -271,12 +311,12 @@ Fills and evictions
 A bank asks for a fill with a registered one-cycle request carrying the line
 address, and has at most one outstanding. The memory port sends the ARs
 round-robin with the bank number as ID. Every R beat is registered and
-broadcast to all banks with the bank number, the beat number (0 for bytes 0 to
-31) and its 256 bits. The addressed bank collects both beats in its fill
-buffer. An eviction line is loaded from the line bus into the 512-bit buffer of
-its bank and sent as an AW and two W beats. The B response of bank b returns to
-it as a one-cycle ``evict_done`` pulse. The memory port sinks every R and B
-beat in the cycle it is offered.
+broadcast to all banks with the bank number, the beat number (taken from
+``mem_rlast``, 0 for bytes 0 to 31) and its 256 bits. The addressed bank
+collects both beats in its fill buffer. An eviction line is loaded from the
+line bus into the 512-bit buffer of its bank and sent as an AW and two W
+beats. The B response of bank b returns to it as a one-cycle ``evict_done``
+pulse. The memory port sinks every R and B beat in the cycle it is offered.
 
 Pipeline schedules
 ==================
@@ -285,76 +325,94 @@ Bank stages
 -----------
 
 Each bank admits at most one operation a cycle from its arbiter, in this order
-of priority: fill write (or the forward of a no-allocate fill), line read for a
-stash or an eviction, replay of the miss, GPU request, registration. Every
-operation, line reads included, passes the four stages below, so each macro is
+of priority: fill write (or the forward of a no-allocate fill), eviction read,
+stash line read, replay of the miss, retry, GPU request, registration. Every
+operation, line reads included, passes the same stages, so each macro is
 accessed in one fixed stage and two operations never meet on a single-port
 macro.
 
-===========  =================================================================
-Stage        Work
-===========  =================================================================
-arbiter      choice by priority, reservations, drain slots, tag macro address
-tag compare  hit and way, victim choice on a miss, data and waiter macro
-             addresses
-data         macro output, word select, forwarding choice (macro word,
-             buffered word or result register), ALU, result into the write
-             buffer
-write-back   write buffer, waiter check, wake into the wake queue, response,
-             answer or line into its queue
-===========  =================================================================
+Latency counts clock edges. The table below follows an operation whose request
+valid is set at edge k, and names the register loaded at each edge and the
+work done in the cycle before it.
 
-Latency counts clock edges. A request is accepted at edge 0, and a response
-that is valid after edge N has a latency of N. Each row of the schedules below
-names the cycle that follows its edge. The bounds they meet are given in
-Guadiana-ESU Interface, section 2.6.
+=====  ==================  ========================================================
+Edge   Register loaded     Work in the cycle before
+=====  ==================  ========================================================
+k+1    input queue         request crosses from its port to the bank
+k+2    tag stage           arbiter choice by priority, reservations, drain slots,
+                           tag macro address, credit returned to the port
+k+3    data stage          tag compare, hit and way, miss or retry, data and waiter
+                           macro addresses, word select, forwarding source and
+                           waiter-entry source decided
+k+4    write-back stage    macro output, forwarded word, ALU, registration check,
+                           merged half, waiter entry, line into the line queue
+k+5    output registers    waiter check, response, answer, wake into the wake
+                           queue, write into the macro or the write buffer,
+                           dirty and waiter-present decision
+k+6    line state          dirty and waiter-present bits of the line applied
+=====  ==================  ========================================================
+
+The tag stage decides, a stage early, the one-hot word select and the source of
+the old word, so the data stage runs from the macro straight into the ALU. The
+source is, in this order of precedence, the result register of the operation
+one stage ahead on the same word, the half that operation writes, the write
+buffer and the macro. The waiter entry is taken likewise from the write-back
+stage, the waiter write buffer or the waiter macro. The data stage forwards a
+dirty or waiter-present update that is decided but not yet applied.
 
 Atomic schedule
 ---------------
 
-An atomic that hits, without contention, has its response valid after edge 7,
-as the schedule below shows. That meets the bound of 8 cycles with one to
-spare.
+An atomic that hits, without contention, has its response valid after edge 8,
+as the schedule below shows. Each row names the cycle that follows its edge.
+The bound is given in Guadiana-ESU Interface, section 2.6.
 
 =====  ==============  =========================================================
 Cycle  Unit            Step
 =====  ==============  =========================================================
-0      GPU port        AW and W accepted into the ingress registers
-1      GPU port        bank decoded, request crosses to the bank input queue
+0      GPU port        AW and W in the ingress register, checks and bank decode
+1      GPU port        request valid from the dispatch register, crosses to the
+                       bank
 2      bank            arbiter, tag macro address set up
 3      bank            tag compare, data and waiter macro addresses set up
-4      bank            half-line out, word select, forwarding choice, ALU
-5      bank            write buffer, waiter check, response onto its bus
+4      bank            half-line out, word select, ALU
+5      bank            waiter check, response onto its bus
 6      response bus    response crosses to the west edge
-7      GPU port        B (and R) valid from the output register
+7      GPU port        response written into its queue entry
+8      GPU port        B (and R) valid from the output registers
 =====  ==============  =========================================================
+
+A registration follows the same bank steps. Its answer is written into its
+slot at edge 6, and ``wait_rsp_valid`` is high after edge 6 when the slot is at
+the head of the buffer.
 
 Stash schedule
 --------------
 
 A stash for a satisfied wait follows from the same edge 0. The coalescer holds
 only the line address, and the line read looks the tag up like any other
-operation. The stash is valid after edge 13, which meets the bound of 14 cycles
-with one to spare.
+operation. The stash is valid after edge 13.
 
 =====  ==============  =========================================================
 Cycle  Unit            Step
 =====  ==============  =========================================================
 5      bank            entry fires, wake into the wake queue
 6      wake bus        wake crosses to the coalescer
-7      coalescer       merge or allocate, a new entry with no older one issues
+7      coalescer       a wake with nothing older issues its line read
 8      line-read bus   line read crosses to the bank
 9      bank            arbiter, tag macro address set up
 10     bank            tag compare, both data macros addressed
-11     bank            line out, write buffers merged, line into the line queue
+11     bank            line out, merged from the pipeline and the write
+                       buffers, line into the line queue
 12     line bus        granted, line crosses to the east edge
 13     stash port      ``stash_valid`` from the egress register
 =====  ==============  =========================================================
 
-An egress credit is taken at issue in cycle 7. Its line is valid at the port
-from cycle 13 and, with ``stash_ready`` high, leaves at edge 14, and the credit
-is usable again from cycle 14. A credit is therefore out for seven cycles, and
-seven slots sustain one stash a cycle.
+A wake that cannot issue in cycle 7 merges or allocates in cycle 8 and issues
+when it is the oldest. An egress credit is taken at issue in cycle 7. Its line
+is valid at the port from cycle 13 and, with ``stash_ready`` high, leaves at
+edge 14. The credit returns and can be spent again in cycle 14. A credit is
+therefore out for seven cycles, and seven slots sustain one stash a cycle.
 
 Ordering rules
 ==============
@@ -363,80 +421,115 @@ Line order
 ----------
 
 Operations on one line execute in arbiter order, and each sees every earlier
-one through the macro, a write buffer or the forwarding path. A registration
-and an atomic on one line therefore see each other in pipeline order. A
-registration admitted after the atomic reads its result, and one admitted
-before it is stored and checked by the atomic's write. This is the rule that
-keeps a wait that races a decrement from losing its wake. A request to a line
-with an outstanding miss waits behind the miss.
+one through the macro, a write buffer or forwarding. A registration and an
+atomic on one line therefore see each other in pipeline order. A registration
+admitted after the atomic reads its result, and one admitted before it is
+stored and checked by the atomic's write. This is the rule that keeps a wait
+that races a decrement from losing its wake. A request to a line with an
+outstanding miss waits behind the miss.
 
 Write buffers and the drain rule
 --------------------------------
 
-Each data half and the waiter table has a one-entry write buffer. The buffer is
-loaded at the end of the data stage and drains into its macro in any cycle in
-which no operation addresses that macro. A read of the buffered line takes the
+Each data half and the waiter table has a one-entry write buffer. The update
+of an atomic or a plain write, and the entry of a stored registration, are
+pending from the end of the data stage. In the write-back cycle the update is
+written into its macro when no operation addresses that macro and the buffer
+is empty or holds the same set and way, and otherwise it is loaded into the
+buffer. The write-back register thus acts as the buffer's first place, which
+is the timing of the protocol models with the buffer loaded at the end of the
+data stage. The buffer drains into its macro in any cycle in which no
+operation addresses that macro. A read of the buffered set and way takes the
 buffer's data.
 
 The drain rule is this. When the arbiter admits an operation that will write a
 macro, and the latest pending write to that macro is for another line, the next
 arbiter slot admits no operation that accesses that macro. A pending write is
-one held in the buffer or in flight between the arbiter and the buffer. The
-empty slot leaves the macro unaddressed for one cycle, in which the older write
-drains before the new one reaches the buffer. Counting writes in flight
-matters. Two atomics to different lines of one half admitted in consecutive
-cycles find the buffer still empty, and without the slot the first update
-would be overwritten after its response had been given.
+one held in the buffer or in the tag, data or write-back stage. The empty slot
+leaves the macro unaddressed for one cycle, in which the older write drains
+before the new one reaches the buffer. Counting writes in flight matters. Two
+atomics to different lines of one half admitted in consecutive cycles find the
+buffer still empty, and without the slot the first update would be overwritten
+after its response had been given.
 
 Atomics and plain writes count as writes to the half they address. Only
-registrations write the waiter table, since a wake clears an entry through its
-waiter-present bit. Writes to one line need no slot, because the buffer always
-holds the newest value of that line. Atomics to different lines of one half
-therefore run at most one every two cycles, and atomics to one line at one a
-cycle.
+registrations that are not probes count as writes to the waiter table, since a
+wake clears an entry through its waiter-present bit. Writes to one line need no
+slot, because the buffer always holds the newest value of that line. Atomics
+to different lines of one half therefore run at most one every two cycles, and
+atomics to one line at one a cycle.
 
 Misses, victims and line reads
 ------------------------------
 
-A GPU request or registration that misses takes the bank's miss register. Its
-victim is the first way, counting round-robin from the set's pointer, that has
-no waiter. If every way has a waiter, the victim is the way at the pointer, and
-its entry is sent as a wake (a spurious one) and cleared. A way hit by an
-operation that has passed tag compare but not yet updated its waiter and dirty
-bits is excluded. While the rule would pick an excluded way, the choice waits a
-cycle and is made again. Without the exclusion, a registration in flight on the
-chosen way would be stored on a line that is being replaced, and its wake would
-be lost.
+A GPU request, registration or stash line read that misses at tag compare while
+the miss register is free takes it, and the fill request goes to the memory
+port at the next edge. GPU requests and registrations are not admitted while
+the miss register is taken. One admitted in the cycle in which the miss is
+found fails at tag compare when it misses, and any lookup fails when it meets
+the miss set while the victim is chosen or the victim's way until its fill is
+written. Otherwise it passes (section 12.3). A failed GPU request or registration waits in the bank's
+retry register, which holds back both input queues and is admitted ahead of
+them once the miss register is free. A failed line read waits in a retry
+register of its own. Fill writes, forwards, eviction reads and the replay pass
+while the register is taken. Stash line reads are also admitted then, one at a
+time, and one that hits a line other than the victim passes (section 12.3).
 
-From the choice of the victim until its fill is written, every request that
-hits the victim's set and way waits behind the miss. It is replayed after the
-miss and then misses itself. A dirty victim is read by an eviction line read
-through the write buffers, and its line goes to the memory port on the line
-bus. The fill write of a miss is admitted only after its eviction read has
-passed the arbiter, and it discards any write-buffer entry for the victim's set
-and way. The miss register frees when the fill is written and the eviction's B
-has arrived, so a later miss to the evicted line cannot read stale memory. The
-replay then re-enters the arbiter as an ordinary request.
+The victim is chosen from the set's waiter-present bits, from the second cycle
+of the miss, and its dirty bit decides whether it is written back. Ways hit by an operation that changes the line's
+state (an update or a registration) in the data, write-back or line-state
+stage, and the way of an eviction read in write-back, are excluded. The victim
+is the first way without a waiter and not excluded, counting round-robin from
+the set's pointer. If every way has a waiter and the way at the pointer is not
+excluded, that way is the victim, and its entry is sent as a wake (a spurious
+one) and cleared. This choice waits for a free place in the wake queue. In
+every other case the choice waits a cycle and is made again. Without the
+exclusion, a registration in flight on the chosen way would be stored on a
+line that is being replaced, and its wake would be lost.
+
+A victim that is dirty or has waiters is read by an eviction read, which reads
+both halves through the write buffers when the line is dirty and the waiter
+table when it has waiters. A dirty line goes to the memory port on the line
+bus, and the miss notes the pending write response when the eviction read is
+admitted. The fill write is admitted only after the eviction read, when both
+fill beats have arrived. It writes both halves and the tag word, moves the
+set's pointer past the filled way, clears the way's dirty and waiter-present
+bits and discards any write-buffer entry for that set and way. The replay is
+admitted once the fill is written and the eviction's B has arrived, and the
+miss register frees at its admission, so a later miss to the evicted line
+cannot read stale memory. The replay then passes as an ordinary request.
 
 A stash line read that misses does not allocate. It takes the miss register,
-its line is read from memory, and the forward of the two fill beats puts it
-into the line queue without a write to the macros. No victim is chosen and no
-wake can result, so a line read never depends on room in the coalescer.
+its line is read from memory, and when both beats have arrived and the line
+queue has a place, the forward passes the arbiter and puts the fill buffer into
+the line queue without a write to the macros. No victim is chosen and no wake
+can result, so a line read never depends on room in the coalescer.
 
 Reservations
 ------------
 
 The arbiter admits an operation only when a place is reserved for every result
-it can produce. A GPU request needs a response place, and a registration an
-answer place. Every GPU request, replay and registration needs a place in the
-wake queue, since it can fire an entry or pick a victim with waiters. A line
-read, for a stash or an eviction, needs a place in the line queue. Nothing after
-the arbiter ever stalls, and no result is dropped.
+it can produce, so nothing after the arbiter ever stalls and no result is
+dropped. The GPU and wait ports hold a slot for every outstanding request, so
+responses and answers need no place in the bank. The bank reserves wake and
+line places as given below.
 
-When the wake queue has no place left to reserve, the bank admits only fill
-writes and line reads. These need no wake place and free without the
-coalescer, so the coalescer keeps draining and cannot deadlock against a bank
-that holds a wake.
+- An update (an atomic or a plain write) reserves a place in the wake queue at
+  admission. An update whose line has no waiter entry returns it in the data
+  stage, and an operation that fails at tag compare returns it one cycle
+  later. An update that misses keeps its place through the miss for its
+  replay.
+- GPU reads and registrations fire no entry and reserve no wake place. A
+  victim with waiters reserves its own place at the victim choice.
+- A line read, a forward and the eviction read of a dirty victim reserve a
+  place in the line queue at admission. A line read that fails or misses
+  returns its place one cycle after tag compare, and its forward reserves one
+  again.
+
+When the wake queue has no place left to reserve, the bank admits no update.
+Fill writes, forwards, eviction reads, line reads, the replay, GPU reads and
+registrations still pass. None of these waits for the coalescer, so the
+coalescer keeps draining and cannot deadlock against a bank that holds a wake.
 
 Line-bus arbitration
 --------------------
@@ -446,9 +539,6 @@ cycle. A bank's lines leave in queue order, stash and eviction lines alike, and
 a granted line is always taken. Stashes of different lines may leave in any
 order. Stashes of one line leave in the order of their wakes, because the
 coalescer issues in order and their line reads pass one bank in order.
-
-Protocol models
-===============
 
 .. include:: protocol_models.rst
 
@@ -518,8 +608,9 @@ The minimum length of each reset, and the reason for it, are given below.
      - 2 periods for its pipeline, and 2 for the longest handshake it must
        clear, an AXI4-Lite access that is accepted at one edge and answered
        at the next. The registers are cleared at the first edge after the
-       pipeline, and the counters in the ``clk`` domain, which read the
-       pipelined reset, at the next ``clk`` edge.
+       pipeline. The core domain registers the pipelined reset once more
+       before it fans out, so the counters are cleared one ``clk`` cycle
+       later.
    * - both
      - each its own minimum, and ``csr_rst_n`` low for at least 2 ``reg_clk``
        periods (4 ``clk`` cycles) after ``rst_n`` rises
@@ -586,59 +677,75 @@ Outline
 -------
 
 The outline follows from the starting utilization of 63 %, counting cells and
-macros over the core. The macros take 68,373 um2 (44,688 for the data macros,
-12,449 for the tag macros, 11,236 for the waiter macros). With about 12,000 um2
-of synthesized cells (estimate), the core needs 80,373 / 0.63 = 127,576 um2,
-which at 3:2 is 437.4 x 291.6 um. That is 1,080 rows of 0.27 um with 8,100
-sites of 0.054 um each, and 127,546 um2 at 63.0 %. The die adds 8.1 um on the
-west and east and 5.4 um on the north and south, which keeps the grid and the
-ratio, for 453.6 x 302.4 um. The outline is derived again by the same rule from
-the measured cell area at RTL freeze and then frozen.
+macros over the core. The 16 macros take 34,186 um2 (22,344 for the data
+macros, 6,224 for the tag macros, 5,618 for the waiter macros), half of the
+68,373 um2 of eight banks. Run r01 measured 20,176 um2 of cells at four banks
+(54,362 um2 with the macros), and the current synthesis gives about
+19,500 um2 (estimate). With that figure the core needs 53,686 / 0.63 =
+85,216 um2.
+
+The height is set by the macro rows. Three rows of 84 um and two channels of
+19.8 um take 291.6 um, 1,080 rows of 0.27 um. An outline of 3:2 would be only
+238.4 um high at this area, too low for the rows, so the core is close to
+square. The width is 85,216 / 291.6 = 292.2 um, 5,412 sites of 0.054 um, and
+the core of 292.248 x 291.6 um holds 85,220 um2 at 63.0 %. The die adds
+8.1 um on the west and east and 5.4 um on the north and south, for
+308.448 x 302.4 um. The outline is derived again by the same rule from the
+measured cell area at RTL freeze and is then fixed.
 
 Macro rows and channels
 -----------------------
 
-The macros sit in three east-west rows of 84 um, with two channels of 19.8 um
-between them, and the outer rows meet the north and south core edges. The use
-of each row is given below.
+The macros sit in three east-west rows of 84 um, with the two channels of
+19.8 um between them, and the outer rows meet the north and south core edges.
+The use of each row is given below.
 
 ======  ==========================================================  =========  =========
 Row     Content                                                     Used (um)  Left (um)
 ======  ==========================================================  =========  =========
-north   data macros of banks 0 to 3 in facing pairs with 28 um      423.4      14.0
-        bank channels, one facing waiter pair with a 12 um channel
-centre  eight tag macros in four facing pairs and two waiter        404.9      32.5
-        pairs, each pair with a 12 um channel
-south   data macros of banks 4 to 7 as in the north row, one        423.4      14.0
-        waiter pair
+north   data macros of bank 0 (west) and bank 1 (east), each pair   253.0      39.2
+        facing across a 60 um bank channel
+centre  tag pair and waiter pair of banks 0 and 2 (west), waiter    247.9      44.4
+        pair and tag pair of banks 1 and 3 (east), each pair with
+        a 12 um channel
+south   data macros of bank 2 (west) and bank 3 (east), as in the   253.0      39.2
+        north row
 ======  ==========================================================  =========  =========
 
 In each bank the two data macros face each other across the bank channel, and
-the bank logic sits in the channel next to the 1,046 data pins. The channel has
-2,352 um2 for about 1,500 um2 of bank logic after scan, clock tree and
-repeaters (estimate), a density of about 64 %. Each waiter pair sits next to
-the channels of the banks it serves, and each tag pair between the channels of
-its two banks. In the outer rows, the 14 um left go to four gaps of 2 um
-between groups standing back to back and about 3 um at each core edge. Every
-macro is placed R0 or MY, because its pins are horizontal M4 shapes on one
-vertical edge.
+the bank logic sits in the channel next to the 1,046 data pins. Run r01 gives
+about 3,900 um2 of cells per bank, the difference between its eight-bank and
+four-bank cell areas divided by four. The channel (5,040 um2) and the part of
+the horizontal channel beside the pair (2,505 um2) hold it at about 52 %
+before scan, clock tree and repeaters. In the outer rows 3 um are left at each
+core edge and 33.2 um between the two pairs.
+
+In the centre row the tag and waiter pairs of banks 0 and 2 lie in the west
+half, between the data pairs of those banks, and the pairs of banks 1 and 3 in
+the east half, so each tag and waiter macro sits between the two banks it
+serves. The
+four pairs stand 2 um apart, which leaves about 19 um at each end of the row.
+Every macro is placed R0 or MY, because its pins are horizontal M4 shapes on
+one vertical edge.
 
 The tag macros are 46.8 um tall and are centred in the centre row, which
 leaves strips of 18.6 um above and below them, 38.4 um with the neighbouring
-channel. The west strips hold the GPU port, and the east strips the coalescer,
-the stash port and the wait port. The memory port sits in the south-east part
-of the centre row, where the line bus passes, and the register block in the
-strip above the middle tag pairs. The request, response, wake and fill buses
-run in the two horizontal channels. The 512-bit line bus runs east over the
-macros on M6, since the macros block only M1 to M4, with repeaters in the bank
-channels.
+channel. The GPU port sits at the west end of the centre row and in the strips
+beside the west tag pair. The coalescer, the stash port and the wait port sit
+at the east end and in the strip above the east tag pair. The memory port sits
+in the south-east, in the strip below the east tag pair and the south channel
+beside it, where the line bus passes. The register block sits in the north row
+between the data pairs of banks 0 and 1, below the ``csr_*`` pins. The
+request, response, wake and fill buses run in the two horizontal channels. The
+512-bit line bus runs east over the macros on M6, since the macros block only
+M1 to M4, with repeaters in the bank channels.
 
 Pins
 ----
 
 The 2,059 signal pins are placed as listed below. Pins on the west and east
-edges use M4 and M6, and pins on the north and south edges use M5 and M7 and
-cross the macro rows.
+edges use M4 and M6 within the 123.6 um band between the outer macro rows, and
+pins on the north and south edges use M5 and M7 and cross the macro rows.
 
 =========  ====================================================  =====
 Edge       Ports                                                 Pins
@@ -647,8 +754,8 @@ west       ``gpu_*``, ``test_mode``, ``scan_en``, ``scan_in``,   485
            ``scan_out``, and ``clk``, ``rst_n``,
            ``reg_clk_phase`` at its south end
 east       ``stash_*``, ``wait_*``                               773
-south      ``mem_*``                                             694
-north      ``csr_*``, ``csr_rst_n``                              107
+south      ``mem_*``, east of the middle                         694
+north      ``csr_*``, ``csr_rst_n``, at the middle               107
 =========  ====================================================  =====
 
 Power grid
@@ -662,9 +769,9 @@ it stays free for the clock trunk and the north and south pins.
 
 The static drop is held to 3 % per rail, 18.9 mV of 0.63 V, from the M9
 connection to every cell and macro pin. The block is one level, so the whole
-limit is its own. At full activity the macros draw 72 mW (16 x 3 mW and
-16 x 1.5 mW), 114 mA per rail. Cell power is taken from the activity of the
-workload run (section 12.1).
+limit is its own. At full activity the macros draw 36 mW (8 x 3 mW and
+8 x 1.5 mW), 57 mA per rail. Cell power is taken from the activity of the
+bench run ``test=workload`` (section 12.1).
 
 Timing and clock budgets
 ========================
@@ -673,7 +780,7 @@ Clock tree
 ----------
 
 The core clock enters at the south-west corner, and the farthest sinks are
-about 730 um away at the north-east. The tree runs a trunk on M7 up to the
+about 600 um away at the north-east. The tree runs a trunk on M7 up to the
 centre row and along it to the die centre, and then branches north and south
 into the bank channels. The budgets are 380 ps of insertion from the port to
 every flop and SRAM clock pin, 450 ps through the divider, and 60 ps of skew
@@ -690,14 +797,14 @@ arrival, which the 60 ps window gives when it is centred on the mean.
 Hold at SRAM inputs
 -------------------
 
-The 7,472 SRAM inputs (266 on each data macro, 264 on each tag macro, 138 on
+The 3,736 SRAM inputs (266 on each data macro, 264 on each tag macro, 138 on
 each waiter macro) each need 58 ps of hold at FF, 50 ps plus the 8 ps hold
 uncertainty (estimate, typical view). A flop gives about 30 to 36 ps from clock
 to output there. Skew alone cannot close that gap without breaking hold on the
 paths into the driving registers. The budget is therefore one hold buffer of
-four sites (0.058 um2) at each SRAM input, 436 um2 or 3.6 % of the cell area
+four sites (0.058 um2) at each SRAM input, 217 um2 or 1.1 % of the cell area
 estimate, with the macros clocked at most 20 ps early and the registers that
-drive them kept out of SLVT. That leaves 3.4 % for scan-shift and other hold
+drive them kept out of SLVT. That leaves 5.9 % for scan-shift and other hold
 repair under the 7 % cap.
 
 Internal paths
@@ -717,10 +824,10 @@ choice, 64-bit ALU, result register    of a typical-only view, estimate), 80 ps
                                        setup, about 60 ps remain for wire.
 forwarding loop, result register to    one cycle, about 450 ps of logic
 ALU to result register
-line bus, west-most bank to the east   one cycle, about 400 um of buffered M6
-egress register
-response bus, east-most bank to the    one cycle, about 400 um of buffered wire in
-west edge                              the horizontal channels
+line bus, west bank channel to the     one cycle, about 250 um of buffered M6
+east egress register
+response bus, east bank channel to     one cycle, about 250 um of buffered wire in
+the west edge                          the horizontal channels
 ``clk`` to ``reg_clk`` and back        one ``clk`` period
 =====================================  =============================================
 
@@ -731,7 +838,7 @@ Port delays count from the mean clock arrival at the registers. Every port is
 registered with no logic between the register and the pin, so the internal
 share covers the register's clock-to-output or setup, the wire to the pin, the
 register's offset from the mean arrival and the 5 % derate. The shares are
-recomputed below, in ps, as period less external delay less 25 ps of setup
+given below, in ps, as period less external delay less 25 ps of setup
 uncertainty. The external delay in mode ``shift`` is 40 % of the period.
 
 =========================================  ===========  ======  ========  ========
@@ -766,74 +873,148 @@ every response, answer, stash and memory transfer against a SystemVerilog
 reference model written from this specification and Guadiana-ESU Interface.
 Bench models of the GPU, the cores, the interconnect and the memory drive the
 ports with random delays and are reset with the core reset. The twelve runs
-below are selected with ``+test=NAME`` and take under 40 seconds together.
+below are selected with ``+test=NAME``.
 
 ======================  ========================================================
 Run                     Stimulus and checks
 ======================  ========================================================
-``test=workload``       one atomic a cycle with addresses interleaved over the
-                        banks, each on a line with a wait stored beforehand,
-                        ``stash_ready`` high. Prints ``FIGURE atomics_per_kcycle`` and
-                        ``FIGURE stashes_per_kcycle``, each at least 1000, and
-                        writes the activity for power.
+``test=workload``       after a warm-up that fills every way, one atomic and
+                        one registration a cycle with addresses interleaved
+                        over the banks, each atomic meeting a wait stored a few
+                        lines ahead, ``stash_ready`` high. Prints the atomic,
+                        stash and registration rates and writes the activity
+                        for power.
 ``test=latency``        single hit atomics and satisfied waits on an idle
-                        block. Prints ``FIGURE atomic_latency_cycles`` (at most
-                        8) and ``FIGURE stash_latency_cycles`` (at most 14).
-``test=atomics``        every atomic, plain access size and wait condition with
-                        random operands
-``test=forward``        back-to-back atomics to one signal, and to different
-                        lines of one bank and half, checking every update
+                        block. Prints the atomic, stash and answer latencies.
 ``test=race``           registrations against decrements on one line at every
-                        offset and in one cycle, and registrations in flight on
-                        a way chosen as victim
-``test=evict``          misses, dirty evictions, hits on a victim during its
-                        eviction, stashes pending on evicted lines, random
-                        memory latency
-``test=backpressure``   ``stash_ready`` and ``wait_rsp_ready`` toggling, and
-                        held low until the egress, the coalescer and the wake
-                        queues are full, then released
-``test=errors``         every illegal encoding, size, length and alignment with
-                        its beat count, memory error responses, error capture
-``test=registers``      every register and access rule, counters against the
-                        bench's own event counts during traffic
+                        offset and in one cycle, for every condition, and
+                        registrations in flight on a way chosen as victim
+``test=forward``        every operation back to back on one signal, atomics to
+                        three lines of one half in three sets and in three ways
+                        of one set, the same for the waiter table, and
+                        registrations racing atomics on those lines
+``test=evict``          dirty lines with misses in their set and hits on the
+                        victims, clean misses that turn a set over twice, a
+                        fifth line into a set whose four ways have waiters,
+                        and a pending stash whose line is evicted
+``test=backpressure``   ``stash_ready`` toggling and held low until the egress,
+                        the coalescer and the wake queues are full, 16
+                        registrations back to back, and answers held back until
+                        the wait port stops
 ``test=reset_core``     ``rst_n`` alone at its minimum length from a random
                         start and in mid traffic on every link, with an access
-                        in the first ready cycle
+                        in the first ready cycle, and counters kept
 ``test=reset_csr``      ``csr_rst_n`` alone at its minimum length in mid
                         traffic and in each cycle of a register access
 ``test=reset_both``     both resets at their minimum lengths, asserted in both
                         orders, from a random start and in each cycle of a
                         register access, checking ``reg_clk_phase`` and the
                         register defaults
+``test=errors``         every illegal encoding, size, length and alignment with
+                        its beat count, memory read and write errors, error
+                        capture and its clear
+``test=random``         mixed random traffic of every kind on all ports
+                        (seed 1)
+``test=registers``      every register and access rule, strobes, counting
+                        disabled, enabled and cleared, unmapped offsets and a
+                        response held until taken
 ======================  ========================================================
+
+All twelve runs pass on the bench of commit 49ac48b at four banks. The figures
+they print are given below. Each is within its bound in Guadiana-ESU
+Interface, section 2.6.
+
+============================  ======  ====================
+Figure                        Value   Run
+============================  ======  ====================
+atomics_per_kcycle            1000    ``test=workload``
+stashes_per_kcycle            1000    ``test=workload``
+registrations_per_kcycle      1000    ``test=workload``
+atomic_latency_cycles         8       ``test=latency``
+stash_latency_cycles          13      ``test=latency``
+wait_answer_cycles            6       ``test=latency``
+============================  ======  ====================
 
 Other checks
 ------------
 
-The checks outside the bench are listed below. Results, and the runs that made
-them, are recorded in runs/. This document gives bounds and budgets, not
-results.
+The checks outside the bench are listed below, with whether each has been run.
+Results, and the runs that made them, are recorded in runs/.
 
-=========================  =====================================================
-Check                      Content
-=========================  =====================================================
-``make model``             the two protocol models of section 7, run outside CI
-``make scan-check``        scan shift simulation of the stitched netlist in mode
-                           ``shift``, a pattern through every chain checked at
-                           ``scan_out``
-``make xcheck``            four-state simulation from an all-unknown register
-                           state through both resets at their minimum lengths
-                           and the tag sweep, in which no valid, ready, last or
-                           response output and no ``reg_clk_phase`` may be
-                           unknown after the reset
-``make clock-check``       insertion and skew per clock, hold-buffer area and
-                           SLVT share of the placed and routed design
-``make floorplan-check``   utilization, keep-outs, pin edges, macro orientation,
-                           scan chains and routing layers of the placed design
-                           against section 10, in CI
-equivalence                the synthesized and routed netlists against the RTL,
-                           with ``test_mode`` and ``scan_en`` at 0
-``make signoff``           the sign-off command on ``signoff/guadiana_esu.toml``,
-                           modes ``func`` and ``shift``, from a clean checkout
-                           to GDS
-=========================  =====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 54 20
+
+   * - Check
+     - Content
+     - Run
+   * - ``make -C model``
+     - the two protocol models of section 7, with the figures of section 7.3
+     - yes
+   * - ``make -C model bugs``
+     - every broken variant of section 7.3 must fail
+     - yes
+   * - scan shift simulation
+     - the stitched netlist in mode ``shift``, a pattern through every chain
+       checked at ``scan_out``
+     - not yet, planned
+   * - four-state reset simulation
+     - from an all-unknown register state through both resets at their
+       minimum lengths and the tag sweep, in which no valid, ready, last or
+       response output and no ``reg_clk_phase`` may be unknown after the
+       reset
+     - not yet, planned
+   * - clock-tree check
+     - insertion and skew per clock, hold-buffer area and SLVT share of the
+       placed and routed design
+     - not yet, planned
+   * - ``make floorplan-check``
+     - utilization, keep-outs, pin edges, macro orientation, scan chains and
+       routing layers of the placed design against section 10
+     - not yet at four banks
+   * - equivalence
+     - the synthesized and routed netlists against the RTL, with
+       ``test_mode`` and ``scan_en`` at 0
+     - not yet
+   * - sign-off command
+     - every check of the sign-off command on its configuration for this
+       block, modes ``func`` and ``shift``, from a clean checkout to GDS
+     - not yet
+
+Open points
+-----------
+
+The bank differs from the rules that the protocol models were written to
+(section 7.5) in the points below. Each is described in section 6 as built,
+and each must be tested, by a bench case or by a model changed to the built
+rule, before the rule is taken as settled.
+
+- Hits under a miss. The models cancel the operation admitted in the cycle
+  in which a miss is found, and admit no stash line read while the miss
+  register is taken. The bank lets that operation pass when it hits outside
+  the miss set, admits line reads one at a time while the register is taken,
+  and lets a line read pass when it hits a line other than the victim. A line
+  read has priority over the replay, so it can also read the missing line
+  after its fill and before the replay.
+- Victim preference. The models take an invalid way first, then a way without
+  waiters, then any way. The bank takes the first way without waiters from the
+  pointer, whether it is invalid, clean or dirty. It takes a way with waiters
+  only when all four have waiters, and then only the way at the pointer. When
+  a way without waiters is excluded, the choice waits instead of taking
+  another way.
+- Fill request. The models send the fill request after the eviction read has
+  passed the arbiter. The bank sends it when the miss is found, before the
+  victim is chosen, and holds the fill write behind the eviction read.
+- Wake places. The models reserve a wake place for every atomic,
+  registration and replay at admission, hand the missing operation's place
+  to the victim's spurious wake, and need a wake queue of four places. The
+  bank reserves places for updates only, returns an update's place in the
+  data stage when its line has no waiter entry, reserves the spurious wake's
+  place at the victim choice, which waits for it, and has three places.
+- Failed operations. The models keep an operation cancelled at tag compare at
+  the head of its input queue. The bank moves it to a retry register and has
+  returned its credit, so a registration in the retry register goes ahead of
+  GPU requests waiting in their queue.
+- Forward of a missing line read. The models send the fill data through the
+  line place reserved at the line read's admission. The bank returns that
+  place and reserves a new one for the forward when the beats have arrived.
