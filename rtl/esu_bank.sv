@@ -1004,11 +1004,14 @@ module esu_bank
     .new_value (d_result)
   );
 
+  // Lanes are decoded with constant selects. Synthesis reads a variable
+  // part-select on the left as a negative shift, which its netlist then
+  // simulates wrongly.
   always_comb begin
     write_half = half_merged;
-    for (int i = 0; i < 16; i++) begin
-      if (d_op.strb[i]) begin
-        write_half[128*d_word[1] + 8*i +: 8] = d_op.data[8*i +: 8];
+    for (int i = 0; i < 32; i++) begin
+      if (d_op.strb[i%16] && (d_word[1] == 1'(i/16))) begin
+        write_half[8*i +: 8] = d_op.data[8*(i%16) +: 8];
       end
     end
   end
@@ -1097,10 +1100,13 @@ module esu_bank
   assign entry_word      = w_entry[85:83];
   assign entry_any       = w_entry[86];
 
+  // Decoded per word for the same reason as write_half.
   always_comb begin
     w_new_half = w_half_old;
-    if (w_atomic) begin
-      w_new_half[64*w_op.word[1:0] +: 64] = w_result;
+    for (int i = 0; i < 4; i++) begin
+      if (w_atomic && (w_op.word[1:0] == 2'(i))) begin
+        w_new_half[64*i +: 64] = w_result;
+      end
     end
   end
 
