@@ -1227,6 +1227,140 @@ module tb_guadiana_esu;
     drain("race");
   endtask
 
+  // ------------------------------------------------------------ forward helpers
+  // Three lines of one bank and half take every operation in turn, with reads
+  // in between. shape 0 puts them in three sets, shape 1 in three ways of one
+  // set.
+  task automatic mixed_trio(int bank, int half, int shape);
+    int        ops[9] = '{OP_ADD, OP_SWAP, OP_UMAX, OP_CLR, OP_SET, OP_SMIN, OP_COMPARE, OP_SMAX, OP_UMIN};
+    bit [47:0] trio[3];
+    bit [63:0] value[3];
+    bit [63:0] operand;
+    bit [63:0] swap;
+    int        op;
+    int        line;
+
+    for (int i = 0; i < 3; i++)
+      trio[i] = (shape == 0) ? line_address(bank, 16 + i, 'h0420 + half)
+                             : line_address(bank, 19, 'h0422 + half * 3 + i);
+    for (int i = 0; i < 3; i++)
+      trio[i] = trio[i] | 48'(half * 32 + ((i + shape) % 4) * 8);
+    foreach (trio[i])
+      push_beat_read(trio[i]);
+    wait_gpu_idle();
+    foreach (trio[i])
+      value[i] = model.word_value(trio[i]);
+
+    for (int i = 0; i < 36; i++) begin
+      line = i % 3;
+      op = ops[(i + i / 9) % 9];
+      operand = small_operand();
+      swap = random.next64();
+      if (op == OP_COMPARE && random.chance(50))
+        operand = value[line];
+      push_atomic(op, trio[line], operand, random.chance(50), swap);
+      value[line] = model.alu(op, value[line], operand, swap);
+      if (i % 4 == 3)
+        push_beat_read(trio[(line + 1) % 3]);
+      if (i % 7 == 6)
+        push_plain_write(trio[(line + 2) % 3] ^ 48'd16, 4, {random.next64(), random.next64()}, 16'hFFFF);
+    end
+    wait_gpu_idle();
+    foreach (trio[i])
+      if (model.word_value(trio[i]) !== value[i])
+        fail($sformatf("bench: mixed operations on %h, model %h against expectation %h",
+                       trio[i], model.word_value(trio[i]), value[i]));
+    foreach (trio[i]) begin
+      push_beat_read(trio[i]);
+      push_beat_read(trio[i] ^ 48'd16);
+    end
+    wait_gpu_idle();
+  endtask
+
+  // A waiter entry is cleared by its wake: a second write to the line must
+  // wake nobody, and a later registration starts a fresh entry. Every way of
+  // every set of every bank holds one such line.
+  task automatic check_entry_clear();
+    bit [47:0] lines[CACHE_LINES];
+    int        stash_base;
+
+    foreach (lines[i])
+      lines[i] = line_address(i % NUM_BANKS, (i / NUM_BANKS) % 64, 'h0450 + i / (NUM_BANKS * 64)) |
+                 48'((i / NUM_BANKS + i / (NUM_BANKS * 64)) % 8 * 8);
+    foreach (lines[i])
+      push_beat_read(lines[i]);
+    drain("entry clear warm-up", 20000);
+
+    foreach (lines[i])
+      push_registration(i % 16, lines[i], COND_NE, model.word_value(lines[i]));
+    wait_gpu_idle(8000);
+    stash_base = stash_count;
+    foreach (lines[i])
+      push_atomic(OP_ADD, lines[i], 64'd1);
+    drain("entry clear wakes", 8000);
+    if (stash_count - stash_base != CACHE_LINES)
+      fail($sformatf("%0d waits, one in every way, gave %0d stashes", CACHE_LINES, stash_count - stash_base));
+
+    stash_base = stash_count;
+    foreach (lines[i]) begin
+      push_atomic(OP_SET, lines[i] ^ 48'd32, 64'h100, i % 2);
+      push_atomic(OP_ADD, lines[i], 64'd1);
+    end
+    drain("entry clear second writes", 8000);
+    if (stash_count != stash_base)
+      fail($sformatf("writes after the wake of every entry gave %0d stashes, expected none", stash_count - stash_base));
+
+    foreach (lines[i])
+      push_registration((i + 5) % 16, lines[i], COND_UGE, model.word_value(lines[i]) + 2);
+    wait_gpu_idle(8000);
+    foreach (lines[i])
+      push_atomic(OP_ADD, lines[i], 64'd1);
+    wait_gpu_idle(8000);
+    if (stash_count != stash_base)
+      fail($sformatf("writes below the threshold of fresh entries gave %0d stashes", stash_count - stash_base));
+    foreach (lines[i])
+      push_atomic(OP_ADD, lines[i], 64'd1);
+    drain("entry clear fresh entries", 8000);
+    if (stash_count - stash_base != CACHE_LINES)
+      fail($sformatf("fresh entries after a wake gave %0d stashes, expected %0d", stash_count - stash_base, CACHE_LINES));
+  endtask
+
+  // Registrations on eight lines of one bank arrive while atomics hit four
+  // other lines of it, so the waiter table is read and written back to back.
+  // Then the eight lines are written one a cycle, and the wakes all come
+  // from this bank.
+  task automatic bank_waiter_stream(int bank, int variant);
+    bit [47:0] waited[8];
+    bit [47:0] hot[4];
+    int        stash_base;
+
+    foreach (waited[i])
+      waited[i] = line_address(bank, 24 + i % 4, 'h0460 + variant * 2 + i / 4) | 48'((i % 8) * 8);
+    foreach (hot[i])
+      hot[i] = line_address(bank, 28, 'h0468 + i) | 48'(((i + variant) % 8) * 8);
+    foreach (waited[i])
+      push_beat_read(waited[i]);
+    foreach (hot[i])
+      push_beat_read(hot[i]);
+    drain("waiter stream warm-up");
+
+    foreach (waited[i]) begin
+      push_registration(i + (variant % 2) * 8, waited[i], i % 3 == 0 ? COND_UGE : COND_NE,
+                        model.word_value(waited[i]) + (i % 3 == 0 ? 64'd1 : 64'd0));
+      push_atomic(i % 2 == 0 ? OP_ADD : OP_SMIN, hot[i % 4], i % 2 == 0 ? 64'd3 : 64'h7FFF_FFFF_FFFF_FFFF, i % 3 == 1);
+      if (i % 4 == 3)
+        push_registration(i + (variant % 2) * 8 - 3, hot[i % 4], COND_EQ, 64'd0);
+    end
+    wait_gpu_idle();
+
+    stash_base = stash_count;
+    foreach (waited[i])
+      push_atomic(OP_ADD, waited[i], 64'd1, i % 2);
+    drain("waiter stream wakes");
+    if (stash_count - stash_base < 8)
+      fail($sformatf("bank %0d: eight waits woken one a cycle gave %0d stashes", bank, stash_count - stash_base));
+  endtask
+
   // ------------------------------------------------------------ run: forward
   task automatic test_forward();
     bit [47:0] signal;
@@ -1325,6 +1459,107 @@ module tb_guadiana_esu;
       push_atomic(OP_ADD, group[i], 64'd1);
     end
     drain("forward race");
+
+    // every operation on three lines of each bank and half
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      for (int half = 0; half < 2; half++)
+        for (int shape = 0; shape < 2; shape++)
+          mixed_trio(bank, half, shape);
+    drain("forward mixed");
+
+    // waiter entries cleared by their wakes
+    check_entry_clear();
+
+    // waiter table traffic of one bank, then wakes of that bank alone
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      bank_waiter_stream(bank, 0);
+    stash_ready_percent = 50;
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      bank_waiter_stream(bank, 1);
+    stash_ready_percent = 100;
+    drain("forward waiter streams");
+  endtask
+
+  // ------------------------------------------------------------ evict helpers
+  // A miss is followed at once by a write that fails behind it and is
+  // issued again after the fill. Reads of the same half of other lines
+  // queue behind both, so they follow the reissued write back to back.
+  task automatic requests_behind_miss(int bank, int half, int round);
+    bit [47:0] resident[4];
+    bit [47:0] near[4];
+    bit [47:0] missing;
+    bit [47:0] other;
+    bit [47:0] offset;
+
+    offset = 48'(half * 32);
+    foreach (resident[i])
+      resident[i] = line_address(bank, 40, 'h0560 + i) | offset | 48'(i * 8 % 32);
+    foreach (near[i])
+      near[i] = line_address(bank, 42, 'h0564 + i) | offset | 48'(i * 8 % 32);
+    missing = line_address(bank, 40, 'h0570 + half * 8 + round) | offset;
+    other = line_address(bank, 41, 'h0570 + half * 8 + round) | offset | 48'd8;
+    if (round == 0) begin
+      foreach (resident[i])
+        push_beat_read(resident[i]);
+      foreach (near[i])
+        push_beat_read(near[i]);
+      drain("miss queue warm-up");
+    end
+
+    push_atomic(round % 2 == 0 ? OP_ADD : OP_SMIN, missing, 64'd1, 1);
+    case (round % 4)
+      0:       push_atomic(OP_SWAP, resident[round % 4], random.next64(), 1);
+      1:       push_plain_write(resident[round % 4], 4, {random.next64(), random.next64()}, 16'hFFFF);
+      2:       push_atomic(OP_ADD, other, 64'd2);
+      default: push_registration(10 + half, resident[round % 4], COND_NE, model.word_value(resident[round % 4]));
+    endcase
+    wait_cycles(3);
+    foreach (near[i])
+      push_beat_read(near[i] ^ 48'(i % 2 * 16));
+    push_atomic(OP_ADD, near[round % 4], 64'd1);
+    wait_gpu_idle();
+    foreach (resident[i])
+      push_beat_read(resident[i]);
+    push_beat_read(missing);
+    push_beat_read(other);
+    push_atomic(OP_ADD, resident[round % 4], 64'd1);
+    wait_gpu_idle();
+  endtask
+
+  // Every way of one set holds a waiter while more lines miss into the set,
+  // so victims are woken spuriously and their line reads miss. The waiters
+  // are registered again as the set turns over.
+  task automatic crowded_set(int bank);
+    bit [47:0] ways[4];
+    bit [47:0] incoming;
+    int        core;
+
+    foreach (ways[i])
+      ways[i] = line_address(bank, 52, 'h0580 + i) | 48'(i * 8);
+    foreach (ways[i])
+      push_beat_read(ways[i]);
+    drain("crowded set warm-up");
+    core = 0;
+    for (int round = 0; round < 4; round++) begin
+      foreach (ways[i])
+        if (!model.line_waiting(ways[i][47:6])) begin
+          while (model.core_waiting(core % 16))
+            core++;
+          push_registration(core % 16, ways[i], COND_NE, model.word_value(ways[i]));
+          core++;
+        end
+      wait_gpu_idle();
+      for (int i = 0; i < 3; i++) begin
+        incoming = line_address(bank, 52, 'h0590 + round * 3 + i) | 48'(i * 16);
+        push_beat_read(incoming);
+        push_atomic(OP_ADD, ways[(round + i) % 4], 64'd1);
+      end
+      wait_gpu_idle();
+    end
+    drain("crowded set");
+    foreach (ways[i])
+      push_atomic(OP_ADD, ways[i], 64'd1);
+    drain("crowded set end");
   endtask
 
   // ------------------------------------------------------------ run: evict
@@ -1432,6 +1667,24 @@ module tb_guadiana_esu;
       fail($sformatf("stash of a line evicted before issue carries %h, newest is %h",
                      watch_data, model.line_value(target[47:6])));
     $display("INFO   stash of the evicted line %h carried the newest value", target[47:6]);
+
+    // requests queued behind a miss, in each bank and half
+    for (int round = 0; round < 8; round++) begin
+      memory.read_latency = 4 + round * 5;
+      memory.write_latency = 4 + round * 5;
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        for (int half = 0; half < 2; half++)
+          requests_behind_miss(bank, half, round);
+    end
+    memory.read_latency = 3;
+    memory.write_latency = 3;
+    drain("evict behind miss");
+
+    // misses into a set with a waiter in every way
+    memory.read_latency = 20;
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      crowded_set(bank);
+    memory.read_latency = 3;
   endtask
 
   // ------------------------------------------------------------ run: backpressure
@@ -1441,6 +1694,7 @@ module tb_guadiana_esu;
     bit [47:0] flood[32];
     bit [47:0] extra[48];
     bit [47:0] burst[16];
+    bit [47:0] late;
     bit [31:0] wakes_before;
     bit [31:0] stashes_before;
     bit [31:0] wakes_after;
@@ -1572,6 +1826,30 @@ module tb_guadiana_esu;
     if (accept_log.size() != 20)
       fail($sformatf("%0d of 20 registrations accepted after the answers were released", accept_log.size()));
     drain("backpressure held answers");
+
+    // one more wake meets a full egress buffer that frees at each offset
+    late = line_address(1, 60, 'h0620) | 48'd40;
+    push_beat_read(late);
+    drain("backpressure late warm-up");
+    for (int offset = 0; offset < 16; offset++) begin
+      foreach (egress[i])
+        push_registration(i, egress[i], COND_NE, model.word_value(egress[i]));
+      push_registration(7, late, COND_NE, model.word_value(late));
+      wait_gpu_idle();
+      stash_base = stash_count;
+      stash_block = 1;
+      foreach (egress[i])
+        push_atomic(OP_ADD, egress[i], 64'd1);
+      wait_gpu_idle();
+      wait_cycles(20);
+      push_atomic(OP_ADD, late, 64'd1);
+      wait_cycles(offset);
+      stash_block = 0;
+      drain("backpressure late wake");
+      if (stash_count - stash_base != 8)
+        fail($sformatf("egress freed %0d cycles after the last wake: %0d stashes, expected 8", offset,
+                       stash_count - stash_base));
+    end
   endtask
 
   function automatic void check_back_to_back(string where, int count);
@@ -1590,6 +1868,7 @@ module tb_guadiana_esu;
   // ------------------------------------------------------------ run: reset_core
   task automatic test_reset_core();
     bit [47:0] voided[4];
+    bit [47:0] queued[6];
     bit [31:0] counters_before[3];
     bit [31:0] counters_after[3];
     bit [31:0] status;
@@ -1632,6 +1911,30 @@ module tb_guadiana_esu;
         push_atomic(OP_ADD, voided[i], 64'd1);
       drain("reset_core after reset");
     end
+
+    // core reset while one bank holds requests queued behind a slow miss
+    memory.read_latency = 30;
+    memory.write_latency = 30;
+    for (int offset = 0; offset < 6; offset++) begin
+      for (int i = 0; i < 6; i++)
+        queued[i] = line_address(0, 62, 'h0A10 + offset * 8 + i) | 48'(i * 8);
+      push_atomic(OP_ADD, queued[0], 64'd5, 1);
+      for (int i = 1; i < 6; i++)
+        if (i % 2 == 1)
+          push_atomic(OP_SWAP, queued[i], 64'hDEAD_0000 + 64'(i), 1);
+        else
+          push_plain_write(queued[i], 4, {random.next64(), random.next64()}, 16'hFFFF);
+      wait_cycles(4 + offset * 5);
+      $display("INFO   queued reset %0d: core reset with %0d GPU requests outstanding", offset, model.gpu_outstanding());
+      core_reset(8);
+      wait_ports_ready("reset_core queued");
+      foreach (queued[i])
+        push_beat_read(queued[i]);
+      wait_gpu_idle();
+    end
+    memory.read_latency = 3;
+    memory.write_latency = 3;
+    drain("reset_core queued");
 
     // counters keep their values through a core reset
     csr_read(REG_ATOMIC_COUNT, counters_before[0]);
