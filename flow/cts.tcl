@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------------------
+# cts.tcl  Clock tree, SRAM clock pins, setup and hold repair
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/settings.tcl
+
+read_libraries {slow fast}
+read_db $flow_dir/place/3_place.odb
+read_constraints
+set_wire_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $barred_cells
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------ SRAM clock pins
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# far from their registers. Their clock pins are taken off before the tree
+# and hung on the nearest leaf of the register tree after it.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    dict set sram_clocks [$inst getName] [$pin getNet]
+    $pin disconnect
+}
+
+# ------------------------------------------------------------ tree
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L \
+    -sink_clustering_enable -repair_clock_nets
+
+# Leaves below a clock net: nets behind tree buffers alone (never behind a
+# clock gate) that reach a register's clock pin, with their driver's place.
+proc tree_leaves {net} {
+    set leaves {}
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            set out [$inst findITerm Y]
+            if {[$out getNet] ne "NULL"} {
+                lappend leaves {*}[tree_leaves [$out getNet]]
+            }
+        } elseif {[regexp {DFF?H} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            incr sinks
+        }
+    }
+    if {$sinks} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend leaves [list $net {*}[[$iterm getInst] getLocation]]
+            }
+        }
+    }
+    return $leaves
+}
+
+dict for {name root} $sram_clocks {
+    set inst [$block findInst $name]
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    set best_distance 1e30
+    foreach leaf [tree_leaves $root] {
+        lassign $leaf net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no register leaf for $name"
+    }
+    $pin connect $best
+}
+puts "cts: [dict size $sram_clocks] SRAM clock pins on register leaves"
+
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+save_stage cts 4_1_tree
+
+# ------------------------------------------------------------ repair
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+save_stage cts 4_cts
+write_def $flow_dir/cts/4_cts.def
+
+# ------------------------------------------------------------ reports
+estimate_parasitics -placement
+set reports $flow_dir/cts
+report_clock_skew
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} \
+    > $reports/setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap input_pins fanout} \
+    > $reports/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt

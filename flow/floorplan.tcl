@@ -1,0 +1,249 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl  Outline, macro rows, pins, grid and scan swap
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/settings.tcl
+source $repo_dir/flow/scan.tcl
+
+# ------------------------------------------------------------ design
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+}
+read_libraries slow
+read_verilog $::env(NETLIST)
+link_design $design
+read_constraints
+set_wire_parasitics
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------ outline
+# The core holds cells and macros at 63% utilization. The die is 3:2 with a
+# margin of ten rows round the core, so the core is 1.5 H + margin wide.
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+set utilization 0.63
+set margin      2.7
+set row_height  0.27
+set site_width  0.054
+
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {(-$margin + sqrt($margin * $margin + 6.0 * $core_area)) / 3.0}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set die_width   [expr {$core_width + 2 * $margin}]
+set die_height  [expr {$core_height + 2 * $margin}]
+
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+          $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# ------------------------------------------------------------ macros by bank
+# Each bank has two data macros, one tag macro and one waiter macro. The bank
+# number is the first number after "bank" in the instance name.
+set data_macros   {}
+set tag_macros    {}
+set waiter_macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {![regexp {bank\D*?(\d+)} $name -> bank]} {
+        error "floorplan: no bank number in macro $name"
+    }
+    switch [[$inst getMaster] getName] {
+        fakeram7_256x256 { dict lappend data_macros $bank $name }
+        fakeram7_64x256  { dict lappend tag_macros $bank $name }
+        fakeram_256x128  { dict lappend waiter_macros $bank $name }
+        default          { error "floorplan: unknown macro $name" }
+    }
+}
+for {set bank 0} {$bank < 8} {incr bank} {
+    foreach {kind macros_per_bank} {data_macros 2 tag_macros 1 waiter_macros 1} {
+        set found [expr {[dict exists [set $kind] $bank] ? [llength [dict get [set $kind] $bank]] : 0}]
+        if {$found != $macros_per_bank} {
+            error "floorplan: bank $bank has $found of $macros_per_bank $kind"
+        }
+    }
+    dict set data_macros $bank [lsort -dictionary [dict get $data_macros $bank]]
+}
+
+proc macro_width {name} {
+    global block dbu
+    expr {double([[[$block findInst $name] getMaster] getWidth]) / $dbu}
+}
+
+proc macro_height {name} {
+    global block dbu
+    expr {double([[[$block findInst $name] getMaster] getHeight]) / $dbu}
+}
+
+# A facing pair: the west macro is mirrored so that both pin edges face the
+# channel between them. Returns the x after the pair.
+proc place_pair {west east channel x y_bottom row_height} {
+    set west_y [expr {$y_bottom + ($row_height - [macro_height $west]) / 2}]
+    set east_y [expr {$y_bottom + ($row_height - [macro_height $east]) / 2}]
+    place_macro -macro_name $west -location [list $x $west_y] -orientation MY
+    set x [expr {$x + [macro_width $west] + $channel}]
+    place_macro -macro_name $east -location [list $x $east_y] -orientation R0
+    expr {$x + [macro_width $east]}
+}
+
+proc pair_width {west east channel} {
+    expr {[macro_width $west] + $channel + [macro_width $east]}
+}
+
+# ------------------------------------------------------------ macro rows
+# Three east-west rows of 84 um. The outer rows hold the data macros of
+# banks 0-3 (north) and 4-7 (south) with one waiter pair in the middle; the
+# centre row holds the tag pairs (north bank west, south bank east) between
+# the other two waiter pairs. The bank channels take the outer rows' spare
+# width beyond a 4 um gap between neighbouring pairs, and are at least 30 um
+# wide; spare width in the centre row goes evenly into its gaps. The north
+# row sits 0.1 um below the core's top edge, so that place_macro's snap to
+# the M4 tracks keeps it inside.
+set row_tall       84.0
+set least_channel  30.0
+set waiter_channel 12.0
+set tag_channel    12.0
+set pair_gap        4.0
+
+proc waiter {bank} { global waiter_macros; lindex [dict get $waiter_macros $bank] 0 }
+proc tag {bank} { global tag_macros; lindex [dict get $tag_macros $bank] 0 }
+proc data {bank half} { global data_macros; lindex [dict get $data_macros $bank] $half }
+
+proc outer_row {first channel} {
+    global waiter_channel
+    set pairs {}
+    foreach bank [list $first [expr {$first + 1}]] {
+        lappend pairs [list [data $bank 0] [data $bank 1] $channel]
+    }
+    lappend pairs [list [waiter [expr {$first + 1}]] [waiter [expr {$first + 2}]] $waiter_channel]
+    foreach bank [list [expr {$first + 2}] [expr {$first + 3}]] {
+        lappend pairs [list [data $bank 0] [data $bank 1] $channel]
+    }
+    return $pairs
+}
+
+set centre_row [list [list [waiter 0] [waiter 4] $waiter_channel]]
+for {set bank 0} {$bank < 4} {incr bank} {
+    lappend centre_row [list [tag $bank] [tag [expr {$bank + 4}]] $tag_channel]
+}
+lappend centre_row [list [waiter 3] [waiter 7] $waiter_channel]
+
+set outer_fixed 0.0
+foreach pair [outer_row 0 0] {
+    set outer_fixed [expr {$outer_fixed + [pair_width {*}$pair]}]
+}
+set outer_fixed [expr {$outer_fixed + 6 * $pair_gap}]
+set bank_channel [expr {floor(($core_width - $outer_fixed) / 4.0)}]
+if {$bank_channel < $least_channel} {
+    error "floorplan: bank channels of $bank_channel um in a core of $core_width um"
+}
+puts "floorplan: bank channels $bank_channel um"
+
+set core_x $margin
+set rows [list \
+    [list [outer_row 4 $bank_channel] [expr {$margin}]] \
+    [list $centre_row [expr {$margin + ($core_height - $row_tall) / 2}]] \
+    [list [outer_row 0 $bank_channel] [expr {$margin + $core_height - $row_tall - 0.1}]]]
+
+foreach row $rows {
+    lassign $row pairs y
+    set used 0.0
+    foreach pair $pairs {
+        set used [expr {$used + [pair_width {*}$pair]}]
+    }
+    set gap [expr {($core_width - $used) / ([llength $pairs] + 1)}]
+    if {$gap < 0} {
+        error "floorplan: a macro row needs $used um of $core_width"
+    }
+    set x [expr {$core_x + $gap}]
+    foreach pair $pairs {
+        set x [expr {[place_pair {*}$pair $x $y $row_tall] + $gap}]
+    }
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# ------------------------------------------------------------ rows and taps
+# A 2 um keep-out round every macro; rows there are cut.
+set macro_halo 2.0
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ------------------------------------------------------------ power grid
+source $repo_dir/flow/pdn.tcl
+
+# ------------------------------------------------------------ pins
+# Each interface sits on its own edge, in bit order. East and west pins use
+# the band between the outer macro rows, where their logic is; north and
+# south pins cross the macro rows on M5 and M7.
+proc port_names {patterns} {
+    global block
+    set names {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend names $name
+                break
+            }
+        }
+    }
+    lsort -dictionary $names
+}
+
+set band_low  [expr {$margin + $row_tall + 1.0}]
+set band_high [expr {$margin + $core_height - $row_tall - 1.0}]
+set test_high [expr {$band_low + 10.0}]
+set stash_high [expr {$band_low + 0.72 * ($band_high - $band_low)}]
+set middle    [expr {$die_width / 2}]
+
+set_io_pin_constraint -group -order -region left:$band_low-$test_high \
+    -pin_names [port_names {test_mode scan_en scan_in* scan_out*}]
+set_io_pin_constraint -group -order -region left:[expr {$test_high + 1.0}]-$band_high \
+    -pin_names [port_names gpu_*]
+set_io_pin_constraint -group -order -region right:$band_low-$stash_high \
+    -pin_names [port_names stash_*]
+set_io_pin_constraint -group -order -region right:[expr {$stash_high + 1.0}]-$band_high \
+    -pin_names [port_names wait_*]
+set_io_pin_constraint -group -order -region bottom:[expr {$middle}]-[expr {$die_width - 8.0}] \
+    -pin_names [port_names mem_*]
+set_io_pin_constraint -group -order -region top:[expr {$middle - 50.0}]-[expr {$middle + 50.0}] \
+    -pin_names [port_names csr_*]
+set_io_pin_constraint -group -order -region bottom:[expr {$margin}]-[expr {$margin + 6.0}] \
+    -pin_names [port_names {clk rst_n reg_clk_phase}]
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 1.0
+
+save_stage floorplan 2_1_floorplan
+write_def $flow_dir/floorplan/2_1_floorplan.def
+
+# ------------------------------------------------------------ scan flops
+scan_swap
+global_connect
+
+save_stage floorplan 2_floorplan
+report_design_area

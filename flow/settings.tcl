@@ -1,0 +1,91 @@
+# ----------------------------------------------------------------------------
+# settings.tcl  Kit files and settings shared by the layout stages
+# ----------------------------------------------------------------------------
+
+set design    guadiana_esu
+set repo_dir  [file normalize [file dirname [info script]]/..]
+set flow_dir  [file normalize $::env(FLOW_DIR)]
+set platform  $::env(FLOW_HOME)/platforms/asap7
+set lib_dir   $platform/lib/NLDM
+set sdc_file  $repo_dir/constraints/guadiana_esu.sdc
+set macros    {fakeram7_256x256 fakeram7_64x256 fakeram_256x128}
+
+set_thread_count 8
+
+# The flow times the functional mode; sign-off adds the shift mode.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set ::env(SIGNOFF_MODE) func
+}
+
+# ------------------------------------------------------------ libraries
+set lib_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
+set corner_tags {slow SS fast FF}
+
+proc read_libraries {corners} {
+    global lib_dir lib_dates corner_tags macros
+    set corner_option {}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            set corner_option [list -corner $corner]
+        }
+        set tag [dict get $corner_tags $corner]
+        foreach vt {LVT RVT SLVT} {
+            read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+            dict for {group date} $lib_dates {
+                read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib.gz
+            }
+        }
+        # The SRAMs have a typical view only, which serves every corner.
+        foreach macro $macros {
+            read_liberty {*}$corner_option $lib_dir/$macro.lib
+        }
+    }
+}
+
+# ------------------------------------------------------------ cells
+# As in synthesis: no small xp cells, LVT flops only, no flop without a scan
+# twin. SDFH stays free for the scan swap and its sizing.
+set barred_cells {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4* DFFLQ* DFFASR* DHL* DLL* SDFL*
+    DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
+    SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL
+    ICG*
+}
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# ------------------------------------------------------------ wires
+# Clock wires are estimated on M5 (19 ohm/um) instead of the platform's
+# 51 ohm/um average. M8 and M9 carry only the grid and get the extraction
+# rules' resistance, which the platform leaves out.
+proc set_wire_parasitics {} {
+    global platform
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+set signal_layers M2-M7
+set clock_layers  M4-M7
+
+# ------------------------------------------------------------ timing
+# scan_en stays free in the flow, so that its buffer tree is built and the
+# shift paths get hold repair; sign-off holds it per mode. Its setup paths
+# are cut here because they count only in shift mode, at 5 ns.
+proc read_constraints {} {
+    global sdc_file
+    read_sdc $sdc_file
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+}
+
+# ------------------------------------------------------------ results
+proc save_stage {stage name} {
+    global flow_dir
+    file mkdir $flow_dir/$stage
+    write_db $flow_dir/$stage/$name.odb
+}
