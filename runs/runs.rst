@@ -1,0 +1,51 @@
+============
+Run register
+============
+
+Each run that decided something has a record beside this file. The table
+gives the stage each reached and its figures at the slow corner, from the
+flow's own reports unless the record says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Banks
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - r01
+     - 8 and 4
+     - synthesis
+     - -463 / -497 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 217,594 / 120,954
+     - 104,324 / 54,362 with macros
+   * - r02
+     - 4
+     - synthesis
+     - -321 (estimate)
+     - -58.1
+     - n/a
+     - n/a
+     - n/a
+     - 114,178
+     - n/a
+   * - r03
+     - 8
+     - fill (routed)
+     - -55
+     - -3.3
+     - +4.5
+     - 0 after routing
+     - 0
+     - 214,868 synthesized
+     - 103,720 with macros, synthesized
