@@ -46,7 +46,7 @@ set_dont_use {
 set_layout_estimate -figures {leak_price 0.25}
 
 # ------------------------------------------------------------ design
-read_rtl -top guadiana_esu -parameter NUM_BANKS=8 $rtl_files
+read_rtl -top guadiana_esu $rtl_files
 
 # Registers keep their names and polarity for the sign-off RTL check and the
 # equivalence proof.
