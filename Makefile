@@ -15,11 +15,12 @@ include tools/tools.mk
 
 RTL := rtl/esu_pkg.sv $(filter-out rtl/esu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: all synth floorplan place cts route finish image clean \
-        floorplan-check floorplan-check-selftest \
-        model bench xcheck clock-check signoff
+.PHONY: all synth floorplan place cts route finish gds image clean \
+        floorplan-check floorplan-check-selftest ci-flow ci-flow-selftest \
+        model xcheck xcheck-selftest clock-check clock-check-selftest scan-check \
+        scan-check-selftest equiv equiv-selftest docs function-check early-check signoff ci
 
-all: place
+all: finish gds image
 
 # ------------------------------------------------------------ stage keys
 # Each stamp is named by a checksum of the content of the stage's inputs and
@@ -86,14 +87,46 @@ $(STAMP_DIR)/finish.$(FINISH_KEY): | $(STAMP_DIR)/route.$(ROUTE_KEY)
 	$(call run_layout,flow/finish.tcl,$(FLOW_DIR)/final/finish.log)
 	$(call stamp,finish,$(FINISH_KEY))
 
-# ------------------------------------------------------------ picture
-# The placed design as a PNG, drawn by OpenROAD from the DEF.
-image: $(FLOW_DIR)/place/$(DESIGN).png
+# ------------------------------------------------------------ GDS
+# KLayout streams the final DEF and merges the kit's cell GDS in place. The
+# fakeram macros come as abstracts only and stay empty cells. The
+# technology file names its LEF relative to the DEF's folder, so a run-time
+# copy with absolute LEF paths is written beside the DEF.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeram_256x128,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FLOW_DIR)/place/$(DESIGN).png: $(STAMP_DIR)/place.$(PLACE_KEY) flow/image.tcl
-	DEF=$(FLOW_DIR)/place/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -exit -no_init -no_splash -threads 8 flow/image.tcl > $(FLOW_DIR)/place/image.log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/place/image.log; exit 1; }
+gds: $(FLOW_DIR)/final/$(DESIGN).gds
+
+$(FLOW_DIR)/final/$(DESIGN).gds: $(STAMP_DIR)/finish.$(FINISH_KEY)
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(GDS_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	    $(PLATFORM_DIR)/KLayout/asap7.lyt > $(FLOW_DIR)/final/asap7.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz \
+	    -rd design_name=$(DESIGN) -rd in_def=$(FLOW_DIR)/final/$(DESIGN).def \
+	    -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= \
+	    -rd tech_file=$(FLOW_DIR)/final/asap7.lyt -rd out_file=$(FLOW_DIR)/final/partial.gds \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/final/gds.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/final/gds.log; rm -f $(FLOW_DIR)/final/partial.gds; exit 1; }
+	mv $(FLOW_DIR)/final/partial.gds $@
+
+# ------------------------------------------------------------ pictures
+# The placed and the routed design as PNGs, drawn by OpenROAD from the DEFs.
+image: $(FLOW_DIR)/place/$(DESIGN)_placed.png $(FLOW_DIR)/route/$(DESIGN)_routed.png
+
+# $(1) DEF, $(2) picture, $(3) log, $(4) ROUTED=1 for a routed DEF
+define picture
+DEF=$(1) IMAGE=$(2) $(4) QT_QPA_PLATFORM=offscreen \
+    $(OPENROAD) -exit -no_init -no_splash -threads 8 flow/image.tcl > $(3) 2>&1 \
+    || { tail -20 $(3); exit 1; }
+endef
+
+$(FLOW_DIR)/place/$(DESIGN)_placed.png: $(STAMP_DIR)/place.$(PLACE_KEY) flow/image.tcl
+	$(call picture,$(FLOW_DIR)/place/3_place.def,$@,$(FLOW_DIR)/place/image.log)
+
+$(FLOW_DIR)/route/$(DESIGN)_routed.png: $(STAMP_DIR)/route.$(ROUTE_KEY) flow/image.tcl
+	$(call picture,$(FLOW_DIR)/route/5_route.def,$@,$(FLOW_DIR)/route/image.log,ROUTED=1)
 
 # ------------------------------------------------------------ floorplan check
 CHECK_ENV = FLOORPLAN_DEF=$(FLOW_DIR)/floorplan/2_1_floorplan.def
@@ -119,11 +152,99 @@ floorplan-check-selftest: | $(STAMP_DIR)/place.$(PLACE_KEY)
 	    grep '^FAIL' $(SELFTEST_DIR)/$$fault.check.log || { echo "  (no FAIL line)"; exit 1; }; \
 	done
 
-# ------------------------------------------------------------ hooks
-# Written with the bench, model and sign-off scripts.
-model bench xcheck clock-check signoff:
-	@test -x scripts/$@.sh || { echo "make $@: scripts/$@.sh is missing"; exit 1; }
-	scripts/$@.sh
+# ------------------------------------------------------------ CI gate
+# Synthesis through detailed routing, then the routed layout is held to its
+# constraints, macros, supplies, wiring, router markers and slack. A miss
+# passes only where signoff/pending lists it.
+CI_DIR  := $(FLOW_DIR)/ci
+CI_GATE  = FINDINGS=$(1) SLACK_REPORT=$(2) DRC_REPORT=$(3) PENDING=$(4) tclsh flow/ci_gate.tcl
+
+ci-flow: $(STAMP_DIR)/route.$(ROUTE_KEY)
+	@mkdir -p $(CI_DIR)
+	ROUTED_DEF=$(FLOW_DIR)/route/5_route.def FINDINGS=$(CI_DIR)/findings.txt \
+	    $(OPENROAD) -exit -no_init -no_splash -threads 8 flow/ci_layout.tcl > $(CI_DIR)/layout.log 2>&1 \
+	    || { tail -20 $(CI_DIR)/layout.log; echo "ci-flow: FAIL, the layout check did not run"; exit 1; }
+	@$(call CI_GATE,$(CI_DIR)/findings.txt,$(FLOW_DIR)/route/slack.rpt,$(FLOW_DIR)/route/drc.rpt,signoff/pending) \
+	    || { echo "ci-flow: FAIL"; exit 1; }
+
+# Bad inputs made from the routed run's reports, each of which the gate must
+# reject: a negative setup slack with no pending row, and a router marker.
+ci-flow-selftest: | $(STAMP_DIR)/route.$(ROUTE_KEY)
+	@mkdir -p $(CI_DIR)/selftest
+	@test -s $(CI_DIR)/findings.txt || { echo "ci-flow-selftest: run make ci-flow first"; exit 1; }
+	@sed '1s/^setup *\(\S*\) .*/setup  \1      -12.50/' $(FLOW_DIR)/route/slack.rpt > $(CI_DIR)/selftest/slack.rpt
+	@grep -v ':slack' signoff/pending > $(CI_DIR)/selftest/pending || true
+	@printf 'violation type: Short\n\tsrcs: net_a net_b\n\tbbox = ( 1, 1 ) - ( 2, 2 ) on Layer M2\n' \
+	    > $(CI_DIR)/selftest/drc.rpt
+	@for fault in slack drc; do \
+	    slack=$(FLOW_DIR)/route/slack.rpt; drc=$(FLOW_DIR)/route/drc.rpt; pending=signoff/pending; \
+	    if [ $$fault = slack ]; then slack=$(CI_DIR)/selftest/slack.rpt; pending=$(CI_DIR)/selftest/pending; \
+	    else drc=$(CI_DIR)/selftest/drc.rpt; fi; \
+	    if $(call CI_GATE,$(CI_DIR)/findings.txt,$$slack,$$drc,$$pending) \
+	        > $(CI_DIR)/selftest/$$fault.log 2>&1; then \
+	        echo "ci-flow-selftest: FAIL, the gate passed a bad $$fault report"; exit 1; \
+	    fi; \
+	    echo "ci-flow-selftest: bad $$fault report rejected:"; \
+	    grep '^FAIL' $(CI_DIR)/selftest/$$fault.log || { echo "  (no FAIL line)"; exit 1; }; \
+	done
+
+# ------------------------------------------------------------ own checks
+include tools/checks.mk
+include tools/equiv.mk
+
+# One timing session a corner and mode, one after another.
+clock-check: | $(STAMP_DIR)/finish.$(FINISH_KEY)
+	@status=0; for corner in slow fast; do for mode in func shift; do \
+	    scripts/clock_check.sh $$corner $$mode || status=1; done; done; exit $$status
+
+clock-check-selftest: | $(STAMP_DIR)/finish.$(FINISH_KEY)
+	scripts/clock_check.sh slow func --selftest
+
+xcheck:
+	scripts/xcheck.sh
+
+xcheck-selftest:
+	scripts/xcheck.sh --selftest
+
+scan-check: | $(STAMP_DIR)/finish.$(FINISH_KEY)
+	scripts/scan_check.sh
+
+scan-check-selftest: | $(STAMP_DIR)/finish.$(FINISH_KEY)
+	scripts/scan_check.sh --selftest
+
+equiv: | $(STAMP_DIR)/finish.$(FINISH_KEY)
+	$(call run_equiv,$(RTL))
+
+equiv-selftest: | $(STAMP_DIR)/finish.$(FINISH_KEY)
+	$(call run_equiv_selftest,$(RTL))
+
+model:
+	$(MAKE) -C model
+
+docs:
+	@for file in doc/*.rst runs/*.rst tools/README.rst README.rst; do \
+	    python3 -m docutils --halt=warning $$file /dev/null || { echo "docs: $$file"; exit 1; }; done
+
+# ------------------------------------------------------------ sign-off
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_DIR    := build/signoff
+
+# The bench, coverage and mutants need only the sources.
+function-check:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_DIR)/function
+
+early-check: | $(STAMP_DIR)/place.$(PLACE_KEY)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/3_place.def -j 4 --out $(SIGNOFF_DIR)/early
+
+# Everything from the sources to GDS, the own checks, then the whole sign-off.
+signoff: all
+	@status=0; for target in clock-check xcheck scan-check equiv model; do \
+	    $(MAKE) --no-print-directory $$target || status=1; done; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; exit $$status
+
+# ------------------------------------------------------------ continuous integration
+ci:
+	scripts/ci.sh
 
 # ------------------------------------------------------------ clean
 clean:

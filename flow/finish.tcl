@@ -30,5 +30,6 @@ write_spef $flow_dir/final/$design.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+write_slack_report $reports/slack.rpt
 report_checks -path_delay max -group_path_count 10 > $reports/setup_paths.rpt
 report_checks -path_delay min -group_path_count 10 > $reports/hold_paths.rpt

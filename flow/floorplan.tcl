@@ -59,7 +59,8 @@ source $platform/openRoad/make_tracks.tcl
 
 # ------------------------------------------------------------ macros by bank
 # Each bank has two data macros, one tag macro and one waiter macro. The bank
-# number is the first number after "bank" in the instance name.
+# number is the first number after "bank" in the instance name, and the bank
+# count is the number of banks found.
 set data_macros   {}
 set tag_macros    {}
 set waiter_macros {}
@@ -76,7 +77,13 @@ foreach inst [$block getInsts] {
         default          { error "floorplan: unknown macro $name" }
     }
 }
-for {set bank 0} {$bank < 8} {incr bank} {
+
+set bank_count [llength [lsort -unique [concat [dict keys $data_macros] [dict keys $tag_macros] \
+                                               [dict keys $waiter_macros]]]]
+if {$bank_count < 4 || $bank_count % 4} {
+    error "floorplan: $bank_count banks; the rows take a multiple of four"
+}
+for {set bank 0} {$bank < $bank_count} {incr bank} {
     foreach {kind macros_per_bank} {data_macros 2 tag_macros 1 waiter_macros 1} {
         set found [expr {[dict exists [set $kind] $bank] ? [llength [dict get [set $kind] $bank]] : 0}]
         if {$found != $macros_per_bank} {
@@ -85,6 +92,7 @@ for {set bank 0} {$bank < 8} {incr bank} {
     }
     dict set data_macros $bank [lsort -dictionary [dict get $data_macros $bank]]
 }
+puts "floorplan: $bank_count banks"
 
 proc macro_width {name} {
     global block dbu
@@ -97,10 +105,11 @@ proc macro_height {name} {
 }
 
 # A facing pair: the west macro is mirrored so that both pin edges face the
-# channel between them. Returns the x after the pair.
-proc place_pair {west east channel x y_bottom row_height} {
-    set west_y [expr {$y_bottom + ($row_height - [macro_height $west]) / 2}]
-    set east_y [expr {$y_bottom + ($row_height - [macro_height $east]) / 2}]
+# channel between them. Each macro is centred on y_middle. Returns the x after
+# the pair.
+proc place_pair {west east channel x y_middle} {
+    set west_y [expr {$y_middle - [macro_height $west] / 2}]
+    set east_y [expr {$y_middle - [macro_height $east] / 2}]
     place_macro -macro_name $west -location [list $x $west_y] -orientation MY
     set x [expr {$x + [macro_width $west] + $channel}]
     place_macro -macro_name $east -location [list $x $east_y] -orientation R0
@@ -111,74 +120,85 @@ proc pair_width {west east channel} {
     expr {[macro_width $west] + $channel + [macro_width $east]}
 }
 
-# ------------------------------------------------------------ macro rows
-# Three east-west rows of 84 um. The outer rows hold the data macros of
-# banks 0-3 (north) and 4-7 (south) with one waiter pair in the middle; the
-# centre row holds the tag pairs (north bank west, south bank east) between
-# the other two waiter pairs. The bank channels take the outer rows' spare
-# width beyond a 4 um gap between neighbouring pairs, and are at least 30 um
-# wide; spare width in the centre row goes evenly into its gaps. The north
-# row sits 0.1 um below the core's top edge, so that place_macro's snap to
-# the M4 tracks keeps it inside.
-set row_tall       84.0
-set least_channel  30.0
-set waiter_channel 12.0
-set tag_channel    12.0
-set pair_gap        4.0
-
 proc waiter {bank} { global waiter_macros; lindex [dict get $waiter_macros $bank] 0 }
 proc tag {bank} { global tag_macros; lindex [dict get $tag_macros $bank] 0 }
 proc data {bank half} { global data_macros; lindex [dict get $data_macros $bank] $half }
 
-proc outer_row {first channel} {
-    global waiter_channel
+# ------------------------------------------------------------ macro rows
+# Two east-west rows of 84 um along the north and south core edges hold the
+# macros: the first half of the banks north, the rest south, in bank order
+# from the west. Each bank's data macros face across its bank channel, where
+# the bank's logic sits next to their pins, and each two banks of a row share
+# a facing waiter pair between them. The tag macro stands in the middle of
+# its bank channel at the row's upper edge, level with the data macros'
+# address pins, its pins towards the bank's waiter macro. The tag compare
+# lies below it, between the tag outputs and the data addresses.
+#
+# The centre band holds no macro. Above the macros only M6 runs east-west,
+# so the band's M2 and M4 carry the buses between the banks and the ports;
+# a tag macro there walled them off (global routing overflowed on M6).
+#
+# The rows start at the west core edge. A strip along the east edge stays
+# free for the stash and wait ports next to their pins, and the bank
+# channels take the rest of the width.
+set row_tall       84.0
+set least_channel  70.0
+set waiter_channel 18.0
+set pair_gap        4.0
+set east_strip     20.0
+set row_banks [expr {$bank_count / 2}]
+
+# Pairs of one row from the west as {west east channel bank}; a bank
+# channel has the width -1 until it is known.
+proc row_pairs {first} {
+    global row_banks waiter_channel
     set pairs {}
-    foreach bank [list $first [expr {$first + 1}]] {
-        lappend pairs [list [data $bank 0] [data $bank 1] $channel]
-    }
-    lappend pairs [list [waiter [expr {$first + 1}]] [waiter [expr {$first + 2}]] $waiter_channel]
-    foreach bank [list [expr {$first + 2}] [expr {$first + 3}]] {
-        lappend pairs [list [data $bank 0] [data $bank 1] $channel]
+    for {set bank $first} {$bank < $first + $row_banks} {incr bank 2} {
+        set next [expr {$bank + 1}]
+        lappend pairs [list [data $bank 0] [data $bank 1] -1 $bank]
+        lappend pairs [list [waiter $bank] [waiter $next] $waiter_channel {}]
+        lappend pairs [list [data $next 0] [data $next 1] -1 $next]
     }
     return $pairs
 }
 
-set centre_row [list [list [waiter 0] [waiter 4] $waiter_channel]]
-for {set bank 0} {$bank < 4} {incr bank} {
-    lappend centre_row [list [tag $bank] [tag [expr {$bank + 4}]] $tag_channel]
+set fixed 0.0
+set pairs [row_pairs 0]
+foreach pair $pairs {
+    lassign $pair west east channel
+    set fixed [expr {$fixed + [pair_width $west $east [expr {max($channel, 0)}]]}]
 }
-lappend centre_row [list [waiter 3] [waiter 7] $waiter_channel]
-
-set outer_fixed 0.0
-foreach pair [outer_row 0 0] {
-    set outer_fixed [expr {$outer_fixed + [pair_width {*}$pair]}]
-}
-set outer_fixed [expr {$outer_fixed + 6 * $pair_gap}]
-set bank_channel [expr {floor(($core_width - $outer_fixed) / 4.0)}]
+set fixed [expr {$fixed + ([llength $pairs] - 1) * $pair_gap}]
+set bank_channel [expr {floor(($core_width - $east_strip - $fixed) / $row_banks)}]
 if {$bank_channel < $least_channel} {
     error "floorplan: bank channels of $bank_channel um in a core of $core_width um"
 }
 puts "floorplan: bank channels $bank_channel um"
 
-set core_x $margin
-set rows [list \
-    [list [outer_row 4 $bank_channel] [expr {$margin}]] \
-    [list $centre_row [expr {$margin + ($core_height - $row_tall) / 2}]] \
-    [list [outer_row 0 $bank_channel] [expr {$margin + $core_height - $row_tall - 0.1}]]]
+# The north row sits 0.1 um below the core's top edge and the rows 0.1 um
+# east of its west edge, so that place_macro's snap to the tracks keeps them
+# inside.
+set row_x   [expr {$margin + 0.1}]
+set north_y [expr {$margin + $core_height - $row_tall / 2 - 0.1}]
+set south_y [expr {$margin + $row_tall / 2}]
+foreach {first y_middle} [list 0 $north_y $row_banks $south_y] {
+    set x $row_x
+    set waiter_east 1
+    foreach pair [row_pairs $first] {
+        lassign $pair west east channel bank
+        if {$bank eq ""} {
+            set x [expr {[place_pair $west $east $channel $x $y_middle] + $pair_gap}]
+            set waiter_east [expr {!$waiter_east}]
+            continue
+        }
+        set channel_x [expr {$x + [macro_width $west]}]
+        set x [expr {[place_pair $west $east $bank_channel $x $y_middle] + $pair_gap}]
 
-foreach row $rows {
-    lassign $row pairs y
-    set used 0.0
-    foreach pair $pairs {
-        set used [expr {$used + [pair_width {*}$pair]}]
-    }
-    set gap [expr {($core_width - $used) / ([llength $pairs] + 1)}]
-    if {$gap < 0} {
-        error "floorplan: a macro row needs $used um of $core_width"
-    }
-    set x [expr {$core_x + $gap}]
-    foreach pair $pairs {
-        set x [expr {[place_pair {*}$pair $x $y $row_tall] + $gap}]
+        set tag [tag $bank]
+        set tag_x [expr {$channel_x + ($bank_channel - [macro_width $tag]) / 2}]
+        set tag_y [expr {$y_middle + $row_tall / 2 - [macro_height $tag]}]
+        place_macro -macro_name $tag -location [list $tag_x $tag_y] \
+            -orientation [expr {$waiter_east ? "MY" : "R0"}]
     }
 }
 
@@ -198,9 +218,10 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 source $repo_dir/flow/pdn.tcl
 
 # ------------------------------------------------------------ pins
-# Each interface sits on its own edge, in bit order. East and west pins use
-# the band between the outer macro rows, where their logic is; north and
-# south pins cross the macro rows on M5 and M7.
+# Each interface sits on its own edge, in bit order. West pins use the band
+# between the macro rows, where the GPU port is. The east strip has no macros,
+# so the stash and wait pins take the whole east edge, wait to the north.
+# North and south pins cross the macro rows on M5 and M7.
 proc port_names {patterns} {
     global block
     set names {}
@@ -216,19 +237,21 @@ proc port_names {patterns} {
     lsort -dictionary $names
 }
 
-set band_low  [expr {$margin + $row_tall + 1.0}]
-set band_high [expr {$margin + $core_height - $row_tall - 1.0}]
-set test_high [expr {$band_low + 10.0}]
-set stash_high [expr {$band_low + 0.72 * ($band_high - $band_low)}]
-set middle    [expr {$die_width / 2}]
+set band_low   [expr {$margin + $row_tall + 1.0}]
+set band_high  [expr {$margin + $core_height - $row_tall - 1.0}]
+set test_high  [expr {$band_low + 10.0}]
+set east_low   [expr {$margin + 4.0}]
+set east_high  [expr {$die_height - $margin - 4.0}]
+set stash_high [expr {$east_low + 0.68 * ($east_high - $east_low)}]
+set middle     [expr {$die_width / 2}]
 
 set_io_pin_constraint -group -order -region left:$band_low-$test_high \
     -pin_names [port_names {test_mode scan_en scan_in* scan_out*}]
 set_io_pin_constraint -group -order -region left:[expr {$test_high + 1.0}]-$band_high \
     -pin_names [port_names gpu_*]
-set_io_pin_constraint -group -order -region right:$band_low-$stash_high \
+set_io_pin_constraint -group -order -region right:$east_low-$stash_high \
     -pin_names [port_names stash_*]
-set_io_pin_constraint -group -order -region right:[expr {$stash_high + 1.0}]-$band_high \
+set_io_pin_constraint -group -order -region right:[expr {$stash_high + 1.0}]-$east_high \
     -pin_names [port_names wait_*]
 set_io_pin_constraint -group -order -region bottom:[expr {$middle}]-[expr {$die_width - 8.0}] \
     -pin_names [port_names mem_*]

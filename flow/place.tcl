@@ -19,6 +19,7 @@ set density 0.55
 # A first placement by wire length alone gives the locations for stitching.
 global_placement -density $density -overflow 0.3
 scan_stitch
+global_connect
 save_stage place 3_1_stitched
 
 # ------------------------------------------------------------ global placement
@@ -28,6 +29,7 @@ save_stage place 3_2_global
 # ------------------------------------------------------------ repair
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -repair_tns 100
 save_stage place 3_3_repaired
 
 # ------------------------------------------------------------ legal placement
@@ -43,6 +45,7 @@ set reports $flow_dir/place
 report_design_area
 report_worst_slack -max
 report_tns
+write_slack_report $reports/slack.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
     > $reports/setup_paths.rpt
 report_checks -path_delay max -group_path_count 200 -format end > $reports/setup_ends.rpt

@@ -22,7 +22,7 @@ set util_tolerance    0.005
 set macro_halo        2.0
 set corner_reach      10.0
 set scan_chains       16
-set macro_counts      {fakeram7_256x256 16 fakeram7_64x256 8 fakeram_256x128 8}
+set bank_macros      {fakeram7_256x256 2 fakeram7_64x256 1 fakeram_256x128 1}
 set top_signal_layer  7
 
 set failures 0
@@ -90,7 +90,9 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} continue
     lappend macros $inst
-    dict incr counts [$master getName]
+    set bank none
+    regexp {bank\D*?(\d+)} [$inst getName] -> bank
+    dict incr counts "$bank [$master getName]"
     if {[$inst getOrient] ni {R0 MY}} {
         lappend bad_orient "[$inst getName] [$inst getOrient]"
     }
@@ -101,13 +103,20 @@ foreach inst [$block getInsts] {
         lappend outside [$inst getName]
     }
 }
-set count_ok 1
-dict for {name count} $macro_counts {
-    if {![dict exists $counts $name] || [dict get $counts $name] != $count} {
-        set count_ok 0
+
+# Every bank from 0 up has two data, one tag and one waiter macro.
+set banks [lsort -unique [lmap key [dict keys $counts] {lindex $key 0}]]
+set bank_count [llength $banks]
+set count_ok [expr {$bank_count >= 4 && "none" ni $banks}]
+for {set bank 0} {$bank < $bank_count} {incr bank} {
+    dict for {name count} $bank_macros {
+        if {![dict exists $counts "$bank $name"] || [dict get $counts "$bank $name"] != $count} {
+            set count_ok 0
+        }
     }
 }
-result $count_ok macro_count "found $counts"
+set counts [lmap {key count} $counts {list {*}$key $count}]
+result $count_ok macro_count "$bank_count banks, [llength $macros] macros: [lsort -dictionary $counts]"
 result [expr {![llength $bad_orient]}] macro_orientation \
     [expr {[llength $bad_orient] ? "not R0 or MY: $bad_orient" : "[llength $macros] macros, all R0 or MY"}]
 result [expr {![llength $outside]}] macro_inside \
