@@ -188,10 +188,11 @@ open.
        6 um for the gaps of five macro groups. The strips beside the tag
        macros are 18.6 um each, not 37 um.
      - moderate
-     - At four banks the core is 292.2 x 291.6 um at 63 %, each outer row
-       has 39.2 um left beside two pairs with 60 um channels, and the strips
-       beside the tag macros are 18.6 um (sections 10.1 and 10.2).
-     - ``make floorplan-check``, placement runs in runs/
+     - At four banks the core is 362.1 x 239.8 um (3:2) at 63 %. The data
+       macros stand in two rows along the north and south edges with 74 um
+       bank channels that also hold the tag macros, and the centre band has
+       no macro (sections 10.1 and 10.2).
+     - ``make floorplan-check``, run r04
    * - M1
      - With the write buffer loaded at the end of write-back, the drain
        bubble falls one slot early. A replayed atomic to line 0, half 0 in

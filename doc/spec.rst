@@ -677,74 +677,55 @@ Outline
 -------
 
 The outline follows from the starting utilization of 63 %, counting cells and
-macros over the core. The 16 macros take 34,186 um2 (22,344 for the data
-macros, 6,224 for the tag macros, 5,618 for the waiter macros), half of the
-68,373 um2 of eight banks. Run r01 measured 20,176 um2 of cells at four banks
-(54,362 um2 with the macros), and the current synthesis gives about
-19,500 um2 (estimate). With that figure the core needs 53,686 / 0.63 =
-85,216 um2.
-
-The height is set by the macro rows. Three rows of 84 um and two channels of
-19.8 um take 291.6 um, 1,080 rows of 0.27 um. An outline of 3:2 would be only
-238.4 um high at this area, too low for the rows, so the core is close to
-square. The width is 85,216 / 291.6 = 292.2 um, 5,412 sites of 0.054 um, and
-the core of 292.248 x 291.6 um holds 85,220 um2 at 63.0 %. The die adds
-8.1 um on the west and east and 5.4 um on the north and south, for
-308.448 x 302.4 um. The outline is derived again by the same rule from the
-measured cell area at RTL freeze and is then fixed.
+macros over the core, on a 3:2 rectangle that is long east-west. The 16 macros
+take 34,186 um2 (22,344 for the data macros, 6,224 for the tag macros, 5,618
+for the waiter macros). Synthesis of the four-bank RTL gives 20,501 um2 of
+cells (run r04), so the core needs 54,687 / 0.63 = 86,805 um2. The flow
+rounds the height to whole rows of 0.27 um and the width to sites of
+0.054 um, which gives a core of 362.07 x 239.76 um at 63.0 %. The die adds
+2.7 um on each side, for 367.47 x 245.16 um (1.499). The outline is derived
+again by the same rule from the measured cell area at RTL freeze and is then
+fixed.
 
 Macro rows and channels
 -----------------------
 
-The macros sit in three east-west rows of 84 um, with the two channels of
-19.8 um between them, and the outer rows meet the north and south core edges.
-The use of each row is given below.
+Three rows of 84 um do not fit a core of 240 um, so the macros stand in two
+east-west rows of 84 um along the north and south core edges, with a centre
+band of 72 um between them. Banks 0 and 1 are in the north row and banks 2
+and 3 in the south row. The use of each row is given below.
 
-======  ==========================================================  =========  =========
-Row     Content                                                     Used (um)  Left (um)
-======  ==========================================================  =========  =========
-north   data macros of bank 0 (west) and bank 1 (east), each pair   253.0      39.2
-        facing across a 60 um bank channel
-centre  tag pair and waiter pair of banks 0 and 2 (west), waiter    247.9      44.4
-        pair and tag pair of banks 1 and 3 (east), each pair with
-        a 12 um channel
-south   data macros of bank 2 (west) and bank 3 (east), as in the   253.0      39.2
-        north row
-======  ==========================================================  =========  =========
+======  ================================================================
+Row     Content, west to east
+======  ================================================================
+north   bank 0 data pair, waiter pair of banks 0 and 1, bank 1 data pair
+centre  no macro: GPU port west, coalescer, stash and wait ports east
+south   bank 2 data pair, waiter pair of banks 2 and 3, bank 3 data pair
+======  ================================================================
 
-In each bank the two data macros face each other across the bank channel, and
-the bank logic sits in the channel next to the 1,046 data pins. Run r01 gives
-about 3,900 um2 of cells per bank, the difference between its eight-bank and
-four-bank cell areas divided by four. The channel (5,040 um2) and the part of
-the horizontal channel beside the pair (2,505 um2) hold it at about 52 %
-before scan, clock tree and repeaters. In the outer rows 3 um are left at each
-core edge and 33.2 um between the two pairs.
+In each bank the two data macros face each other across a 74 um bank channel
+(MY to the west, R0 to the east, so both pin edges face the channel), and the
+bank logic sits in the channel next to the 1,046 data pins. The bank's tag
+macro stands in the same channel at the row's edge, level with the data
+macros' address pins, with its pins toward the waiter macro. The waiter macros
+of the two banks of a row face each other between the banks. Every macro is
+placed R0 or MY, because its pins are horizontal M4 shapes on one vertical
+edge.
 
-In the centre row the tag and waiter pairs of banks 0 and 2 lie in the west
-half, between the data pairs of those banks, and the pairs of banks 1 and 3 in
-the east half, so each tag and waiter macro sits between the two banks it
-serves. The
-four pairs stand 2 um apart, which leaves about 19 um at each end of the row.
-Every macro is placed R0 or MY, because its pins are horizontal M4 shapes on
-one vertical edge.
-
-The tag macros are 46.8 um tall and are centred in the centre row, which
-leaves strips of 18.6 um above and below them, 38.4 um with the neighbouring
-channel. The GPU port sits at the west end of the centre row and in the strips
-beside the west tag pair. The coalescer, the stash port and the wait port sit
-at the east end and in the strip above the east tag pair. The memory port sits
-in the south-east, in the strip below the east tag pair and the south channel
-beside it, where the line bus passes. The register block sits in the north row
-between the data pairs of banks 0 and 1, below the ``csr_*`` pins. The
-request, response, wake and fill buses run in the two horizontal channels. The
-512-bit line bus runs east over the macros on M6, since the macros block only
-M1 to M4, with repeaters in the bank channels.
+An arrangement with the tag macros in pairs in the centre band was tried
+first and overflowed global routing on M6 (run r04). Above the macros only M6
+runs east-west, and tag macros in the band closed its lower layers where the
+macro rows close them too. With the band free of macros, the request,
+response, wake and fill buses and the 512-bit line bus to the east edge run
+through it. A strip of 20 um along the east edge is kept for the stash and
+wait logic. The memory port sits towards the south-east and the register
+block at the north centre, below the ``csr_*`` pins.
 
 Pins
 ----
 
 The 2,059 signal pins are placed as listed below. Pins on the west and east
-edges use M4 and M6 within the 123.6 um band between the outer macro rows, and
+edges use M4 and M6, and
 pins on the north and south edges use M5 and M7 and cross the macro rows.
 
 =========  ====================================================  =====
@@ -780,9 +761,10 @@ Clock tree
 ----------
 
 The core clock enters at the south-west corner, and the farthest sinks are
-about 600 um away at the north-east. The tree runs a trunk on M7 up to the
-centre row and along it to the die centre, and then branches north and south
-into the bank channels. The budgets are 380 ps of insertion from the port to
+about 600 um of wire away at the north-east. The tree is built of SLVT
+buffers from a BUFx24 root, with its upper levels routed on M6 and M7, and
+each SRAM clock pin gets a BUFx24 of its own fed from the net ahead of the
+nearest leaf buffer (run r04). The budgets are 380 ps of insertion from the port to
 every flop and SRAM clock pin, 450 ps through the divider, and 60 ps of skew
 over the flops and SRAM clock pins of both clocks. The macros hang on the
 register tree, not on a tree of their own. Their views give no internal clock

@@ -49,3 +49,13 @@ flow's own reports unless the record says otherwise.
      - 0
      - 214,868 synthesized
      - 103,720 with macros, synthesized
+   * - r04
+     - 4
+     - fill and GDS (routed)
+     - -15.1
+     - -0.166
+     - +14.6 slow, -0.2 fast
+     - 0 after detailed routing
+     - 0
+     - 171,476 after routing; 117,985 synthesized
+     - 61,757 with macros, after the tree
