@@ -59,3 +59,13 @@ flow's own reports unless the record says otherwise.
      - 0
      - 171,476 after routing; 117,985 synthesized
      - 61,757 with macros, after the tree
+   * - r05
+     - 4
+     - whole sign-off on r04's layout
+     - -14.0 (sign-off)
+     - n/a
+     - met at every corner
+     - n/a
+     - n/a
+     - 117,985 synthesized
+     - n/a
