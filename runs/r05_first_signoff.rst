@@ -32,6 +32,7 @@ slack         open      setup -14.0 ps at SS, 19 of 84,948 endpoints; hold met
 corners       pass      11 of 11
 power         pass      3 of 3 (macro power is the specification's estimate)
 macros        pass      15 of 15
+ir            pass      1.20% on VDD, 1.14% on VSS, fed at the 17 M9 pin shapes
 ============  ========  ==========================================================
 
 The line from the report on slack reads::
@@ -61,7 +62,7 @@ run adds. Both misses stand in ``signoff/pending``.
 Not judged here
 ===============
 
-At the time of writing, ir, drc, routing, gatesim, mutants, clocks, sdc,
+At the time of writing, drc, routing, gatesim, mutants, clocks, sdc,
 constrained, exceptions, goals, faults and record had not finished, so this
 record gives no verdict on them and the block is not signed off. The GDS has
 empty cells for the SRAM macros because the kit ships no macro layout.
