@@ -15,7 +15,7 @@ include tools/tools.mk
 
 RTL := rtl/esu_pkg.sv $(filter-out rtl/esu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: all synth floorplan place cts route finish gds image clean \
+.PHONY: all synth floorplan place cts route eco finish gds image clean \
         floorplan-check floorplan-check-selftest ci-flow ci-flow-selftest \
         model xcheck xcheck-selftest clock-check clock-check-selftest scan-check \
         scan-check-selftest equiv equiv-selftest docs function-check early-check signoff ci
@@ -35,7 +35,8 @@ FLOORPLAN_KEY := $(call key,$(SYNTH_KEY) $(call checksum,constraints/$(DESIGN).s
 PLACE_KEY     := $(call key,$(FLOORPLAN_KEY) $(call checksum,flow/place.tcl flow/channels.tcl))
 CTS_KEY       := $(call key,$(PLACE_KEY) $(call checksum,flow/cts.tcl))
 ROUTE_KEY     := $(call key,$(CTS_KEY) $(call checksum,flow/route.tcl))
-FINISH_KEY    := $(call key,$(ROUTE_KEY) $(call checksum,flow/finish.tcl))
+ECO_KEY       := $(call key,$(ROUTE_KEY) $(call checksum,tools/eco.tcl))
+FINISH_KEY    := $(call key,$(ECO_KEY) $(call checksum,flow/finish.tcl))
 
 # $(1) stage, $(2) key; drops the stamps of earlier inputs
 define stamp
@@ -80,9 +81,17 @@ $(STAMP_DIR)/route.$(ROUTE_KEY): | $(STAMP_DIR)/cts.$(CTS_KEY)
 	$(call run_layout,flow/route.tcl,$(FLOW_DIR)/route/route.log)
 	$(call stamp,route,$(ROUTE_KEY))
 
+# Repair on the routed database, by extraction and incremental routing.
+eco: $(STAMP_DIR)/eco.$(ECO_KEY)
+
+$(STAMP_DIR)/eco.$(ECO_KEY): | $(STAMP_DIR)/route.$(ROUTE_KEY)
+	@mkdir -p $(FLOW_DIR)/eco
+	$(call run_layout,tools/eco.tcl,$(FLOW_DIR)/eco/eco.log)
+	$(call stamp,eco,$(ECO_KEY))
+
 finish: $(STAMP_DIR)/finish.$(FINISH_KEY)
 
-$(STAMP_DIR)/finish.$(FINISH_KEY): | $(STAMP_DIR)/route.$(ROUTE_KEY)
+$(STAMP_DIR)/finish.$(FINISH_KEY): | $(STAMP_DIR)/eco.$(ECO_KEY)
 	@mkdir -p $(FLOW_DIR)/final
 	$(call run_layout,flow/finish.tcl,$(FLOW_DIR)/final/finish.log)
 	$(call stamp,finish,$(FINISH_KEY))
@@ -125,8 +134,8 @@ endef
 $(FLOW_DIR)/place/$(DESIGN)_placed.png: $(STAMP_DIR)/place.$(PLACE_KEY) flow/image.tcl
 	$(call picture,$(FLOW_DIR)/place/3_place.def,$@,$(FLOW_DIR)/place/image.log)
 
-$(FLOW_DIR)/route/$(DESIGN)_routed.png: $(STAMP_DIR)/route.$(ROUTE_KEY) flow/image.tcl
-	$(call picture,$(FLOW_DIR)/route/5_route.def,$@,$(FLOW_DIR)/route/image.log,ROUTED=1)
+$(FLOW_DIR)/route/$(DESIGN)_routed.png: $(STAMP_DIR)/eco.$(ECO_KEY) flow/image.tcl
+	$(call picture,$(FLOW_DIR)/eco/5_eco.def,$@,$(FLOW_DIR)/route/image.log,ROUTED=1)
 
 # ------------------------------------------------------------ floorplan check
 CHECK_ENV = FLOORPLAN_DEF=$(FLOW_DIR)/floorplan/2_1_floorplan.def
@@ -159,25 +168,25 @@ floorplan-check-selftest: | $(STAMP_DIR)/place.$(PLACE_KEY)
 CI_DIR  := $(FLOW_DIR)/ci
 CI_GATE  = FINDINGS=$(1) SLACK_REPORT=$(2) DRC_REPORT=$(3) PENDING=$(4) tclsh flow/ci_gate.tcl
 
-ci-flow: $(STAMP_DIR)/route.$(ROUTE_KEY)
+ci-flow: $(STAMP_DIR)/eco.$(ECO_KEY)
 	@mkdir -p $(CI_DIR)
-	ROUTED_DEF=$(FLOW_DIR)/route/5_route.def FINDINGS=$(CI_DIR)/findings.txt \
+	ROUTED_DEF=$(FLOW_DIR)/eco/5_eco.def FINDINGS=$(CI_DIR)/findings.txt \
 	    $(OPENROAD) -exit -no_init -no_splash -threads 8 flow/ci_layout.tcl > $(CI_DIR)/layout.log 2>&1 \
 	    || { tail -20 $(CI_DIR)/layout.log; echo "ci-flow: FAIL, the layout check did not run"; exit 1; }
-	@$(call CI_GATE,$(CI_DIR)/findings.txt,$(FLOW_DIR)/route/slack.rpt,$(FLOW_DIR)/route/drc.rpt,signoff/pending) \
+	@$(call CI_GATE,$(CI_DIR)/findings.txt,$(FLOW_DIR)/eco/slack.rpt,$(FLOW_DIR)/eco/drc.rpt,signoff/pending) \
 	    || { echo "ci-flow: FAIL"; exit 1; }
 
 # Bad inputs made from the routed run's reports, each of which the gate must
 # reject: a negative setup slack with no pending row, and a router marker.
-ci-flow-selftest: | $(STAMP_DIR)/route.$(ROUTE_KEY)
+ci-flow-selftest: | $(STAMP_DIR)/eco.$(ECO_KEY)
 	@mkdir -p $(CI_DIR)/selftest
 	@test -s $(CI_DIR)/findings.txt || { echo "ci-flow-selftest: run make ci-flow first"; exit 1; }
-	@sed '1s/^setup *\(\S*\) .*/setup  \1      -12.50/' $(FLOW_DIR)/route/slack.rpt > $(CI_DIR)/selftest/slack.rpt
+	@sed '1s/^setup *\(\S*\) .*/setup  \1      -12.50/' $(FLOW_DIR)/eco/slack.rpt > $(CI_DIR)/selftest/slack.rpt
 	@grep -v ':slack' signoff/pending > $(CI_DIR)/selftest/pending || true
 	@printf 'violation type: Short\n\tsrcs: net_a net_b\n\tbbox = ( 1, 1 ) - ( 2, 2 ) on Layer M2\n' \
 	    > $(CI_DIR)/selftest/drc.rpt
 	@for fault in slack drc; do \
-	    slack=$(FLOW_DIR)/route/slack.rpt; drc=$(FLOW_DIR)/route/drc.rpt; pending=signoff/pending; \
+	    slack=$(FLOW_DIR)/eco/slack.rpt; drc=$(FLOW_DIR)/eco/drc.rpt; pending=signoff/pending; \
 	    if [ $$fault = slack ]; then slack=$(CI_DIR)/selftest/slack.rpt; pending=$(CI_DIR)/selftest/pending; \
 	    else drc=$(CI_DIR)/selftest/drc.rpt; fi; \
 	    if $(call CI_GATE,$(CI_DIR)/findings.txt,$$slack,$$drc,$$pending) \

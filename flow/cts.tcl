@@ -14,6 +14,21 @@ set_dont_use $barred_cells
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# ------------------------------------------------------------ clock gates
+# Synthesis maps the 4,105 clock gates to LVT. Each gate has a small tree of
+# its own behind it, so its registers were the latest of the whole tree
+# (391.9 ps of insertion against 380 ps in run r04). In SLVT the gates take
+# about 17 ps off the latest arrival at the tree's estimate.
+set gate_master [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+set gate_count 0
+foreach inst [$block getInsts] {
+    if {[regexp {^ICGx1_ASAP7_75t_[LR]$} [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        incr gate_count
+    }
+}
+puts "cts: $gate_count clock gates in SLVT"
+
 # ------------------------------------------------------------ SRAM clock pins
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # far from their registers. Their clock pins are taken off before the tree
@@ -34,71 +49,254 @@ set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx
                   BUFx24_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL
 
-# Leaves below a clock net: nets behind tree buffers alone (never behind a
-# clock gate) that reach a register's clock pin, with their driving buffer.
-proc tree_leaves {net} {
-    set leaves {}
-    set sinks 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match BUF* $master]} {
-            set out [$inst findITerm Y]
-            if {[$out getNet] ne "NULL"} {
-                lappend leaves {*}[tree_leaves [$out getNet]]
-            }
-        } elseif {[regexp {DFF?H} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-            incr sinks
-        }
-    }
-    if {$sinks} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lappend leaves [$iterm getInst]
-            }
-        }
-    }
-    return $leaves
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------ SRAM lead
+# Each SRAM clock pin gets a BUFx24 of its own (the pin is 25 fF, as much as
+# 40 flops) in the channel in front of it. The buffer is fed from the tree
+# net, at a pin within 80 um of the SRAM's and ahead of any clock gate, that lets the
+# SRAM's clock arrive about 10 ps before the median arrival at the register
+# clock pins of its bank: the read paths out of the macros are the longest
+# of the design, and the specification lets the macros run up to 20 ps
+# early. The choice is made on the placement estimate and made again twice
+# for the SRAMs whose lead is then more than 3 ps off, with the delay from
+# the feed that each of them got; each keeps its best round's feed.
+set sram_lead_target 10.0
+set sram_feed_reach 80.0
+set sram_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+
+# The database escapes the brackets in instance names; the timer does not.
+proc sta_name {name} {
+    return [string map {\\ {}} $name]
 }
 
-# Each SRAM clock pin (25 fF, as much as 40 flops) gets a buffer of its own,
-# fed from the net ahead of the nearest leaf buffer, so that it arrives with
-# the registers around it or slightly before them. The buffer stands in the
-# channel in front of the pin.
-set sram_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+proc late_arrival {pin} {
+    set value [get_property $pin arrival_max_rise]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+        return ""
+    }
+    return $value
+}
+
+# Median late arrival at the register clock pins of each bank, and the SRAM
+# clock pins by name.
+proc bank_arrivals {} {
+    set arrivals {}
+    set srams {}
+    foreach pin [all_registers -clock_pins] {
+        set name [get_full_name $pin]
+        if {![regexp {^g_bank\[([0-9]+)\]\.} $name -> bank]} continue
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $::macros} {
+            dict set srams [file dirname $name] $pin
+            continue
+        }
+        set arrival [late_arrival $pin]
+        if {$arrival ne ""} {
+            dict lappend arrivals $bank $arrival
+        }
+    }
+    set medians {}
+    dict for {bank values} $arrivals {
+        set values [lsort -real $values]
+        dict set medians $bank [lindex $values [expr {[llength $values] / 2}]]
+    }
+    return [list $medians $srams]
+}
+
+# Places where an SRAM buffer can join the tree: the input pin of every tree
+# buffer reached from the clk port through buffers alone, with its location,
+# its net and its late arrival. A buffer joined there gets the clock at about
+# that pin's arrival plus a short stub, whatever the net's length elsewhere.
+proc tree_feeds {block} {
+    set feeds {}
+    set queue [list [[$block findBTerm clk] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            if {[string match clkbuf_sram_* [$inst getName]]} continue
+            set arrival [late_arrival [get_pins [$inst getName]/A]]
+            if {$arrival ne ""} {
+                lassign [$iterm getAvgXY] found x y
+                lappend feeds [list $net $x $y $arrival]
+            }
+            set out_net [[$inst findITerm Y] getNet]
+            if {$out_net ne "NULL"} {
+                lappend queue $out_net
+            }
+        }
+    }
+    return $feeds
+}
+
+lassign [bank_arrivals] bank_medians sram_pins
+set feeds [tree_feeds $block]
+puts "cts: [llength $feeds] tree pins can feed an SRAM clock"
+
+# First guess of the delay from the feed pin's arrival to the SRAM pin: the
+# buffer and its short wire; the stub adds about 0.1 ps a micron.
+set sram_offset {}
+dict for {name root} $sram_clocks {
+    dict set sram_offset $name 38.0
+}
+
+proc choose_feed {name x y bank offset} {
+    global feeds bank_medians sram_lead_target sram_feed_reach dbu
+    set want [expr {[dict get $bank_medians $bank] - $sram_lead_target - $offset}]
+    set best ""
+    set best_error 1e30
+    foreach feed $feeds {
+        lassign $feed net feed_x feed_y arrival
+        set distance [expr {(abs($feed_x - $x) + abs($feed_y - $y)) / double($dbu)}]
+        if {$distance > $sram_feed_reach} continue
+        set error [expr {abs($arrival + 0.1 * $distance - $want)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best [list $net $arrival $distance]
+        }
+    }
+    return $best
+}
+
 set sram_index 0
+set sram_buffers {}
 dict for {name root} $sram_clocks {
     set inst [$block findInst $name]
     set pin [$inst findITerm clk]
     lassign [$pin getAvgXY] found x y
-    set best ""
-    set best_distance 1e30
-    foreach leaf [tree_leaves $root] {
-        lassign [$leaf getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "cts: no register leaf for $name"
-    }
     set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$sram_index"]
     set net [odb::dbNet_create $block "clknet_sram_$sram_index"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
     [$buffer findITerm Y] connect $net
     $pin connect $net
     set step [expr {[$inst getOrient] eq "MY" ? 3 : -3}]
     $buffer setLocation [expr {$x + $step * $dbu}] [expr {$y - $dbu}]
     $buffer setPlacementStatus PLACED
+    dict set sram_buffers $name $buffer
     incr sram_index
 }
+
+set sram_lead {}
+set sram_best {}
+set sram_tries {}
+for {set round 0} {$round < 3} {incr round} {
+    dict for {name buffer} $sram_buffers {
+        if {[dict exists $sram_lead $name]
+            && abs([dict get $sram_lead $name] - $sram_lead_target) <= 3.0} continue
+        if {![regexp {^g_bank\[([0-9]+)\]\.} [sta_name $name] -> bank]} {
+            error "cts: SRAM $name is in no bank"
+        }
+        set input [$buffer findITerm A]
+        lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+        set choice [choose_feed $name $x $y $bank [dict get $sram_offset $name]]
+        if {$choice eq ""} {
+            error "cts: no tree net within $sram_feed_reach um of $name"
+        }
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect [lindex $choice 0]
+        dict set sram_feed $name $choice
+    }
+    estimate_parasitics -placement
+    lassign [bank_arrivals] bank_medians sram_pins
+    set leads {}
+    dict for {name buffer} $sram_buffers {
+        regexp {^g_bank\[([0-9]+)\]\.} [sta_name $name] -> bank
+        set arrival [late_arrival [dict get $sram_pins [sta_name $name]]]
+        lassign [dict get $sram_feed $name] feed_net feed_arrival distance
+        dict set sram_offset $name [expr {$arrival - $feed_arrival - 0.1 * $distance}]
+        set lead [expr {[dict get $bank_medians $bank] - $arrival}]
+        dict set sram_lead $name $lead
+        set error [expr {abs($lead - $sram_lead_target) + ($lead > 18.0 ? 100.0 : 0.0)}]
+        dict lappend sram_tries $name [list $lead [lindex [dict get $sram_feed $name] 0]]
+        if {![dict exists $sram_best $name] || $error < [lindex [dict get $sram_best $name] 0]} {
+            dict set sram_best $name [list $error [lindex [dict get $sram_feed $name] 0]]
+        }
+        lappend leads [format %.1f [dict get $sram_lead $name]]
+    }
+    puts "cts: round $round, SRAM leads over their bank's median (ps): $leads"
+}
+# Each SRAM keeps the feed of the round that came nearest its target.
+dict for {name buffer} $sram_buffers {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [lindex [dict get $sram_best $name] 1]
+}
+estimate_parasitics -placement
+lassign [bank_arrivals] bank_medians sram_pins
+set leads {}
+dict for {name buffer} $sram_buffers {
+    regexp {^g_bank\[([0-9]+)\]\.} [sta_name $name] -> bank
+    set arrival [late_arrival [dict get $sram_pins [sta_name $name]]]
+    lappend leads [format %.1f [expr {[dict get $bank_medians $bank] - $arrival}]]
+}
+puts "cts: kept SRAM leads over their bank's median (ps): $leads"
+
+# Where the tree offers only a feed that is too late and one that is too
+# early, the early one is taken with a weaker buffer, which is slower into
+# the 25 fF pin, as long as the lead then lies within 5 ps below the target
+# and 18 ps. An SRAM that leads by more than 18 ps keeps its feed and gets a
+# weaker buffer in the same way.
+proc sram_lead_of {name} {
+    global bank_medians sram_pins
+    lassign [bank_arrivals] bank_medians sram_pins
+    regexp {^g_bank\[([0-9]+)\]\.} [sta_name $name] -> bank
+    set arrival [late_arrival [dict get $sram_pins [sta_name $name]]]
+    return [expr {[dict get $bank_medians $bank] - $arrival}]
+}
+set trimmed 0
+dict for {name buffer} $sram_buffers {
+    set lead [sram_lead_of $name]
+    set input [$buffer findITerm A]
+    if {$lead > 18.0} {
+        set early [list $lead [$input getNet]]
+    } elseif {$lead < $sram_lead_target - 5.0} {
+        set early ""
+        foreach try [dict get $sram_tries $name] {
+            if {[lindex $try 0] > $sram_lead_target + 5.0
+                && ($early eq "" || [lindex $try 0] < [lindex $early 0])} {
+                set early $try
+            }
+        }
+        if {$early eq ""} continue
+    } else {
+        continue
+    }
+    set input [$buffer findITerm A]
+    set late_net [$input getNet]
+    set kept 0
+    foreach cell {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect [lindex $early 1]
+        estimate_parasitics -placement
+        set new_lead [sram_lead_of $name]
+        if {$new_lead >= $sram_lead_target - 5.0 && $new_lead <= 18.0} {
+            puts [format "cts: %s takes an earlier feed through %s, lead %.1f ps instead of %.1f" \
+                      $name $cell $new_lead $lead]
+            set kept 1
+            incr trimmed
+            break
+        }
+    }
+    if {!$kept} {
+        $buffer swapMaster $sram_buffer
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect $late_net
+        estimate_parasitics -placement
+    }
+}
+puts "cts: $trimmed SRAM clocks taken from an earlier feed through a weaker buffer"
 puts "cts: $sram_index SRAM clock pins on buffers of their own"
 
-set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

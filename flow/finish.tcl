@@ -5,7 +5,7 @@
 source [file dirname [info script]]/settings.tcl
 
 read_libraries {slow fast}
-read_db $flow_dir/route/5_route.odb
+read_db $flow_dir/eco/5_eco.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

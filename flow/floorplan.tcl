@@ -187,6 +187,9 @@ foreach {first y_middle} [list 0 $north_y $row_banks $south_y] {
     foreach pair [row_pairs $first] {
         lassign $pair west east channel bank
         if {$bank eq ""} {
+            if {$first == 0} {
+                set csr_west [expr {$x + [macro_width $west]}]
+            }
             set x [expr {[place_pair $west $east $channel $x $y_middle] + $pair_gap}]
             set waiter_east [expr {!$waiter_east}]
             continue
@@ -255,7 +258,12 @@ set_io_pin_constraint -group -order -region right:[expr {$stash_high + 1.0}]-$ea
     -pin_names [port_names wait_*]
 set_io_pin_constraint -group -order -region bottom:[expr {$middle}]-[expr {$die_width - 8.0}] \
     -pin_names [port_names mem_*]
-set_io_pin_constraint -group -order -region top:[expr {$middle - 50.0}]-[expr {$middle + 50.0}] \
+# The register port's pins stand at the mouth of the channel between the
+# north row's waiter macros, so that its port buffers and the gates of its
+# ready outputs can sit next to them. Over a data macro they had to stand
+# 25 um aside, and the ready paths missed setup.
+set_io_pin_constraint -group -order \
+    -region top:[expr {$csr_west + $macro_halo + 0.5}]-[expr {$csr_west + $waiter_channel - $macro_halo - 0.5}] \
     -pin_names [port_names csr_*]
 set_io_pin_constraint -group -order -region bottom:[expr {$margin}]-[expr {$margin + 6.0}] \
     -pin_names [port_names {clk rst_n reg_clk_phase}]

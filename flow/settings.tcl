@@ -117,3 +117,32 @@ proc write_slack_report {file} {
     puts $out [format "%-6s %-5s %10.2f" tns all [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
     close $out
 }
+
+# ------------------------------------------------------------ ports
+# Signal ports, but the clock, whose net reaches anything other than one buffer's
+# input (an input port) or is driven by other than a buffer (an output port)
+# get a buffer of their own; unread inputs stay as they are. Returns how many
+# were added.
+proc buffer_lone_ports {block cell} {
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set net [$bterm getNet]
+        if {$name eq "clk" || $net eq "NULL" || [$net isSpecial]
+            || [$net getSigType] in {POWER GROUND}} continue
+        set iterms [$net getITerms]
+        if {![llength $iterms]} continue
+        set buffered 0
+        if {[llength $iterms] == 1} {
+            set master [[[lindex $iterms 0] getInst] getMaster]
+            set buffered [string match BUF* [$master getName]]
+        }
+        if {!$buffered} {
+            insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name portbuf
+            puts "ports: buffer on $name"
+            incr added
+        }
+    }
+    puts "ports: $added ports got a buffer of their own"
+    return $added
+}
