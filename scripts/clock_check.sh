@@ -30,28 +30,42 @@ time_limit=1800
 mkdir -p "$build"
 
 # ------------------------------------------------------------ run
-if [ "$selftest" = --selftest ]; then
-    export CLOCK_FAULT=remove_buffer
-    log=$build/selftest_${corner}_${mode}.log
-else
-    unset CLOCK_FAULT
-    log=$build/${corner}_${mode}.log
-fi
-
-start=$SECONDS
-timeout "$time_limit" $CLOCK_CHECK_TIMER scripts/clock_check.tcl > "$log" 2>&1
-status=$?
-seconds=$((SECONDS - start))
-grep -E '^(FIGURE |PASS |FAIL |note: |fault: |clock_check: )' "$log"
-
-if [ "$selftest" = --selftest ]; then
-    if [ $status -ne 0 ] && grep -q '^FAIL clock_walk' "$log"; then
-        echo "PASS clock_check selftest: the layout without a leaf clock buffer was rejected (${seconds} s)"
-        exit 0
+# $1 fault or empty, $2 log; sets status and seconds
+run_check() {
+    if [ -n "$1" ]; then
+        export CLOCK_FAULT=$1
+    else
+        unset CLOCK_FAULT
     fi
-    echo "FAIL clock_check selftest: exit $status, no clock_walk failure, log $log"
-    exit 1
+    start=$SECONDS
+    timeout "$time_limit" $CLOCK_CHECK_TIMER scripts/clock_check.tcl > "$2" 2>&1
+    status=$?
+    seconds=$((SECONDS - start))
+    grep -E '^(FIGURE |PASS |FAIL |note: |fault: |clock_check: )' "$2"
+}
+
+# Each fault must be rejected by the item that it breaks: a missing leaf
+# buffer by the clock walk, an SRAM clock pin hung on the port's net by the
+# SRAM lead.
+if [ "$selftest" = --selftest ]; then
+    result=0
+    for entry in remove_buffer:clock_walk early_sram:sram_lead_ps; do
+        fault=${entry%%:*}
+        item=${entry#*:}
+        log=$build/selftest_${fault}_${corner}_${mode}.log
+        run_check "$fault" "$log"
+        if [ $status -ne 0 ] && grep -q "^FAIL $item" "$log"; then
+            echo "PASS clock_check selftest: the layout with fault $fault was rejected by $item (${seconds} s)"
+        else
+            echo "FAIL clock_check selftest: fault $fault gave exit $status and no $item failure, log $log"
+            result=1
+        fi
+    done
+    exit $result
 fi
+
+log=$build/${corner}_${mode}.log
+run_check "" "$log"
 
 if [ $status -eq 0 ] && grep -q '^CLOCK CHECK PASS' "$log"; then
     echo "PASS clock_check $corner $mode (${seconds} s)"

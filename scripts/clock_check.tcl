@@ -86,24 +86,40 @@ foreach lef $lef_files {
 }
 read_def $::env(FINAL_DEF)
 
-# ------------------------------------------------------------ self-test fault
-# CLOCK_FAULT=remove_buffer takes out the first leaf buffer of the tree, so
-# that the check is seen to fail on a broken layout.
+# ------------------------------------------------------------ self-test faults
+# CLOCK_FAULT=remove_buffer takes out the first leaf buffer of the tree;
+# CLOCK_FAULT=early_sram hangs the first SRAM clock pin straight on the clk
+# port's net, far ahead of its bank's registers. Each is a broken layout
+# that the check must reject.
 if {[info exists ::env(CLOCK_FAULT)] && $::env(CLOCK_FAULT) ne ""} {
-    if {$::env(CLOCK_FAULT) ne "remove_buffer"} {
+    set block [ord::get_db_block]
+    if {$::env(CLOCK_FAULT) eq "remove_buffer"} {
+        set leaves [lsort [lmap inst [$block getInsts] {
+            expr {[string match clkbuf_leaf_* [$inst getName]] ? [$inst getName] : [continue]}
+        }]]
+        if {![llength $leaves]} {
+            puts "FAIL clock_check: no leaf clock buffer to remove"
+            exit 1
+        }
+        set victim [lindex $leaves 0]
+        odb::dbInst_destroy [$block findInst $victim]
+        puts "fault: removed the clock buffer $victim"
+    } elseif {$::env(CLOCK_FAULT) eq "early_sram"} {
+        set srams [lsort [lmap inst [$block getInsts] {
+            expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}
+        }]]
+        if {![llength $srams]} {
+            puts "FAIL clock_check: no SRAM to move"
+            exit 1
+        }
+        set pin [[$block findInst [lindex $srams 0]] findITerm clk]
+        $pin disconnect
+        $pin connect [[$block findBTerm clk] getNet]
+        puts "fault: hung the clock pin of [lindex $srams 0] on the clk port's net"
+    } else {
         puts "FAIL clock_check: unknown fault '$::env(CLOCK_FAULT)'"
         exit 1
     }
-    set leaves [lsort [lmap inst [[ord::get_db_block] getInsts] {
-        expr {[string match clkbuf_leaf_* [$inst getName]] ? [$inst getName] : [continue]}
-    }]]
-    if {![llength $leaves]} {
-        puts "FAIL clock_check: no leaf clock buffer to remove"
-        exit 1
-    }
-    set victim [lindex $leaves 0]
-    odb::dbInst_destroy [[ord::get_db_block] findInst $victim]
-    puts "fault: removed the clock buffer $victim"
 }
 
 set ::clock_tree_built 1
@@ -259,6 +275,57 @@ if {$earliest eq ""} {
     puts "note: the SRAM views give no internal clock latency, so it is counted as 0 and the skew is an estimate"
     figure skew_ps $skew "from [format %.1f [lindex $earliest 0]] at [lindex $earliest 1] to [format %.1f [lindex $latest 0]] at [lindex $latest 1]"
     judge skew_ps $skew $skew_limit
+}
+
+# ------------------------------------------------------------ SRAM clock lead
+# The macros hang on the register tree at most 20 ps early. Each SRAM clock
+# pin is held against the median arrival over the register clock pins of its
+# own bank (instances named g_bank[N].*); the lead is that median less the
+# SRAM's arrival, so a late SRAM gives a negative lead.
+set sram_lead_limit 20.0
+set bank_arrivals {}
+set sram_arrivals {}
+dict for {name entry} $reached {
+    set pin [lindex $entry 0]
+    if {![regexp {^g_bank\[([0-9]+)\]\.} $name -> bank]} continue
+    set arrival [arrival_of $pin]
+    if {$arrival eq ""} continue
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master in $macros} {
+        dict lappend sram_arrivals $bank [list $name $arrival]
+    } else {
+        dict lappend bank_arrivals $bank $arrival
+    }
+}
+set sram_count 0
+set lead_worst ""
+set lead_least ""
+dict for {bank srams} $sram_arrivals {
+    if {![dict exists $bank_arrivals $bank]} {
+        unmeasured sram_lead_ps "bank $bank has SRAM clock pins but no register clock pin"
+        continue
+    }
+    set sorted [lsort -real [dict get $bank_arrivals $bank]]
+    set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+    foreach sram $srams {
+        lassign $sram name arrival
+        incr sram_count
+        set lead [expr {$median - $arrival}]
+        if {$lead_worst eq "" || $lead > [lindex $lead_worst 0]} {
+            set lead_worst [list $lead $name $median]
+        }
+        if {$lead_least eq "" || $lead < [lindex $lead_least 0]} {
+            set lead_least [list $lead $name $median]
+        }
+    }
+}
+if {$sram_count == 0} {
+    unmeasured sram_lead_ps "no SRAM clock pin in a bank was reached"
+} else {
+    set value [format %.1f [lindex $lead_worst 0]]
+    figure sram_lead_ps $value [format "at %s against its bank's median %.1f; least %.1f at %s; %d SRAMs" \
+        [lindex $lead_worst 1] [lindex $lead_worst 2] [lindex $lead_least 0] [lindex $lead_least 1] $sram_count]
+    judge sram_lead_ps $value $sram_lead_limit
 }
 
 # ------------------------------------------------------------ clock slew
