@@ -59,10 +59,31 @@ the port check wants a buffer between each port and its logic. Both need
 ``buffer_ports`` and a final ``repair_design`` in the flow, which the next
 run adds. Both misses stand in ``signoff/pending``.
 
-Not judged here
-===============
+Remaining checks
+================
 
-At the time of writing, drc, routing, gatesim, mutants, clocks, sdc,
-constrained, exceptions, goals, faults and record had not finished, so this
-record gives no verdict on them and the block is not signed off. The GDS has
-empty cells for the SRAM macros because the kit ships no macro layout.
+The whole run ended when the session stopped, after routing (3,320 s), with
+drc, gatesim, mutants, clocks, sdc, constrained, exceptions, goals, faults
+and record unjudged. The missing checks but mutants (which the function
+checks run on every commit) were then run on a saved copy of the same
+layout, with ``signoff run ... --only
+drc,gatesim,clocks,sdc,constrained,exceptions,goals,faults -j 3``:
+
+============  ========  ==========================================================
+Check         Verdict   Figure or first failure
+============  ========  ==========================================================
+gatesim       pass      24 of 24 (bench on the synthesized and the final netlist)
+drc           pass      3 of 3; the deck ran on 185 of 925 windows; 140,958
+                        markers in 16 rules that stock blocks break too
+clocks        pass      13 of 13
+sdc           pass      20 of 20
+constrained   pass      19 of 19
+exceptions    pass      3 of 3
+goals         error     the bench's figures are not measured in a run with
+                        ``--only`` that leaves out the bench, so no goal could
+                        be read; the goals are judged in a whole run
+faults        n/a       no fault is listed in the configuration
+============  ========  ==========================================================
+
+The GDS has empty cells for the SRAM macros because the kit ships no macro
+layout; the deck takes them as their LEF pins.

@@ -2,7 +2,8 @@
 Run register
 ============
 
-Each run that decided something has a record beside this file. The table
+Each run that decided something has a record beside this file, and the RTL
+freeze has one of its own (``rtl_freeze.rst``). The table
 gives the stage each reached and its figures at the slow corner, from the
 flow's own reports unless the record says otherwise.
 
@@ -69,3 +70,13 @@ flow's own reports unless the record says otherwise.
      - n/a
      - 117,985 synthesized
      - n/a
+   * - r06
+     - 4
+     - routed repair, fill and GDS
+     - +3.6
+     - 0
+     - +16.6 slow, +2.5 fast
+     - none short of tracks (14,177 over the adjusted capacity)
+     - 0
+     - 167,777 after fill, fill and taps left out
+     - 62,439 with macros, after the routed repair

@@ -1,0 +1,50 @@
+==========
+RTL freeze
+==========
+
+The RTL is frozen at commit 5836bad, the last commit that changed ``rtl/``.
+Later commits touched only the bench (more runs against surviving mutants),
+the flow, the checks and the documents. From here on the outline below is
+fixed for closure, and any change to the RTL would be an ECO on the frozen
+database, as the requirements' Tools paragraph describes.
+
+Synthesized size at freeze
+==========================
+
+Figures from the synthesis of the frozen RTL (``make synth``, report
+``build/flow/synth/cells.rpt`` and the floorplan log), unchanged since
+run r04:
+
+==============================  ===============================================
+Item                            Figure
+==============================  ===============================================
+Cells                           117,985, of which 38,866 registers and 16 SRAM
+                                macros
+Standard-cell area              20,501.3 um2
+SRAM macro area                 34,186.3 um2 by the LEF outlines (8 x
+                                fakeram7_256x256, 4 x fakeram7_64x256,
+                                4 x fakeram_256x128); 33,588.5 um2 by the
+                                Liberty areas
+Total                           54,687.6 um2 by the outlines
+==============================  ===============================================
+
+Outline
+=======
+
+The 3:2 outline that 63% starting utilization gives over that area, as the
+floorplan stage computes it (``flow/floorplan.tcl``) and the floorplan check
+measures it:
+
+==============================  ===============================================
+Item                            Figure
+==============================  ===============================================
+Core                            362.07 x 239.76 um (86,809.9 um2), at 2.70 um
+                                from each die edge
+Die                             367.47 x 245.16 um
+Aspect ratio                    1.51 (core), 1.50 (die)
+Starting utilization            63.00% (54,688 of 86,810 um2, taps and end caps
+                                left out)
+==============================  ===============================================
+
+The outline is the same in runs r04 and r06; run r06 moved only the register
+port's pins within the north edge.
