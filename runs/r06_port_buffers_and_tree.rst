@@ -77,4 +77,46 @@ over the capacity less the 25% adjustment that the flow reserves on M2 to
 M7; the detailed router's first pass had 25,694 violations and its last 0.
 The final DEF has 368,657 components with fill.
 
+Own checks on the final layout
+==============================
+
+``make clock-check`` at both corners in both modes, ``make scan-check``,
+``make xcheck`` and ``make equiv`` were run on this layout:
+
+=====================  ==================  ==================  =========
+Item                   Slow corner         Fast corner         Limit
+=====================  ==================  ==================  =========
+Insertion              383.1 ps (miss)     267.4 ps            380 ps
+Insertion, divider     356.2 ps            240.6 ps            450 ps
+Skew                   65.1 ps (miss)      56.7 ps             60 ps
+SRAM clock lead        17.4 ps             10.9 ps             20 ps
+SLVT share             16.31%              16.31%              35%
+Hold buffers           4.88% of cell area  4.88%               7%
+Utilization            63.00%              63.00%              63%
+=====================  ==================  ==================  =========
+
+The figures are the same in func and shift mode. The latest pin is a
+register of ``g_bank[1].u_bank.retry_op`` behind a clock gate, whose last
+BUFx4 takes 72 ps on the routed wires; the earliest is in the GPU port, near
+the clock's corner. The tree's estimate had 305.6 to 340.2 ps, so the routed
+wires and the 5% derate add about 40 ps to the latest pin. Both misses stand
+in ``signoff/pending``. The clock check's self-test rejects both of its bad
+layouts (a missing leaf buffer, an SRAM clock pin hung on the port's net).
+The scan shift passes through all 16 chains of 2,429 flops, the four-state
+reset simulation finds no unknown control output, and both equivalence
+proofs pass (5,031 and 95,059 points).
+
+Trials not taken
+================
+
+Two trees were tried on this placement and taken through routing, outside
+the committed flow. With BUFx12 as the smallest tree buffer the estimate
+rose to 332.7 to 367.8 ps and the trial was stopped. With sink clusters of
+at most 25 um the estimate was 324.0 to 348.7 ps (24.7 ps of skew); routed
+and repaired it met setup (+1.2 ps) and hold (+0.8 ps), and the clock check
+read 53.4 ps of skew but 383.9 ps of insertion and 20.4 ps of SRAM lead,
+because two SRAM clocks arrived 20 to 30 ps away from their estimate. The
+register tree of that trial is the better start for the next run, with the
+SRAM feeds chosen on routed arrivals.
+
 The routed picture ``layout.png`` in this folder comes from this run.

@@ -3,7 +3,9 @@ Run register
 ============
 
 Each run that decided something has a record beside this file, and the RTL
-freeze has one of its own (``rtl_freeze.rst``). The table
+freeze has one of its own (``rtl_freeze.rst``). ``signoff.csv`` holds the
+main figures of run r07 as the sign-off command wrote them with
+``--record``; its record check compares later runs with it. The table
 gives the stage each reached and its figures at the slow corner, from the
 flow's own reports unless the record says otherwise.
 
@@ -80,3 +82,13 @@ flow's own reports unless the record says otherwise.
      - 0
      - 167,777 after fill, fill and taps left out
      - 62,439 with macros, after the routed repair
+   * - r07
+     - 4
+     - whole sign-off on r06's GDS: SIGNOFF PASS
+     - +7.3 (sign-off)
+     - 0
+     - +0.6 fast, +19.8 slow (sign-off)
+     - n/a
+     - 0 judged (stock rules only)
+     - 117,985 synthesized
+     - 27,979 standard cells (sign-off figure)
