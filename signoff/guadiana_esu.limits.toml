@@ -112,3 +112,8 @@ max    = 8
 [[goal]]
 figure = "bench_stash_latency_cycles"
 max    = 14
+
+# frozen outline: 3:2 die at 63% starting utilization of the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max    = 90089
