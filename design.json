@@ -68,7 +68,7 @@
       "+test=reset_csr",
       "+test=reset_both",
       "+test=errors",
-      "+test=random +seed=1",
+      "+test=random +seed=1 +seeds=4",
       "+test=registers"
     ],
     "timescale": "1ns/1ps"

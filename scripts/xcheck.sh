@@ -85,7 +85,10 @@ write_list "$PWD/rtl" "$build/rtl.f"
 failures=0
 run four_state "$XCHECK_RUN $build/rtl.f" || failures=$((failures + 1))
 for seed in $XCHECK_SEEDS; do
-    run "random_start_$seed" "${XCHECK_RANDOM_RUN//@SEED@/$seed} $build/rtl.f" || failures=$((failures + 1))
+    for start in both core csr; do
+        run "random_${start}_start_$seed" "${XCHECK_RANDOM_RUN//@SEED@/$seed} $build/rtl.f +start=$start" \
+            || failures=$((failures + 1))
+    done
 done
 
 if [ $failures -ne 0 ]; then

@@ -232,6 +232,13 @@ module tb_guadiana_esu;
   bit           seen_csr_aw, seen_csr_w, seen_csr_ar, seen_csr_b, seen_csr_r;
   bit           seen_csr_response;
   int           csr_reset_high = 0;
+  int           csr_edges_low = 0;
+  int           csr_edges_high = 0;
+  int           csr_accept_cycle = -1;
+  int           core_reset_reg_edges = 0;
+  bit           pipelines_low = 0;
+  int           late_register_transfers = 0;
+  bit           csr_response_held = 0;
   bit [1:0]     seen_csr_bresp, seen_csr_rresp;
   bit [31:0]    seen_csr_rdata;
 
@@ -293,6 +300,7 @@ module tb_guadiana_esu;
 
     check_phase();
     check_reset_outputs();
+    check_register_resets();
     if (judging && rst_n && reset_high > 0) begin
       if (ready_rise_cycle < 0 && (gpu_awready || gpu_arready))
         ready_rise_cycle = cycle + 1;
@@ -373,8 +381,8 @@ module tb_guadiana_esu;
     if (judging && phase_grace == 0 && reg_clk_phase === phase_last)
       fail($sformatf("reg_clk_phase did not alternate (%0d twice, rst_n %0d csr_rst_n %0d)",
                      reg_clk_phase, rst_n, csr_rst_n));
-    if (judging && both_low >= 4 && reg_clk_phase !== 1'b0)
-      fail("reg_clk_phase high while both resets are low");
+    if (judging && pipelines_low && reg_clk_phase !== 1'b0)
+      fail("reg_clk_phase high while both pipelined resets are low");
     if (phase_grace > 0 && both_low == 0)
       phase_grace--;
     phase_last = reg_clk_phase;
@@ -390,11 +398,40 @@ module tb_guadiana_esu;
       if (gpu_bvalid || gpu_rvalid || wait_rsp_valid || stash_valid || mem_awvalid || mem_wvalid || mem_arvalid)
         fail("valid output in core reset");
     end
+    if (reset_low >= 3 && (mem_bready || mem_rready))
+      fail($sformatf("memory port takes responses in core reset: bready %0d rready %0d", mem_bready, mem_rready));
+    if (rst_n && reset_high >= 3 && (!mem_bready || !mem_rready))
+      fail($sformatf("memory port not taking responses %0d cycles after core reset: bready %0d rready %0d",
+                     reset_high, mem_bready, mem_rready));
     if (rst_n && reset_high <= 64 && (gpu_awready || gpu_wready || gpu_arready || wait_ready))
       fail($sformatf("port ready %0d cycles after core reset, before the tag sweep can have ended", reset_high));
-    if (reg_clk_phase && (reset_low >= 6 || csr_reset_low >= 6) &&
-        ((csr_awvalid && csr_awready) || (csr_arvalid && csr_arready)))
-      fail("register port accepted a transfer while a reset is asserted");
+  endfunction
+
+  // The checks look at the reg_clk edge that ends this cycle. An edge is in
+  // reset when the reset is sampled low at it. The register port sees the
+  // core reset only at reg_clk edges, so it may still take a transfer at the
+  // first reg_clk edge from the third clk edge in reset, and none after it.
+  function automatic void check_register_resets();
+    bit transfer;
+    if (!reg_clk_phase || !judging)
+      return;
+    transfer = (csr_awvalid && csr_awready) || (csr_arvalid && csr_arready);
+    if (transfer && !rst_n && reset_low >= 2)
+      late_register_transfers++;
+    if (transfer && !rst_n && core_reset_reg_edges >= 1)
+      fail($sformatf("register port takes a transfer at core reset edge %0d, reg_clk edge %0d from the third",
+                     reset_low + 1, core_reset_reg_edges + 1));
+    if (transfer && rst_n && reset_high == 0 && core_reset_reg_edges >= 1)
+      fail("register port takes a transfer at the first edge after a core reset");
+    if (transfer && !csr_rst_n && csr_edges_low >= 2)
+      fail($sformatf("register port takes a transfer at register reset edge %0d", csr_edges_low + 1));
+    if (transfer && csr_rst_n && csr_edges_high == 0 && csr_edges_low >= 3)
+      fail("register port takes a transfer at the first edge after a register reset");
+    if (!csr_rst_n && csr_edges_low >= 3 && (csr_bvalid || csr_rvalid))
+      fail($sformatf("register response still valid after register reset edge %0d", csr_edges_low));
+    if (csr_response_held && csr_rst_n && !(csr_bvalid || csr_rvalid))
+      fail($sformatf("pending register response dropped before it was taken (rst_n %0d)", rst_n));
+    csr_response_held = csr_rst_n && ((csr_bvalid && !csr_bready) || (csr_rvalid && !csr_rready));
   endfunction
 
   // ------------------------------------------------------------ per-cycle update
@@ -545,6 +582,8 @@ module tb_guadiana_esu;
       csr_got_aw = 1;
     if (seen_csr_ar)
       csr_got_ar = 1;
+    if (seen_csr_aw || seen_csr_ar)
+      csr_accept_cycle = cycle;
     if (seen_csr_aw != seen_csr_w)
       fail("register AW and W not taken together");
     if (seen_csr_b) begin
@@ -572,6 +611,20 @@ module tb_guadiana_esu;
     end else begin
       reset_low++;
       reset_high = 0;
+    end
+    // The toggle register sees the core pipeline low from the third edge in
+    // reset and the register pipeline low after its second reg_clk edge.
+    pipelines_low = !rst_n && reset_low >= 3 && !csr_rst_n && csr_edges_low >= 2;
+    if (rst_n)
+      core_reset_reg_edges = 0;
+    else if (seen_reg_edge && reset_low >= 3)
+      core_reset_reg_edges++;
+    if (seen_reg_edge && csr_rst_n) begin
+      csr_edges_low = 0;
+      csr_edges_high++;
+    end else if (seen_reg_edge) begin
+      csr_edges_low++;
+      csr_edges_high = 0;
     end
     if (reset_low >= 3)
       reset_seen = 1;
@@ -717,7 +770,7 @@ module tb_guadiana_esu;
   // ------------------------------------------------------------ register access
   task automatic csr_access(bit write, bit [11:0] addr, bit [31:0] data, bit [3:0] strb,
                             output bit [31:0] read_data, output bit [1:0] resp, output bit done,
-                            input int ready_delay = 0);
+                            input int ready_delay = 0, input bit at_once = 0);
     int waited;
     done = 0;
     read_data = '0;
@@ -725,7 +778,8 @@ module tb_guadiana_esu;
     while (csr_busy)
       @(reg_tick);
     csr_busy = 1;
-    @(reg_tick);
+    if (!at_once)
+      @(reg_tick);
     csr_got_aw = 0;
     csr_got_ar = 0;
     csr_got_b = 0;
@@ -988,6 +1042,8 @@ module tb_guadiana_esu;
     $display("INFO   %0d registrations answered, %0d met at once, %0d cycles on average to the answer",
              model.registrations, model.registrations_met,
              model.registrations == 0 ? 0 : int'(model.answer_cycles / model.registrations));
+    if (late_register_transfers > 0)
+      $display("INFO   %0d register transfers taken at the third edge of a core reset or later", late_register_transfers);
     if (model.errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1687,6 +1743,63 @@ module tb_guadiana_esu;
     memory.read_latency = 3;
   endtask
 
+  // ------------------------------------------------------------ backpressure helpers
+  // Atomics to lines of one bank that alternate between the halves pass its
+  // arbiter one a cycle, so their wakes arrive faster than the bank's two
+  // line-read credits come back. Lines of other banks are woken in between.
+  // With blocked set, the first group is woken with stash_ready low and the
+  // second group as the egress frees.
+  task automatic line_read_burst(int bank, int others, bit blocked, int round);
+    bit [47:0] first[8];
+    bit [47:0] second[8];
+    bit [47:0] other[4];
+    int        stash_base;
+    int        expected;
+
+    foreach (first[i]) begin
+      first[i] = line_address(bank, 4 + i, 'h0640 + round) | 48'((i % 2) * 32 + (i / 2 % 4) * 8);
+      second[i] = line_address(bank, 12 + i, 'h0640 + round) | 48'((i % 2) * 32 + (i / 2 % 4) * 8);
+    end
+    foreach (other[i])
+      other[i] = line_address((bank + 1 + i % (NUM_BANKS - 1)) % NUM_BANKS, 20 + i, 'h0640 + round) | 48'(i * 8);
+    foreach (first[i]) begin
+      push_beat_read(first[i]);
+      push_beat_read(second[i]);
+    end
+    for (int i = 0; i < others; i++)
+      push_beat_read(other[i]);
+    drain("line-read burst warm-up");
+
+    foreach (first[i]) begin
+      push_registration(i, first[i], COND_NE, model.word_value(first[i]));
+      push_registration(8 + i, second[i], COND_NE, model.word_value(second[i]));
+    end
+    wait_gpu_idle();
+    for (int i = 0; i < others; i++)
+      push_registration(i, other[i], COND_NE, model.word_value(other[i]));
+    wait_gpu_idle();
+
+    stash_base = stash_count;
+    expected = 16 + others;
+    stash_block = blocked;
+    foreach (first[i]) begin
+      push_atomic(OP_ADD, first[i], 64'd1);
+      if (i % 2 == 1 && i / 2 < others)
+        push_atomic(OP_ADD, other[i / 2], 64'd1);
+    end
+    if (blocked) begin
+      wait_gpu_idle();
+      wait_cycles(30);
+      stash_block = 0;
+    end
+    foreach (second[i])
+      push_atomic(OP_ADD, second[i], 64'd1, i % 2);
+    drain("line-read burst");
+    if (stash_count - stash_base != expected)
+      fail($sformatf("bank %0d line-read burst with %0d other lines, stash_ready held %0d: %0d stashes, expected %0d",
+                     bank, others, blocked, stash_count - stash_base, expected));
+  endtask
+
   // ------------------------------------------------------------ run: backpressure
   task automatic test_backpressure();
     bit [47:0] egress[7];
@@ -1850,6 +1963,14 @@ module tb_guadiana_esu;
         fail($sformatf("egress freed %0d cycles after the last wake: %0d stashes, expected 8", offset,
                        stash_count - stash_base));
     end
+
+    // wakes of one bank faster than its line-read credits return
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      line_read_burst(bank, 0, 0, bank * 4);
+      line_read_burst(bank, 4, 0, bank * 4 + 1);
+      line_read_burst(bank, 0, 1, bank * 4 + 2);
+      line_read_burst(bank, 4, 1, bank * 4 + 3);
+    end
   endtask
 
   function automatic void check_back_to_back(string where, int count);
@@ -1864,6 +1985,339 @@ module tb_guadiana_esu;
         return;
       end
   endfunction
+
+  // ------------------------------------------------------------ reset helpers
+  // The bench raises a reset just after an edge. rst_n is first sampled
+  // high at the next clk edge, csr_rst_n at the next reg_clk edge, two clk
+  // edges on. Three reg_clk periods end six clk edges after that one.
+  function automatic void check_register_ready(string where, int release_cycle, int accept_cycle, bit register_reset);
+    int first_high;
+    first_high = release_cycle + (register_reset ? 2 : 1);
+    if (accept_cycle <= release_cycle || accept_cycle > first_high + 6)
+      fail($sformatf("%s: register access waiting at release taken at edge %0d, first edge out of reset %0d, bound %0d",
+                     where, accept_cycle, first_high, first_high + 6));
+  endfunction
+
+  function automatic void check_ready_bound(string where, int release_cycle);
+    if (ready_rise_cycle < 0 || ready_rise_cycle > release_cycle + 1 + 72)
+      fail($sformatf("%s: GPU port ready at edge %0d, more than 72 cycles after the first edge out of reset (%0d)",
+                     where, ready_rise_cycle, release_cycle + 1));
+    if (wait_rise_cycle < 0 || wait_rise_cycle > release_cycle + 1 + 72)
+      fail($sformatf("%s: wait port ready at edge %0d, more than 72 cycles after the first edge out of reset (%0d)",
+                     where, wait_rise_cycle, release_cycle + 1));
+  endfunction
+
+  // kind 0 atomic, 1 plain write, 2 plain read, 3 read and write together
+  function automatic void push_first_access(int kind, bit [47:0] signal, bit [47:0] other);
+    case (kind % 4)
+      0:       push_atomic(OP_ADD, signal, 64'd1, 1);
+      1:       push_plain_write(signal, 3, {random.next64(), random.next64()}, 16'hFFFF);
+      2:       push_beat_read(signal);
+      default: begin
+        push_beat_read(other);
+        push_plain_write({signal[47:4], 4'd0} ^ 48'd32, 4, {random.next64(), random.next64()}, 16'hFFFF);
+      end
+    endcase
+  endfunction
+
+  // A register write waits at the port through the second half of a core
+  // reset of exactly eight cycles, and a read of it follows at once. Each
+  // kind of GPU request and a registration wait at the ports from release.
+  task automatic core_reset_first_access(int kind, bit [47:0] signal, bit [47:0] other);
+    string     names[4] = '{"atomic", "plain write", "plain read", "read and write"};
+    bit [31:0] value;
+    bit [1:0]  resp;
+    bit        done;
+    int        release_cycle;
+    int        write_accept;
+    int        read_accept;
+
+    write_accept = -1;
+    read_accept = -1;
+    memory.read_latency = (kind == 2) ? 0 : 3;
+    assert_core_reset();
+    wait_cycles(4);
+    fork
+      begin
+        csr_access(1, REG_SCRATCH, 32'h5C00_0000 | kind, 4'hF, value, resp, done);
+        write_accept = csr_accept_cycle;
+        csr_access(0, REG_SCRATCH, '0, '0, value, resp, done, 0, 1);
+        read_accept = csr_accept_cycle;
+        if (value !== (32'h5C00_0000 | kind))
+          fail($sformatf("SCRATCH written across a core reset reads %h", value));
+      end
+    join_none
+    wait_cycles(4);
+    rst_n = 1;
+    release_cycle = cycle;
+    push_first_access(kind, signal, other);
+    push_registration(13, other, COND_EQ, 64'd0);
+    wait_ports_ready("reset_core first access");
+    wait_gpu_idle();
+    while (csr_busy)
+      @(tick);
+    $display("INFO   %s after a core reset: GPU ready at +%0d, register write taken at +%0d, read at +%0d",
+             names[kind % 4], ready_rise_cycle - release_cycle - 1, write_accept - release_cycle - 1,
+             read_accept - release_cycle - 1);
+    check_first_access($sformatf("core reset, first access %s", names[kind % 4]));
+    check_ready_bound("core reset", release_cycle);
+    check_register_ready("core reset", release_cycle, write_accept, 0);
+    memory.read_latency = 3;
+  endtask
+
+  // A counter read and a counter clear cross between the clocks. rst_n is
+  // asserted for exactly eight cycles at each cycle from two before the
+  // access is offered to after its response.
+  task automatic core_reset_register_sweep();
+    bit [31:0] count_before;
+    bit [31:0] value;
+    bit [31:0] after;
+    bit [1:0]  resp;
+    bit        done;
+    bit [47:0] signal;
+
+    signal = line_address(1, 58, 'h0A40) | 48'd16;
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = 0; offset < 12; offset++) begin
+        push_atomic(OP_ADD, signal, 64'd1);
+        wait_gpu_idle();
+        wait_cycles(4);
+        csr_read(REG_ATOMIC_COUNT, count_before);
+        done = 0;
+        fork
+          csr_access(kind == 1, kind == 1 ? REG_CTRL : REG_ATOMIC_COUNT, 32'h3, 4'h1, value, resp, done);
+        join_none
+        wait_cycles(offset);
+        core_reset(8);
+        while (csr_busy)
+          @(tick);
+        if (!done || resp !== RESP_OKAY)
+          fail($sformatf("register %s with a core reset at offset %0d: done %0d resp %0d",
+                         kind == 1 ? "clear" : "read", offset, done, resp));
+        if (kind == 0 && value !== count_before)
+          fail($sformatf("ATOMIC_COUNT read with a core reset at offset %0d gave %0d, %0d before", offset, value, count_before));
+        if (kind == 1) begin
+          csr_read(REG_ATOMIC_COUNT, after);
+          if (after !== 32'd0)
+            fail($sformatf("ATOMIC_COUNT %0d after a clear with a core reset at offset %0d", after, offset));
+          csr_expect(REG_CTRL, 32'h1, "CTRL after a clear during a core reset");
+        end
+        wait_ports_ready("reset_core register sweep");
+      end
+  endtask
+
+  // csr_rst_n is asserted just after a reg_clk edge and released after
+  // exactly four reg_clk edges in reset.
+  task automatic register_reset_minimum(output int release_cycle);
+    csr_rst_n = 0;
+    repeat (4)
+      @(reg_tick);
+    csr_rst_n = 1;
+    release_cycle = cycle;
+  endtask
+
+  // Latency from push to acceptance of one GPU request and of one
+  // registration, on ports that are otherwise idle.
+  task automatic idle_latency(int push_cycle, output int gpu_latency, output int wait_latency);
+    wait_gpu_idle();
+    gpu_latency = first_accept - push_cycle;
+    wait_latency = first_wait_accept - push_cycle;
+  endtask
+
+  function automatic void offer_idle_ports(int kind, bit [47:0] signal, bit [47:0] other);
+    first_accept = -1;
+    first_wait_accept = -1;
+    push_first_access(kind % 3, signal, other);
+    push_registration(14, other, COND_EQ, model.word_value(other) + 1);
+  endfunction
+
+  // A counter read and a counter clear, with csr_rst_n asserted at each
+  // reg_clk edge of the transfer. At release a register read and a GPU
+  // request and a registration wait at the ports.
+  task automatic register_reset_sweep();
+    bit [31:0] value;
+    bit [1:0]  resp;
+    bit        done;
+    bit [31:0] first_value;
+    bit [1:0]  first_resp;
+    bit        first_done;
+    bit [47:0] signal;
+    bit [47:0] other;
+    int        release_cycle;
+    int        push_cycle;
+    int        retired_base;
+    int        gpu_latency;
+    int        wait_latency;
+    int        gpu_idle[3];
+    int        wait_idle[3];
+
+    signal = line_address(2, 57, 'h0A60) | 48'd8;
+    other = line_address(3, 57, 'h0A60) | 48'd24;
+    push_beat_read(signal);
+    push_beat_read(other);
+    drain("register reset sweep warm-up");
+    for (int kind = 0; kind < 3; kind++) begin
+      push_cycle = cycle;
+      offer_idle_ports(kind, signal, other);
+      idle_latency(push_cycle, gpu_idle[kind], wait_idle[kind]);
+      push_atomic(OP_ADD, other, 64'd1);
+      drain("register reset sweep idle");
+    end
+
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = 0; offset < 6; offset++) begin
+        csr_write(REG_SCRATCH, 32'h5CA0_0000 | offset);
+        csr_write(REG_CTRL, 32'h0);
+        done = 0;
+        fork
+          csr_access(kind == 1, kind == 1 ? REG_CTRL : REG_ATOMIC_COUNT, 32'h2, 4'h1, value, resp, done);
+        join_none
+        repeat (offset)
+          @(reg_tick);
+        register_reset_minimum(release_cycle);
+        if (csr_busy)
+          fail("bench: register access still open at the release of a register reset");
+        fork
+          csr_access(0, REG_CTRL, '0, '0, first_value, first_resp, first_done, 0, 1);
+        join_none
+        retired_base = model.retired_atomics;
+        push_cycle = cycle;
+        offer_idle_ports(offset, signal, other);
+        idle_latency(push_cycle, gpu_latency, wait_latency);
+        while (csr_busy)
+          @(tick);
+        check_register_ready("register reset", release_cycle, csr_accept_cycle, 1);
+        if (!first_done || first_value !== 32'h1 || first_resp !== RESP_OKAY)
+          fail($sformatf("first CTRL read after a register reset at offset %0d: done %0d value %h resp %0d",
+                         offset, first_done, first_value, first_resp));
+        if (gpu_latency != gpu_idle[offset % 3] || wait_latency != wait_idle[offset % 3])
+          fail($sformatf("requests at the release of a register reset taken after %0d and %0d cycles, %0d and %0d when idle",
+                         gpu_latency, wait_latency, gpu_idle[offset % 3], wait_idle[offset % 3]));
+        push_atomic(OP_ADD, other, 64'd1);
+        drain("register reset sweep");
+        check_register_defaults($sformatf("after a register reset at reg_clk edge %0d of a %s", offset,
+                                          kind == 1 ? "clear" : "counter read"));
+        csr_expect(REG_ATOMIC_COUNT, 32'(model.retired_atomics - retired_base), "atomics counted after a register reset");
+      end
+  endtask
+
+  // A fill and a writeback are held at the memory through a register reset
+  // and answered in the first cycle after it.
+  task automatic register_reset_memory();
+    bit [47:0] dirty[4];
+    int        release_cycle;
+
+    foreach (dirty[i])
+      dirty[i] = line_address(3, 59, 'h0A70 + i) | 48'(i * 8);
+    foreach (dirty[i])
+      push_atomic(OP_ADD, dirty[i], 64'd1);
+    wait_gpu_idle();
+    memory.read_latency = 100000;
+    memory.write_latency = 100000;
+    push_beat_read(line_address(3, 59, 'h0A74));
+    wait_cycles(40);
+    if (memory.read_queue.size() == 0 || memory.response_queue.size() == 0)
+      fail($sformatf("bench: %0d fills and %0d writebacks held for the register reset",
+                     memory.read_queue.size(), memory.response_queue.size()));
+    @(reg_tick);
+    register_reset_minimum(release_cycle);
+    for (int i = 0; i < memory.read_queue.size(); i++)
+      memory.read_queue[i].due = memory.cycle;
+    for (int i = 0; i < memory.response_queue.size(); i++)
+      memory.response_queue[i].due = memory.cycle;
+    memory.read_latency = 3;
+    memory.write_latency = 3;
+    wait_gpu_idle();
+    drain("register reset memory");
+  endtask
+
+  // Both resets at their minimum lengths. rst_n is low for exactly eight
+  // cycles. csr_rst_n goes low just after a reg_clk edge and is released at
+  // the first reg_clk edge at which it has been low for four edges of a
+  // running reg_clk and rst_n has been high for four cycles. lead is the
+  // number of cycles by which csr_rst_n goes first, negative when rst_n does.
+  task automatic both_resets_at_minimum(int lead, output int core_release, output int csr_release,
+                                        input int kind = -1, input bit [47:0] signal = '0,
+                                        input bit [47:0] other = '0);
+    int  step;
+    int  core_at;
+    int  csr_at;
+    bit  csr_low;
+
+    core_at = lead > 0 ? lead : 0;
+    csr_at = lead > 0 ? 0 : -lead;
+    csr_low = 0;
+    step = 0;
+    @(reg_tick);
+    forever begin
+      if (step == core_at)
+        assert_core_reset();
+      if (step == core_at + 8) begin
+        rst_n = 1;
+        core_release = cycle;
+        if (kind >= 0) begin
+          push_first_access(kind, signal, other);
+          push_registration(15, other, COND_EQ, 64'd0);
+        end
+      end
+      if (!csr_low && step >= csr_at && (step == 0 || seen_reg_edge)) begin
+        csr_rst_n = 0;
+        csr_low = 1;
+      end else if (csr_low && rst_n && step > core_at + 8 && reset_high >= 4 && csr_edges_low >= 4 && seen_reg_edge) begin
+        csr_rst_n = 1;
+        csr_release = cycle;
+        break;
+      end
+      @(tick);
+      step++;
+    end
+  endtask
+
+  // Both resets at their minimum lengths in both orders, asserted at each
+  // cycle of a counter read and of a counter clear.
+  task automatic both_resets_register_sweep();
+    bit [31:0] value;
+    bit [1:0]  resp;
+    bit        done;
+    bit [31:0] first_value;
+    bit [1:0]  first_resp;
+    bit        first_done;
+    bit [47:0] signal;
+    bit [47:0] other;
+    int        core_release;
+    int        csr_release;
+
+    signal = line_address(0, 55, 'h0A80) | 48'd40;
+    other = line_address(1, 55, 'h0A80) | 48'd48;
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = 0; offset < 12; offset++) begin
+        csr_write(REG_SCRATCH, 32'hB0C0_0000 | offset);
+        csr_write(REG_CTRL, 32'h0);
+        traffic_on = 1;
+        wait_cycles(30);
+        traffic_on = 0;
+        done = 0;
+        fork
+          csr_access(kind == 1, kind == 1 ? REG_CTRL : REG_ATOMIC_COUNT, 32'h2, 4'h1, value, resp, done);
+        join_none
+        wait_cycles(offset);
+        both_resets_at_minimum((offset % 2 == 0) ? 1 + offset / 4 : -(1 + offset / 4), core_release, csr_release,
+                               offset % 4, signal, other);
+        if (csr_busy)
+          fail("bench: register access still open at the release of both resets");
+        csr_access(0, REG_ID, '0, '0, first_value, first_resp, first_done, 0, 1);
+        check_register_ready("both resets", csr_release, csr_accept_cycle, 1);
+        if (!first_done || first_value !== ID_VALUE)
+          fail($sformatf("first ID read after both resets: done %0d value %h", first_done, first_value));
+        wait_ports_ready("both resets sweep");
+        wait_gpu_idle();
+        check_first_access($sformatf("both resets at offset %0d", offset));
+        check_ready_bound("both resets", core_release);
+        check_register_defaults($sformatf("after both resets at offset %0d of a %s", offset,
+                                          kind == 1 ? "clear" : "counter read"));
+        drain("both resets sweep");
+      end
+  endtask
 
   // ------------------------------------------------------------ run: reset_core
   task automatic test_reset_core();
@@ -1964,6 +2418,17 @@ module tb_guadiana_esu;
     if (status[0] !== 1'b0)
       fail($sformatf("STATUS %h after the sweep still shows a reset", status));
 
+    // each kind of first access after a core reset in mid traffic
+    for (int kind = 0; kind < 4; kind++) begin
+      traffic_on = 1;
+      wait_cycles(50 + kind * 20);
+      traffic_on = 0;
+      core_reset_first_access(kind, line_address(kind, 61, 'h0A20) | 48'd8,
+                              line_address((kind + 1) % NUM_BANKS, 61, 'h0A28) | 48'd16);
+      drain("reset_core first access");
+    end
+    core_reset_register_sweep();
+
     traffic_on = 1;
     wait_cycles(300);
     traffic_on = 0;
@@ -2027,6 +2492,8 @@ module tb_guadiana_esu;
       end
     traffic_on = 0;
     drain("reset_csr");
+    register_reset_sweep();
+    register_reset_memory();
   endtask
 
   // ------------------------------------------------------------ run: reset_both
@@ -2065,6 +2532,8 @@ module tb_guadiana_esu;
       wait_gpu_idle();
       check_first_access("both resets");
     end
+    both_resets_register_sweep();
+
     traffic_on = 1;
     wait_cycles(200);
     traffic_on = 0;
@@ -2174,34 +2643,63 @@ module tb_guadiana_esu;
   endtask
 
   // ------------------------------------------------------------ run: random
+  // Each seed is one round from a clean start. Between rounds both resets
+  // are applied at their minimum lengths, which also clears the counters.
   task automatic test_random();
     int target;
+    int seeds;
+    int core_release;
+    int csr_release;
+    int atomics_base;
+    int accesses_base;
+    int errors_base;
+    int stashes_base;
+    int writes_base;
+
     target = 3000;
-    $display("CHECK  random: %0d mixed requests, waits, back-pressure and misses against the model", target);
+    seeds = 4;
+    void'($value$plusargs("seeds=%d", seeds));
+    $display("CHECK  random: %0d mixed requests for each of seeds %0d to %0d, waits, back-pressure and misses against the model",
+             target, seed, seed + seeds - 1);
     memory.latency_spread = 6;
     memory.ready_random = 1;
-    response_ready_percent = 75;
-    answer_ready_percent = 70;
-    stash_ready_percent = 70;
     traffic_tags = 7;
     traffic_sets = 3;
     traffic_words = 2;
-    traffic_on = 1;
-    while (traffic_requests < target) begin
-      @(tick);
-      stash_block = (cycle % 700) < 60;
+    for (int round = 0; round < seeds; round++) begin
+      if (round > 0) begin
+        both_resets_at_minimum(2, core_release, csr_release);
+        wait_ports_ready("random round");
+        random = new(64'(seed + round) * 64'h1000_0001 + 64'(test_name.len()));
+        memory.random = new(64'(seed + round) + 64'h77);
+        $display("INFO   seed %0d from cycle %0d", seed + round, cycle);
+      end
+      atomics_base = model.atomics_ok;
+      accesses_base = model.accesses_ok;
+      errors_base = model.gpu_errors;
+      stashes_base = stash_count;
+      writes_base = memory.writes_seen;
+      traffic_requests = 0;
+      response_ready_percent = 75;
+      answer_ready_percent = 70;
+      stash_ready_percent = 70;
+      traffic_on = 1;
+      while (traffic_requests < target) begin
+        @(tick);
+        stash_block = (cycle % 700) < 60;
+      end
+      traffic_on = 0;
+      stash_block = 0;
+      drain("random", 8000);
+      csr_expect(REG_ATOMIC_COUNT, 32'(model.atomics_ok - atomics_base), "random atomics counted");
+      csr_expect(REG_ACCESS_COUNT, 32'(model.accesses_ok - accesses_base), "random accesses counted");
+      csr_expect(REG_GPU_ERRORS, 32'(model.gpu_errors - errors_base), "random GPU errors counted");
+      csr_expect(REG_STASH_COUNT, 32'(stash_count - stashes_base), "random stashes counted");
+      csr_expect(REG_EVICT_COUNT, 32'(memory.writes_seen - writes_base), "random evictions counted");
+      $display("INFO   seed %0d: %0d atomics, %0d accesses, %0d errors, %0d stashes, %0d writebacks", seed + round,
+               model.atomics_ok - atomics_base, model.accesses_ok - accesses_base, model.gpu_errors - errors_base,
+               stash_count - stashes_base, memory.writes_seen - writes_base);
     end
-    traffic_on = 0;
-    stash_block = 0;
-    drain("random", 8000);
-    csr_expect(REG_ATOMIC_COUNT, model.atomics_ok, "random atomics counted");
-    csr_expect(REG_ACCESS_COUNT, model.accesses_ok, "random accesses counted");
-    csr_expect(REG_GPU_ERRORS, model.gpu_errors, "random GPU errors counted");
-    csr_expect(REG_STASH_COUNT, stash_count, "random stashes counted");
-    csr_expect(REG_EVICT_COUNT, memory.writes_seen, "random evictions counted");
-    $display("INFO   %0d atomics, %0d accesses, %0d errors, %0d stashes, %0d fills, %0d writebacks",
-             model.atomics_ok, model.accesses_ok, model.gpu_errors, stash_count, memory.reads_seen,
-             memory.writes_seen);
   endtask
 
   // ------------------------------------------------------------ run: registers

@@ -9,8 +9,10 @@ module xcheck_tb;
   localparam int CLOCK_PERIOD      = 900;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int CSR_AFTER_CORE    = 4;
-  localparam int CSR_ALONE_CYCLES  = 8;
-  localparam int SWEEP_LIMIT       = 200;
+  localparam int CSR_RESET_EDGES   = 4;
+  localparam int SWEEP_LIMIT       = 72;
+  localparam int MEMORY_READY      = 3;
+  localparam int REGISTER_LIMIT    = 6;
   localparam int IDLE_CYCLES       = 100;
 
   // ------------------------------------------------------------ ports
@@ -228,6 +230,7 @@ module xcheck_tb;
   bit  core_watched;
   bit  csr_watched;
   int  unknowns;
+  int  misses;
   int  samples;
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -258,11 +261,114 @@ module xcheck_tb;
     #1;
   endtask
 
+  function automatic void miss(input string text);
+    misses++;
+    $error("xcheck: %s in cycle %0d", text, cycle);
+  endfunction
+
+  // ------------------------------------------------------------ reset steps
+  // One clk cycle, counting the reg_clk edge that ends it. The phase is
+  // sampled at the falling edge, so an unknown phase counts no edge.
+  bit reg_edge;
+
+  task automatic step();
+    @(negedge clk);
+    reg_edge = reg_clk_phase === 1'b1;
+    @(posedge clk);
+    #1;
+  endtask
+
+  task automatic reg_edges(input int count);
+    while (count > 0) begin
+      step();
+      if (reg_edge)
+        count--;
+    end
+  endtask
+
+  // After the third edge in reset every ready and valid of the core ports
+  // is 0, and the memory port takes responses within three cycles of the
+  // first edge out of reset.
+  task automatic check_core_reset_outputs(input int edges_in_reset);
+    if (edges_in_reset < 3)
+      return;
+    if (gpu_awready !== 1'b0 || gpu_wready !== 1'b0 || gpu_arready !== 1'b0 || wait_ready !== 1'b0 ||
+        mem_bready !== 1'b0 || mem_rready !== 1'b0)
+      miss($sformatf("a ready is not 0 after edge %0d in core reset", edges_in_reset));
+    if (gpu_bvalid !== 1'b0 || gpu_rvalid !== 1'b0 || wait_rsp_valid !== 1'b0 || stash_valid !== 1'b0 ||
+        mem_awvalid !== 1'b0 || mem_wvalid !== 1'b0 || mem_arvalid !== 1'b0)
+      miss($sformatf("a valid is not 0 after edge %0d in core reset", edges_in_reset));
+  endtask
+
+  task automatic core_reset_alone();
+    rst_n = 1'b0;
+    for (int edge_count = 1; edge_count <= CORE_RESET_CYCLES; edge_count++) begin
+      step();
+      check_core_reset_outputs(edge_count);
+    end
+    rst_n = 1'b1;
+    core_watched = 1'b1;
+  endtask
+
+  // csr_rst_n goes low just after a reg_clk edge and stays low for exactly
+  // four of them. A response left pending must be gone after the third.
+  task automatic register_reset_alone();
+    reg_edges(1);
+    csr_rst_n = 1'b0;
+    for (int edge_count = 1; edge_count <= CSR_RESET_EDGES; edge_count++) begin
+      reg_edges(1);
+      if (edge_count >= 3 && (csr_bvalid !== 1'b0 || csr_rvalid !== 1'b0))
+        miss($sformatf("register response not dropped after edge %0d in register reset", edge_count));
+    end
+    csr_rst_n = 1'b1;
+    csr_watched = 1'b1;
+  endtask
+
+  // Both resets at their minimum lengths: rst_n for eight cycles, csr_rst_n
+  // until it has seen four edges of a running reg_clk and rst_n has been
+  // high for four cycles. With a running reg_clk both go low just after one
+  // of its edges.
+  task automatic both_resets(input bit clock_running);
+    int edges;
+    int since_core;
+    if (clock_running)
+      reg_edges(1);
+    rst_n = 1'b0;
+    csr_rst_n = 1'b0;
+    edges = 0;
+    since_core = 0;
+    for (int edge_count = 1; edge_count <= CORE_RESET_CYCLES; edge_count++) begin
+      step();
+      if (reg_edge)
+        edges++;
+      check_core_reset_outputs(edge_count);
+    end
+    rst_n = 1'b1;
+    core_watched = 1'b1;
+    while (!(reg_edge && edges >= CSR_RESET_EDGES && since_core >= CSR_AFTER_CORE)) begin
+      step();
+      since_core++;
+      if (reg_edge)
+        edges++;
+    end
+    csr_rst_n = 1'b1;
+    csr_watched = 1'b1;
+    $display("xcheck: both resets: csr_rst_n released %0d cycles after rst_n", since_core);
+  endtask
+
+  // ------------------------------------------------------------ after a reset
+  task automatic check_memory_ready(input string phase);
+    cycles(MEMORY_READY);
+    if (mem_bready !== 1'b1 || mem_rready !== 1'b1)
+      miss($sformatf("%s: mem_bready %b mem_rready %b %0d cycles after the reset", phase, mem_bready, mem_rready,
+                     MEMORY_READY));
+  endtask
+
   // The GPU port offers a read once every bank has swept its tags, and
   // gpu_awready waits for gpu_wvalid, so gpu_arready tells the end.
   task automatic wait_for_sweep(input string phase);
     int waited;
-    waited = 0;
+    waited = MEMORY_READY;
     while (gpu_arready !== 1'b1 && waited < SWEEP_LIMIT) begin
       cycles(1);
       waited++;
@@ -275,42 +381,116 @@ module xcheck_tb;
     end
   endtask
 
+  // A register read, answered with the reset value. The first one is offered
+  // just after the release edge and must be taken within three reg_clk
+  // periods of the next reg_clk edge.
+  task automatic check_register(input string phase, input logic [11:0] address, input logic [31:0] expected,
+                                input bit timed = 1'b0);
+    int waited;
+    csr_araddr  = address;
+    csr_arvalid = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      reg_edge = reg_clk_phase === 1'b1 && csr_arready === 1'b1;
+      @(posedge clk);
+      #1;
+      waited++;
+    end while (!reg_edge && waited < 40);
+    csr_arvalid = 1'b0;
+    if (!reg_edge) begin
+      miss($sformatf("%s: register read of %03h not taken", phase, address));
+      return;
+    end
+    if (timed && waited > REGISTER_LIMIT + 2)
+      miss($sformatf("%s: first register read taken %0d cycles after release", phase, waited));
+    waited = 0;
+    while (csr_rvalid !== 1'b1 && waited < 40) begin
+      cycles(1);
+      waited++;
+    end
+    if (csr_rvalid !== 1'b1 || csr_rdata !== expected || csr_rresp !== 2'b00)
+      miss($sformatf("%s: register %03h reads %h resp %b valid %b, expected %h", phase, address, csr_rdata, csr_rresp,
+                     csr_rvalid, expected));
+    reg_edges(1);
+  endtask
+
+  task automatic check_register_defaults(input string phase);
+    check_register(phase, 12'h000, 32'h4553_0100, 1'b1);
+    check_register(phase, 12'h004, 32'h0007_1004);
+    check_register(phase, 12'h00C, 32'h0000_0001);
+    check_register(phase, 12'h010, 32'h0000_0000);
+  endtask
+
   // ------------------------------------------------------------ sequence
+  // The first reset from the start state is chosen by +start: both
+  // resets (default), the core reset alone or the register reset alone.
+  // Alone, the other domain keeps its start state until the both resets
+  // that follow.
+  string start;
+
   initial begin
     cycle        = 0;
     core_watched = 1'b0;
     csr_watched  = 1'b0;
     unknowns     = 0;
+    misses       = 0;
     samples      = 0;
+    start        = "both";
+    void'($value$plusargs("start=%s", start));
 
-    // both resets together from the start state
-    cycles(CORE_RESET_CYCLES);
-    rst_n        = 1'b1;
-    core_watched = 1'b1;
-    cycles(CSR_AFTER_CORE);
-    csr_rst_n    = 1'b1;
-    csr_watched  = 1'b1;
-    wait_for_sweep("both resets");
+    // The idle inputs are set at time 0 too, so the start levels follow them.
+    #1;
+    $display("xcheck: start with %s", start);
+
+    if (start == "core") begin
+      csr_rst_n = 1'b1;
+      core_reset_alone();
+      check_memory_ready("core reset from the start state");
+      wait_for_sweep("core reset from the start state");
+      cycles(IDLE_CYCLES);
+      core_watched = 1'b0;
+    end else if (start == "csr") begin
+      rst_n      = 1'b1;
+      csr_rst_n  = 1'b1;
+      csr_bready = 1'b0;
+      csr_rready = 1'b0;
+      register_reset_alone();
+      csr_bready = 1'b1;
+      csr_rready = 1'b1;
+      check_register_defaults("register reset from the start state");
+      cycles(IDLE_CYCLES);
+      csr_watched = 1'b0;
+    end else if (start != "both") begin
+      miss($sformatf("unknown start %s", start));
+    end
+
+    // both resets together
+    both_resets(start != "both");
+    fork
+      check_register_defaults("both resets");
+      begin
+        check_memory_ready("both resets");
+        wait_for_sweep("both resets");
+      end
+    join
     cycles(IDLE_CYCLES);
 
     // register reset alone
-    csr_rst_n = 1'b0;
-    cycles(CSR_ALONE_CYCLES);
-    csr_rst_n = 1'b1;
+    register_reset_alone();
+    check_register_defaults("register reset alone");
     cycles(IDLE_CYCLES);
 
     // core reset alone
-    rst_n = 1'b0;
-    cycles(CORE_RESET_CYCLES);
-    rst_n = 1'b1;
-    cycles(2);
+    core_reset_alone();
+    check_memory_ready("core reset alone");
     wait_for_sweep("core reset alone");
     cycles(IDLE_CYCLES);
 
-    if (unknowns == 0 && samples > 0) begin
+    if (unknowns == 0 && misses == 0 && samples > 0) begin
       $display("XCHECK PASS %0d samples over %0d cycles, no unknown control output", samples, cycle);
     end else begin
-      $error("XCHECK FAIL %0d unknown samples of %0d", unknowns, samples);
+      $error("XCHECK FAIL %0d unknown samples of %0d, %0d other misses", unknowns, samples, misses);
     end
     $finish;
   end
