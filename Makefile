@@ -200,6 +200,7 @@ ci-flow-selftest: | $(STAMP_DIR)/eco.$(ECO_KEY)
 # ------------------------------------------------------------ own checks
 include tools/checks.mk
 include tools/equiv.mk
+include scripts/clock_report.mk
 
 # One timing session a corner and mode, one after another.
 clock-check: | $(STAMP_DIR)/finish.$(FINISH_KEY)

@@ -1,0 +1,645 @@
+==============================
+Guadiana-ESU Integration Notes
+==============================
+
+.. sectnum::
+   :depth: 2
+
+Block
+=====
+
+``guadiana_esu`` is the coherent event-queue stash unit of the application
+SoC, a flat block on ASAP7 with a 900 ps core clock. It has a GPU port
+(AXI5 subordinate), a wait port and a stash port toward the CPU cluster, a
+memory port (AXI5 manager), and an AXI4-Lite register port at half the core
+clock. Its function and ports are specified in Guadiana-ESU Specification and
+Guadiana-ESU Interface. These notes give what the SoC needs to place, power,
+clock, reset, time and test the block. Figures come from the final layout of
+run r06 and from the sign-off of that layout, run r07.
+
+Outline
+-------
+
+The outline has been fixed since the RTL freeze and is given below.
+
+=========================  ====================================================
+Item                       Value
+=========================  ====================================================
+Die                        367.47 x 245.16 um (90,088.9 um2)
+Core                       362.07 x 239.76 um, 2.70 um inside each die edge
+Cells at synthesis         117,985, of which 38,866 registers
+SRAM macros                16: 8 x ``fakeram7_256x256`` (data), 4 x
+                           ``fakeram7_64x256`` (tag), 4 x ``fakeram_256x128``
+                           (waiter), 34,186.3 um2
+Signal routing             M1 to M7, none on M8 or M9
+Supply pins                ``VDD`` and ``VSS`` on M9 (section 5)
+=========================  ====================================================
+
+The data macros of banks 0 and 1 stand along the north edge and those of
+banks 2 and 3 along the south edge, with the waiter macros between the banks
+of each row and the centre band free of macros.
+
+Clocks and modes
+================
+
+The core clock ``clk`` enters at the south-west corner, on the south edge
+8.46 um from the west edge, beside ``reg_clk_phase`` and ``rst_n`` (section
+4). The register clock ``reg_clk`` is ``clk`` divided by two. It is made
+inside the block by the clock gate of the clock divider, which a toggle
+register enables on every other ``clk`` cycle, so it is not a port. The
+toggle register drives the output ``reg_clk_phase``, which is high in the
+``clk`` cycle that ends with a rising edge of ``reg_clk``. The SoC uses it to
+align the AXI4-Lite side of the register port. The two clocks are
+synchronous, and paths between them are timed in one ``clk`` period with no
+multicycle or false path.
+
+The clocks in each mode are listed below.
+
+===========  ==========  ========  =============================================
+Clock        Mode        Period    Source
+===========  ==========  ========  =============================================
+``clk``      ``func``    900 ps    port ``clk``
+``reg_clk``  ``func``    1800 ps   ``clk`` through the divider's clock gate
+``clk``      ``shift``   5000 ps   port ``clk`` (200 MHz scan shift)
+===========  ==========  ========  =============================================
+
+The block is signed off in the two modes below. In mode ``shift`` the
+divider's gate is held open, so the ``reg_clk`` registers shift on ``clk``.
+
+==========  ==============  ===========  =======================================
+Mode        ``test_mode``   ``scan_en``  Use
+==========  ==============  ===========  =======================================
+``func``    0               0            functional operation
+``shift``   1               1            scan shift, every clock gate open and
+                                         SRAM writes blocked
+==========  ==============  ===========  =======================================
+
+The sign-off corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V,
+25 C) and fast (FF, 0.77 V, 0 C), with 5% on-chip variation on cells and wires
+and a setup uncertainty of 25 ps and a hold uncertainty of 8 ps on both
+clocks.
+
+Clock insertion and skew
+========================
+
+The figures in this section were produced by ``make clock-report`` on the
+final layout of run r06, one timing session a corner, in mode ``func``. The
+insertion of a clock pin is the late arrival of the rising edge at that pin,
+counted from the edge at the ``clk`` port with the 5% late derate, as the
+clock check of the project measures it. The earliest figure of a group is its
+smallest late arrival, and the skew is the spread of late arrivals in the
+group. The arrivals include the SDC's driving cell at the ``clk`` port. The
+``reg_clk`` sinks are counted from the same ``clk`` edge, through the divider.
+
+The limits of the specification are 380 ps of insertion to every flop and
+SRAM clock pin, 450 ps through the divider, and 60 ps of skew over all flop
+and SRAM clock pins of both clocks. On this layout the slow corner misses
+two of them, with 383.1 ps of insertion and 65.1 ps of skew, and the tables
+are to be generated again on the closing layout. Through the divider the
+latest arrival is 356.2 ps at slow and 240.6 ps at fast, both in the register
+port's group (clock check, run r06).
+
+Flop groups
+-----------
+
+The flops are grouped by the prefix of their instance names, as given below.
+
+=================  ============================================================
+Group              Instances
+=================  ============================================================
+bank 0 to bank 3   ``g_bank[N].*``, SRAM macros left out
+GPU port           ``u_gpu_port.*``
+stash port         ``u_stash_port.*``
+wait port          ``u_wait_port.*``
+memory port        ``u_mem_port.*``
+register port      ``u_csr.*``
+coalescer          ``u_coalescer.*``
+other              ``u_clock_divider.*``, ``u_core_reset.*``, ``u_csr_reset.*``
+=================  ============================================================
+
+The insertion and skew of each group at the slow and fast corners (run r06)
+are given below. The last row covers every flop and SRAM clock pin.
+
+.. Generated by scripts/clock_report.sh (make clock-report) from the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop group
+     - Sinks
+     - Slow earliest (ps)
+     - Slow latest (ps)
+     - Slow skew (ps)
+     - Fast earliest (ps)
+     - Fast latest (ps)
+     - Fast skew (ps)
+   * - bank 0
+     - 6314
+     - 318.3
+     - 359.4
+     - 41.1
+     - 212.5
+     - 256.2
+     - 43.7
+   * - bank 1
+     - 6314
+     - 319.4
+     - 383.1
+     - 63.6
+     - 213.0
+     - 267.4
+     - 54.4
+   * - bank 2
+     - 6314
+     - 318.2
+     - 357.6
+     - 39.4
+     - 210.8
+     - 248.8
+     - 38.1
+   * - bank 3
+     - 6314
+     - 318.5
+     - 365.2
+     - 46.7
+     - 211.3
+     - 255.1
+     - 43.8
+   * - GPU port
+     - 3004
+     - 318.0
+     - 353.0
+     - 35.0
+     - 211.5
+     - 238.7
+     - 27.2
+   * - stash port
+     - 4015
+     - 331.6
+     - 357.2
+     - 25.5
+     - 222.6
+     - 255.8
+     - 33.2
+   * - wait port
+     - 1370
+     - 326.7
+     - 365.6
+     - 39.0
+     - 214.9
+     - 262.8
+     - 47.9
+   * - memory port
+     - 3082
+     - 323.7
+     - 358.3
+     - 34.7
+     - 216.0
+     - 252.6
+     - 36.6
+   * - register port
+     - 467
+     - 321.1
+     - 356.2
+     - 35.1
+     - 216.0
+     - 240.6
+     - 24.6
+   * - coalescer
+     - 1667
+     - 329.8
+     - 351.8
+     - 22.0
+     - 218.8
+     - 251.1
+     - 32.3
+   * - other
+     - 5
+     - 326.7
+     - 331.0
+     - 4.3
+     - 219.6
+     - 224.4
+     - 4.8
+   * - all clock pins
+     - 38882
+     - 318.0
+     - 383.1
+     - 65.1
+     - 210.8
+     - 267.4
+     - 56.7
+
+SRAM clock pins
+---------------
+
+Each SRAM clock pin has a buffer of its own, fed from the register tree of
+its bank so that the macro is clocked slightly early. The lead is the median
+arrival over the bank's flops less the arrival at the SRAM, so a positive
+lead is an early SRAM clock. The specification allows at most 20 ps of lead.
+The arrival and lead of each SRAM clock pin (run r06) are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM instance
+     - Slow arrival (ps)
+     - Slow lead (ps)
+     - Fast arrival (ps)
+     - Fast lead (ps)
+   * - ``g_bank[0].u_bank.data_ram_high.macro``
+     - 329.9
+     - 6.9
+     - 226.0
+     - -1.9
+   * - ``g_bank[0].u_bank.data_ram_low.macro``
+     - 329.8
+     - 7.1
+     - 224.7
+     - -0.6
+   * - ``g_bank[0].u_bank.tag_ram.macro``
+     - 330.7
+     - 6.1
+     - 225.6
+     - -1.5
+   * - ``g_bank[0].u_bank.waiter_ram.macro``
+     - 344.3
+     - -7.4
+     - 249.3
+     - -25.2
+   * - ``g_bank[1].u_bank.data_ram_high.macro``
+     - 339.4
+     - 3.1
+     - 242.8
+     - -4.9
+   * - ``g_bank[1].u_bank.data_ram_low.macro``
+     - 325.0
+     - 17.4
+     - 237.7
+     - 0.1
+   * - ``g_bank[1].u_bank.tag_ram.macro``
+     - 342.3
+     - 0.2
+     - 243.0
+     - -5.2
+   * - ``g_bank[1].u_bank.waiter_ram.macro``
+     - 342.7
+     - -0.2
+     - 247.7
+     - -9.8
+   * - ``g_bank[2].u_bank.data_ram_high.macro``
+     - 321.9
+     - 15.0
+     - 213.8
+     - 10.4
+   * - ``g_bank[2].u_bank.data_ram_low.macro``
+     - 330.9
+     - 6.0
+     - 226.4
+     - -2.2
+   * - ``g_bank[2].u_bank.tag_ram.macro``
+     - 330.5
+     - 6.4
+     - 226.5
+     - -2.3
+   * - ``g_bank[2].u_bank.waiter_ram.macro``
+     - 334.7
+     - 2.1
+     - 224.4
+     - -0.2
+   * - ``g_bank[3].u_bank.data_ram_high.macro``
+     - 341.1
+     - -0.4
+     - 234.2
+     - 0.5
+   * - ``g_bank[3].u_bank.data_ram_low.macro``
+     - 335.1
+     - 5.5
+     - 239.9
+     - -5.2
+   * - ``g_bank[3].u_bank.tag_ram.macro``
+     - 340.3
+     - 0.3
+     - 231.9
+     - 2.8
+   * - ``g_bank[3].u_bank.waiter_ram.macro``
+     - 331.9
+     - 8.8
+     - 223.9
+     - 10.9
+
+The SRAM timing views give no internal clock latency, so it is counted as 0
+and every SRAM figure is an estimate (section 9).
+
+Pins
+====
+
+Every signal pin is placed on a die edge, and the supply pins are straps on
+M9 over the whole die. The table below was generated by ``make pin-table``
+from the final DEF of run r06. Spans are in die coordinates, from the
+south-west corner, and give the lowest and highest pin centre along the edge.
+
+.. Generated by scripts/pin_table.py (make pin-table) from build/flow/final/guadiana_esu.def.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 8 8 12 14 16
+
+   * - Interface
+     - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Shape (um)
+     - Span (um)
+   * - GPU port
+     - ``gpu_*``
+     - west
+     - M4
+     - 448
+     - 0.084 x 0.024
+     - y 107.63 to 150.54
+   * - stash port
+     - ``stash_*``
+     - east
+     - M4
+     - 572
+     - 0.084 x 0.024
+     - y 78.73 to 133.55
+   * - wait port
+     - ``wait_*``
+     - east
+     - M4
+     - 201
+     - 0.084 x 0.024
+     - y 165.32 to 184.52
+   * - memory port
+     - ``mem_*``
+     - south
+     - M7
+     - 694
+     - 0.032 x 0.069
+     - x 214.16 to 302.86
+   * - register port
+     - ``csr_*``
+     - north
+     - M5
+     - 107
+     - 0.024 x 0.084
+     - x 166.57 to 176.75
+   * - clock, reset and phase
+     - ``clk``, ``reg_clk_phase``, ``rst_n``
+     - south
+     - M5
+     - 3
+     - 0.024 x 0.084
+     - x 8.46 to 8.65
+   * - test
+     - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+     - west
+     - M4
+     - 34
+     - 0.084 x 0.024
+     - y 92.94 to 96.11
+   * - supply
+     - ``VDD``, ``VSS``
+     - top face
+     - M9
+     - 2 (34 shapes)
+     - 1.600 x 239.778
+     - x 6.70 to 354.90
+
+Chain ``i`` of the scan enters at ``scan_in[i]`` and leaves at
+``scan_out[i]``, and both lie in the west-edge group above. ``csr_rst_n`` is
+among the register port's pins on the north edge.
+
+Power grid and IR drop
+======================
+
+Grid hand-off
+-------------
+
+The block's grid connects to the SoC grid on M9. The straps that the grid
+stage draws are listed below, in um. The offset is that of the first strap
+from the core's south edge on a horizontal layer and from its west edge on a
+vertical one.
+
+=====  ==========  ==========  ========  =======  ======  ===========================
+Layer  Direction   Width       Spacing   Pitch    Offset  Use
+=====  ==========  ==========  ========  =======  ======  ===========================
+M1     horizontal  0.018       n/a       rows     n/a     cell rails
+M2     horizontal  0.018       n/a       rows     n/a     cell rails
+M5     vertical    0.12        0.072     5.4      0.3     over the rows
+M5     vertical    0.12        0.072     5.4      1.0     over each SRAM, offset from
+                                                          the macro, to its M4 pins
+M6     horizontal  0.288       0.096     5.4      0.513   mesh
+M7     vertical    0.544       0.192     10.8     2.0     mesh
+M8     horizontal  1.6         1.0       21.6     4.0     11 straps a rail
+M9     vertical    1.6         1.0       21.6     4.0     17 straps a rail, the pins
+=====  ==========  ==========  ========  =======  ======  ===========================
+
+Each rail has 17 pin shapes on M9, 1.6 um wide, running from y = 2.69 to
+242.47 um. The ``VDD`` pins are centred at x = 9.3 + 21.6 k um and the
+``VSS`` pins at x = 6.7 + 21.6 k um, for k = 0 to 16. The M8 straps run
+east-west at the same pitch, with ``VSS`` at y = 6.7 + 21.6 k um and ``VDD``
+at y = 9.3 + 21.6 k um, for k = 0 to 10. The SoC grid must land on every M9
+pin shape of both rails, because the IR figures below assume a supply at
+each of them.
+
+Static IR drop and power
+------------------------
+
+The sign-off measured the static drop at the typical corner, with the power
+of the bench run ``test=workload`` in mode ``func`` and ideal supplies at the
+17 M9 pin shapes of each rail (run r07). The results are given below. The
+limit of the requirements is 3% per rail from the M9 pins, and the block is
+one level, so that limit is its whole share. The drop of the SoC grid down to
+M9 is not included.
+
+=================  ===================  =======================================
+Figure             Value                Location or note
+=================  ===================  =======================================
+Drop on ``VDD``    9.91 mV (1.42%)      at ``clkbuf_sram_15``, (179.06, 85.05)
+Drop on ``VSS``    7.69 mV (1.10%)      at ``rebuffer31747``, (166.24, 169.56)
+Total power        174.7 mW             TT, 0.70 V, ``test=workload``
+SRAM macros        87.5 mW              estimate, from the macros' views
+Clock network      35.1 mW
+Leakage            2.8 mW
+=================  ===================  =======================================
+
+The percentages are of the 0.70 V typical supply.
+
+Resets
+======
+
+Both resets are synchronous and active low, and each passes through a
+two-flop reset pipeline in its own domain. Their minimum lengths are given
+below. The derivation of each is given in Guadiana-ESU Specification,
+section 8.2.
+
+=================  ===========  =================================================
+Reset              Clock        Minimum length
+=================  ===========  =================================================
+``rst_n``          ``clk``      8 ``clk`` cycles
+``csr_rst_n``      ``reg_clk``  4 ``reg_clk`` periods (8 ``clk`` cycles), counted
+                                while ``reg_clk`` runs
+both               both         each its own minimum, and ``csr_rst_n`` still low
+                                for at least 4 ``clk`` cycles after ``rst_n``
+                                rises
+=================  ===========  =================================================
+
+While both pipelined resets are low the divider's toggle register is
+cleared, so ``reg_clk`` stops and ``reg_clk_phase`` is 0. When both are
+asserted together, ``rst_n`` must be released first. ``reg_clk`` restarts
+3 ``clk`` cycles after ``rst_n`` rises, and the 4 cycles that ``csr_rst_n``
+stays low let the register domain be reset with its clock running.
+
+The behaviour of the ports during and after each reset is summarized below.
+The full rules are given in Guadiana-ESU Interface, section 7.
+
+=======================  ========================================================
+Event                    Ports
+=======================  ========================================================
+``rst_n`` low            after the third edge in reset, every ready and valid
+                         output of the GPU, wait, stash and memory ports is 0,
+                         and the register port takes no transfer until ``rst_n``
+                         is high, keeping a pending response valid
+after ``rst_n``          the memory port takes responses within 3 cycles, the GPU
+                         and wait ports are ready no later than 72 cycles after
+                         the first edge with ``rst_n`` high (tag sweep), and the
+                         register port within 3 ``reg_clk`` periods
+``csr_rst_n`` low        from the third edge in reset the register port takes no
+                         transfer and drops a pending response, and every other
+                         port is unaffected
+after ``csr_rst_n``      the register port is ready within 3 ``reg_clk`` periods
+=======================  ========================================================
+
+The core reset is also the reset of the GPU, memory, stash and wait links,
+so their partners must be reset with it, as AXI requires. A core reset drops
+every cached line, and the registers and counters keep their values.
+
+Port budgets and timing model
+=============================
+
+Port budgets
+------------
+
+The constraints give each interface the external delays below, in ps, for
+inputs and outputs alike. Each delay counts from the clock arrival at the
+block's registers, taken at the register whose arrival is closest to the mean
+of its clock. The budgets therefore hold where the SoC's clock reaches its
+own registers at the block's mean arrival, and any difference comes out of
+the external share. The internal share is the period less the external delay
+less the 25 ps setup uncertainty. The minimum delay is 0 on every port.
+
+==========================================  ===========  ======  ========  ========
+Interface                                   Clock        Period  External  Internal
+==========================================  ===========  ======  ========  ========
+GPU (``gpu_*``)                             ``clk``      900     360       515
+stash and wait (``stash_*``, ``wait_*``)    ``clk``      900     450       425
+memory (``mem_*``)                          ``clk``      900     495       380
+AXI4-Lite (``csr_*``, ``csr_rst_n``)        ``reg_clk``  1800    810       965
+``rst_n``, ``reg_clk_phase``, test ports    ``clk``      900     450       425
+every port in mode ``shift``                ``clk``      5000    2000      2975
+==========================================  ===========  ======  ========  ========
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the constraints. Every
+output drives 4 fF, and the memory port's outputs 8 fF. Each port has a
+buffer of its own at the pin.
+
+The mean clock arrivals at the registers, which the budgets count from, are
+given below (run r07, mode ``func``).
+
+===========  ==============  ==============  ==============
+Clock        Slow (ps)       Typical (ps)    Fast (ps)
+===========  ==============  ==============  ==============
+``clk``      321.8           255.6           221.4
+``reg_clk``  328.4           257.7           221.0
+===========  ==============  ==============  ==============
+
+The 1,938 ``clk`` registers on port paths lie within 20.4 ps of that mean
+and the 100 ``reg_clk`` ones within 18.8 ps at every corner.
+
+The ready outputs of the GPU and register ports follow their valid inputs in
+the same cycle, through one gate, because a write is accepted only when its
+AW and W are both valid and reads alternate with writes. These ports
+therefore have paths from input to output through the block, such as
+``csr_awvalid`` to ``csr_wready`` and ``gpu_awvalid`` to ``gpu_arready``.
+The worst boundary margins of run r07 are given below.
+
+=========================  ========  =========================================
+Check                      Slack     Path
+=========================  ========  =========================================
+Setup, input to output     +22.0 ps  ``csr_awvalid`` to ``csr_wready``, SS
+Setup, internal            +7.3 ps   bank 1's low data macro to a bank
+                                     register, SS (estimate, SRAM path)
+Hold                       +0.6 ps   ``mem_rdata[13]`` to its input register, FF
+=========================  ========  =========================================
+
+Boundary timing model
+---------------------
+
+A Liberty model of the boundary holds, for each corner, the setup and hold
+of every input against the rising edge of ``clk``, the delay from ``clk`` to
+every output, the arcs from the valid inputs to the ready outputs, and the
+capacitance of every input pin. Because ``reg_clk`` is made inside the block,
+the register port can refer to ``clk`` only, and the SoC times it on the
+``clk`` edges that ``reg_clk_phase`` marks. The models are written one
+corner per session, at slow, typical and fast, from an SDC without the
+driving cells, because the constraints' driving cell is taken from the slow
+library. The view builder that writes them is not yet part of the
+repository, so the models and the run that wrote them are not listed here.
+
+Scan
+====
+
+The block has full scan in 16 mux-D chains, whose figures are given below.
+
+===================  =============================================================
+Item                 Value
+===================  =============================================================
+Chains               16, chain ``i`` from ``scan_in[i]`` to ``scan_out[i]``
+Chain length         2,429 flops each, 38,864 flops in all (run r06)
+Shift                mode ``shift``, ``clk`` at 5000 ps (200 MHz)
+Test ports           ``test_mode`` and ``scan_en`` at 1 for the whole shift
+Output polarity      every chain inverts between its input and its output (run r06)
+Not on the chains    the SRAM macros, and the first stage of each reset pipeline
+Shift timing         setup +871.5 ps at SS, hold +0.6 ps at FF (run r07)
+===================  =============================================================
+
+``scan_en`` is also the test enable of every clock gate, and ``test_mode``
+holds the divider's gate open and blocks every SRAM write, so that shifting
+cannot corrupt a macro. The tag macros keep random contents after scan, and
+a core reset in mode ``func`` is needed before functional use, because its
+tag sweep invalidates them. The shift through all 16 chains of the final
+netlist was simulated with no mismatch (run r06).
+
+Estimates and open items
+========================
+
+The figures below rest on estimates, each for the reason given.
+
+- SRAM timing. The macros have typical-only timing views, so every path
+  through an SRAM is timed on the typical view with a 10% derate at every
+  corner, and is an estimate.
+- SRAM clock latency. The views give no internal clock latency, so it is
+  counted as 0 in the insertion, skew and lead figures of section 3.
+- Power and IR drop. The SRAM power is only what their views state, so the
+  total power and the IR drop are estimates. The activity comes from a
+  simulation without cell delays, so glitch power is left out.
+- Parasitics. One SPEF, extracted with one set of RC rules, serves the slow
+  and the fast corner, so the wire delays do not change between corners.
+  The figures of section 3 use it too.
+- GDS. The kit ships the SRAMs as abstracts only, so the GDS holds them as
+  empty cells, and DRC and LVS took them as black boxes with their LEF pins.
+  The sign-off DRC ran on 185 of the die's 925 windows, and LVS traced the
+  metal to the cells' pins with no device extracted, because the kit has no
+  LVS deck.
+
+The items below are open on the layout of run r06, and the closing layout
+will replace the figures of sections 3 and 4.
+
+- Insertion at the slow corner is 383.1 ps against 380 ps, and skew 65.1 ps
+  against 60 ps.
+- The block has 16 SRAM macros at four banks, where the requirements ask for
+  32 at eight.
