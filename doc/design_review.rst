@@ -239,3 +239,69 @@ open.
        stay legal, and the macro count of the requirements stays listed as
        unmet (section 1).
      - run r01, run r02
+   * - P1
+     - Hits under a miss. The models cancelled the operation admitted in the
+       cycle in which a miss is found and admitted no line read under a miss,
+       while the bank fails only a lookup that meets the miss, admits line
+       reads one at a time, and lets a line read read the missing line after
+       its fill and before the replay.
+     - moderate
+     - The models follow the bank. A hit outside the miss set is not covered,
+       because the pipeline model has one set (sections 6.3 and 7.2).
+     - ``make -C model THREADS=3``, pipeline.m with the built miss rules,
+       3,508,946 states, 202 s, and messages.m, 5,745,264 states, 59 s
+   * - P2
+     - Victim preference. The models took an invalid way first and any way
+       last, while the bank takes the first way without waiters from the
+       pointer, a waited way only at the pointer when all have waiters, and
+       otherwise waits.
+     - moderate
+     - The pipeline model follows the bank's victim choice, with the
+       exclusion and the waiter bits registered as in the bank
+       (section 6.3).
+     - ``make -C model THREADS=3``, pipeline.m with the built victim rule,
+       3,508,946 states, 202 s, and with one way for the spurious wake,
+       664,912 states, 55 s
+   * - P3
+     - Fill request. The models sent it after the eviction read, while the
+       bank sends it when the miss is found and holds the fill write behind
+       the eviction read.
+     - moderate
+     - Both models send the request at the miss and hold the fill write
+       (section 6.3). ``BUG_EARLY_FILL`` now drops the hold and still fails.
+     - ``make -C model THREADS=3``, messages.m 5,745,264 states, 59 s,
+       pipeline.m 3,508,946 states, 202 s, ``make -C model bugs``
+   * - P4
+     - Wake places. A bank whose victim choice waits for a wake place fails
+       every line read of the miss set into its retry register, which holds
+       the line-read queue. The coalescer's oldest entry then lacks a
+       line-read credit, the coalescer issues nothing and takes no wake, and
+       with two wakes queued and the missing update's place taken the choice
+       waits for good.
+     - serious
+     - Open. Both models follow the bank's reservations and pass, but
+       neither can fill the coalescer, so the cycle lies outside them
+       (section 12.3).
+     - ``make -C model THREADS=3``, messages.m with two wake places,
+       5,745,264 states, 59 s, pipeline.m 3,508,946 states, 202 s. Bench
+       case not yet written.
+   * - P5
+     - Failed operations. The models kept an operation cancelled at tag
+       compare at the head of its input queue, while the bank moves it to a
+       retry register that has returned its credit and goes ahead of both
+       queues.
+     - minor
+     - The pipeline model has both retry registers of the bank and checks
+       that neither is overwritten (section 6.3).
+     - ``make -C model THREADS=3``, pipeline.m with the retry registers,
+       3,508,946 states, 202 s
+   * - P6
+     - Forward of a missing line read. The models held the line place of the
+       line read for its forward, while the bank returns it and reserves a
+       new place when the forward is admitted.
+     - minor
+     - Both models reserve the place at the forward, and the pipeline model
+       frees the miss register when the forward is in the data stage
+       (section 6.3).
+     - ``make -C model THREADS=3``, messages.m 5,745,264 states, 59 s,
+       pipeline.m 3,508,946 states, 202 s

@@ -3,13 +3,14 @@ Protocol models
 
 The ordering of updates, registrations, wakes, stashes and misses is a main
 job of the bank, so it was checked with two Murphi models in ``model/`` before
-the bank RTL was written. ``messages.m`` follows the messages between the GPU,
-the bank, the coalescer, the stash egress, the cores and memory, one message
-at a time. ``pipeline.m`` follows one bank clock by clock, with its arbiter,
-its four stages, the tag, data and waiter macros as single-port memories,
-their write buffers, the miss register and the output queues. Both are run by
-the rumur model checker (Rumur v2025.02.02, Debian package ``rumur``), whose
-generated C is compiled with ``-O2 -mcx16``.
+the bank RTL was written. The models have since been changed to the rules of
+the bank as built (section 6). ``messages.m`` follows the messages between the
+GPU, the bank, the coalescer, the stash egress, the cores and memory, one
+message at a time. ``pipeline.m`` follows one bank clock by clock, with its
+arbiter, its four stages, the tag, data and waiter macros as single-port
+memories, their write buffers, the retry registers, the miss register and the
+output queues. Both are run by the rumur model checker (Rumur v2025.02.02,
+Debian package ``rumur``), whose generated C is compiled with ``-O2 -mcx16``.
 
 Both models use values modulo 4 and bound the number of GPU updates, so every
 update to a signal can be told from every other. A model that reaches a state
@@ -23,11 +24,25 @@ Message model
 
 The bank executes each operation in one step, in the arbiter's priority order:
 fill write or no-allocate forward, eviction read, stash line read, replay,
-GPU update, registration. A message that arrives in a state that does not
-expect it (a fill without a miss, a write response without a write-back, a
-stash for a core that has no registration, an answer for a core that is not
-asking) is an error. The sizes below were chosen so that two lines collide in
-one way and the coalescer and egress fill.
+GPU update, registration. A miss takes the miss register and sends the fill
+request in the same step. The victim choice is a step of its own, which waits
+for a wake place when the victim has waiters, and until it is made every line
+of the set is held. The fill write waits until the eviction read has passed,
+and a forward waits for a free place in the line queue. No GPU request or
+registration is executed while the miss register is taken. A line read is
+executed then when it hits a line other than the victim, the missing line
+once its fill is written included.
+
+An update needs a free wake place, and the replay of an update keeps the
+place of its first admission. A registration needs none. The coalescer keeps
+its entries in age order, issues only the oldest and takes a wake only when
+it has a free entry, as the coalescer of the block does.
+
+A message that arrives in a state that does not expect it (a fill without a
+miss, a write response without a write-back, a stash for a core that has no
+registration, an answer for a core that is not asking) is an error. The sizes
+below were chosen so that two lines collide in one way, the coalescer and
+egress fill, and the victim choice waits for a wake place.
 
 .. table:: Sizes of the message model
 
@@ -42,11 +57,18 @@ one way and the coalescer and egress fill.
    GPU input queue             2        4
    Registration queue          2        2
    Line read queue             2        2
-   Wake queue                  1        3
+   Wake queue                  2        3
    Line queue                  2        2
    Coalescer entries           2        16
    Egress slots and credits    1        7
    ==========================  =======  ===============
+
+The wake queue has two places, the least that holds both the place kept for
+a replayed update and the victim's spurious wake. With the three places of
+the bank the choice never waits in this model. A copy of the model with
+three places was also run (5,942,600 states in 139 s on one thread, no error),
+and a reachability probe in it reached no state in which the choice waits for
+a place.
 
 It checks these properties:
 
@@ -66,7 +88,14 @@ It checks these properties:
 
 It leaves out the pipeline timing, more than one bank, plain reads and
 writes, atomics other than add, the GPU response queue, conditions other than
-EQ, the choice among several ways, resets and error responses.
+EQ, the choice among several ways, resets and error responses. It has no
+retry registers. A request that cannot be executed stays at the head of its
+queue, and because requests arrive in any order, a registration executed
+ahead of GPU requests that came before it is among the orders covered. The
+line place of a dirty victim's eviction is held from the miss, where the bank
+reserves it when the eviction read is admitted. With two cores and two
+coalescer entries at most two wakes are pending at a time, so the coalescer
+never holds a wake back for want of a free entry.
 
 Pipeline model
 --------------
@@ -78,25 +107,51 @@ buffers, runs the ALU and loads the result into the write buffer. In
 write-back the wake condition is checked, the dirty and waiter-present bits
 are set and results leave. A write buffer drains in a cycle without an access
 to its macro. The coalescer, the line bus and memory are modelled as
-nondeterministic partners that accept or answer in any cycle. The sizes are
-listed below.
+nondeterministic partners that accept or answer in any cycle. A wake can be
+taken in the cycle after it was queued, ahead of the arbiter's count, which
+is the bank's path for a wake that finds its queue empty.
+
+The arbiter takes, in this order: the fill write or forward, the eviction
+read, a line read (from its retry register first), the replay, the retry
+register, a GPU atomic and a registration. GPU atomics, registrations and the
+retry register need the miss register free, and a line read from the queue
+needs it free or no line read in tag compare. At tag compare a lookup fails
+when it meets the set while the victim is chosen, hits the victim's way until
+the fill is admitted, or misses with the register taken. A failed atomic or
+registration goes to the retry register and a failed line read to its own,
+and both wait until the miss register is free.
+
+A miss sends the fill request at once, and the fill data can return from the
+next cycle. The victim is chosen from the second cycle of the miss, from the
+waiter-present bits and the exclusions registered in the cycle before, as
+section 6.3 describes. The replay keeps the wake place of the missing update,
+and the miss register frees at its admission. A line read that misses takes
+the register and returns its line place a cycle later, and its forward
+reserves a new place when admitted. The register frees when the forward is in
+the data stage. Wake and line places are counted as section 6.4 gives, with
+the places of a failed lookup returned one cycle late.
+
+The sizes are listed below. The second run has one way, so that the only
+registration gives every way of the set a waiter and the victim takes the
+spurious wake.
 
 .. table:: Sizes of the pipeline model
 
-   ==========================  =======  ===============
-   Item                        Model    Design
-   ==========================  =======  ===============
-   Sets                        1        64
-   Ways                        2        4
-   Lines (tags)                3        any
-   Halves per line             2        2
-   Signal words per half       1        4
-   GPU atomics (add 1)         3        unbounded
-   Registrations, one core     1        unbounded
-   Stash line reads            1        unbounded
-   Wake queue                  4        3
-   Line queue                  2        2
-   ==========================  =======  ===============
+   ==========================  =======  =======  ===============
+   Item                        Model    One way  Design
+   ==========================  =======  =======  ===============
+   Sets                        1        1        64
+   Ways                        2        1        4
+   Lines (tags)                3        3        any
+   Halves per line             2        2        2
+   Signal words per half       1        1        4
+   GPU atomics (add 1)         3        2        unbounded
+   Registrations, one core     1        1        unbounded
+   Stash line reads            1        1        unbounded
+   Retry registers             2        2        2
+   Wake queue                  3        3        3
+   Line queue                  2        2        2
+   ==========================  =======  =======  ===============
 
 It checks these properties:
 
@@ -107,32 +162,53 @@ It checks these properties:
 * No lost wake, and registration kept, as in the message model.
 * No two accesses to one macro in one cycle.
 * No result dropped: a write buffer is never overwritten before it drains,
-  and no wake or line finds its queue full.
+  no wake or line finds its queue full, and every wake has a reserved place.
+* No second miss while the miss register is taken, and no retry register
+  overwritten.
 * Liveness: from every state the bank can drain to idle.
 
 It leaves out plain reads and writes, atomics other than add, more than one
 set and core, the waiter merge of several cores, the GPU and wait input
-queues beyond one request each, the tag invalidation sweep and resets. A
-second registration and a second line read were left out to keep the run
-under five minutes. With a second registration the search covered about
-15.8 million states in 123 s without an error, but the liveness proof did not
-finish within 300 s, so that size is not counted as checked.
+queues beyond one request each, the tag invalidation sweep and resets. With
+one set, an operation admitted in the cycle in which a miss is found always
+meets the miss set, so a hit outside the miss set under a miss is not
+covered. Under a line read's miss, which holds no set, such a hit is covered.
+With one registration at most one wake is in the bank at a time, so the wake
+queue never fills. The hold of updates at a full queue and the wait of the
+victim choice for a wake place are therefore not reached, which reachability
+probes confirmed in both runs. A line enters the line queue in write-back,
+one cycle later than in the bank, which only delays its grant. A second
+registration and a second line read were left out to keep the run under five
+minutes, because the liveness proof already takes about 160 of its 202 s.
+
+Neither model contains the cycle of section 12.3, in which the victim
+choice waits for a wake place that the coalescer can no longer free. The
+pipeline model's coalescer takes a wake in any cycle, and the message model
+has too few cores and entries for its table to fill. The message model also
+serves one bank only, so no other bank refills the coalescer while this one
+waits. A copy of it with four cores, four updates, one coalescer entry, two
+egress slots and a line-read queue of one place was searched for the cycle
+and stopped at its limit of 900 s after 83 million states without a result,
+so it is counted as undecided.
 
 Results
 -------
 
-Both models are run with ``make -C model``, which fails when a model reports
-an error or runs past 300 s. The figures below are from
-that command on 4 threads.
+All three runs are made by ``make -C model THREADS=3``, which fails when a
+model reports an error or runs past 300 s. The figures below are from that
+command, with the build folder ``build/model_points/final``. The times vary by
+about 10 % from run to run, and an earlier run of the same models took 52 s,
+223 s and 46 s.
 
-.. table:: Results of ``make -C model``
+.. table:: Results of ``make -C model THREADS=3``
 
-   ==========  ==========  =============  ========  ========
-   Model       States      Rules fired    Time      Verdict
-   ==========  ==========  =============  ========  ========
-   messages    5,105,472   17,826,138     40 s      no error
-   pipeline    1,910,177    4,799,466     75 s      no error
-   ==========  ==========  =============  ========  ========
+   ==================  ==========  =============  ========  ========
+   Model               States      Rules fired    Time      Verdict
+   ==================  ==========  =============  ========  ========
+   messages            5,745,264   20,837,382     59 s      no error
+   pipeline            3,508,946    8,654,444     202 s     no error
+   pipeline, one way     664,912    1,633,838     55 s      no error
+   ==================  ==========  =============  ========  ========
 
 Each model keeps the broken forms of its rules behind constants that default
 to false. ``make -C model bugs`` builds each broken variant on one thread, so
@@ -145,12 +221,12 @@ after the start state, and for the pipeline model the clock cycles among them.
    ====================================  ===================================================  ==============
    Variant                               First failure                                        Length
    ====================================  ===================================================  ==============
-   messages ``BUG_NO_VICTIM_WAKE``       registration kept                                    7
+   messages ``BUG_NO_VICTIM_WAKE``       registration kept                                    8
    messages ``BUG_FREE_BEFORE_B``        cached line is newest                                15
    messages ``BUG_EARLY_FILL``           memory is newest when nothing newer is held          9
    pipeline ``BUG_NO_DRAIN``             write buffer overwritten before it drained           19 (15 cycles)
    pipeline ``BUG_LATE_BUFFER_LOAD``     write buffer overwritten before it drained           20 (16 cycles)
-   pipeline ``BUG_NO_VICTIM_EXCLUSION``  no lost update in memory                             19 (16 cycles)
+   pipeline ``BUG_NO_VICTIM_EXCLUSION``  registration kept                                    23 (19 cycles)
    pipeline ``BUG_NO_CANCEL``            second miss while the miss register is taken         5 (3 cycles)
    ====================================  ===================================================  ==============
 
@@ -174,24 +250,27 @@ With the buffer loaded at the end of the data stage the same rule holds.
 Without any bubble (``BUG_NO_DRAIN``) the same three operations in slots t-1,
 t and t+1 lose the update. Bench run: ``+test=forward``.
 
-Two misses in flight (``BUG_NO_CANCEL``). Two atomics to a line that is not
-cached are admitted in consecutive cycles. The first misses at tag compare
-and takes the miss register, the second was admitted in that cycle, and it
-misses one cycle later with the register taken. Bench run: ``+test=evict``.
+Two misses in flight (``BUG_NO_CANCEL``). This variant removes the failure at
+tag compare. Two atomics to a line that is not cached are admitted in
+consecutive cycles. The first misses at tag compare and takes the miss
+register, the second was admitted in that cycle, and it misses one cycle
+later with the register taken. Bench run: ``+test=evict``.
 
-Victim with an update still in flight (``BUG_NO_VICTIM_EXCLUSION``). The
-replayed atomic to line 0 in way 1, clean after its fill, is in the data
-stage when an atomic to line 2 admitted behind it misses. Way 0 holds a
-registration, so way 1 is chosen as a clean victim and no eviction is read.
-The atomic then writes back and sets the dirty bit, and the fill overwrites
-the way and discards the write buffer, so the update is lost from cache and
-memory. Bench run: ``+test=evict``.
+Victim with a registration still in flight (``BUG_NO_VICTIM_EXCLUSION``). An
+atomic to line 1 fills way 0 and one to line 0 fills way 1, so both are dirty
+and the pointer is back at way 0. A registration on line 1 is admitted, and
+an atomic to line 2 admitted behind it misses. When the victim is chosen the
+registration has left write-back, but its waiter-present bit is not yet in
+the bits the choice reads. Without the exclusion way 0 is taken as a victim
+without waiters, the registration is stored on the line being replaced, and
+the fill clears its entry without a wake. Bench run: ``+test=race``.
 
-Fill before the eviction read (``BUG_EARLY_FILL``). The fill request was sent
-when the victim was chosen. Line 0 is dirty, a registration to line 1
-misses, memory answers at once, and the fill write, which has the highest
-priority, overwrites the victim before the eviction read has passed the
-arbiter. Bench run: ``+test=evict``.
+Fill before the eviction read (``BUG_EARLY_FILL``). The fill request goes out
+when the miss is found, and in this variant the fill write does not wait for
+the eviction read. Line 0 is dirty, a registration to line 1 misses, memory
+answers at once, and the fill write, which has the highest priority,
+overwrites the victim before the eviction read has passed the arbiter. Bench
+run: ``+test=evict``.
 
 Stash ahead of its answer. A core registers on line 1, the registration
 misses, is replayed and stored, a GPU update meets its condition and the
@@ -209,8 +288,10 @@ older than an acknowledged update. Bench run for both: ``+test=evict``.
 Rules for the specification
 ---------------------------
 
-Writing the models required the following rules. The bank as built is
-described in section 6, and section 12.3 lists where it differs from them.
+The models follow the rules below, which are those of the bank as built
+(section 6). Every rule but the one on wake places is settled by the runs of
+section 7.3 within the bounds given above. The wake-place rule passes both
+models and stays open (section 12.3).
 
 * The result of an atomic or a stored registration enters its write buffer
   at the end of the data stage. When a write to a data half or to the waiter
@@ -222,41 +303,49 @@ described in section 6, and section 12.3 lists where it differs from them.
   written. A read of the buffered set and way takes the buffered data. The
   result register takes precedence over the buffer, and the buffer over the
   macro.
-* When an operation misses at tag compare, the operation admitted in the
-  same cycle is cancelled and stays at the head of its input queue. While the
-  miss register is taken, GPU requests, registrations and stash line reads
-  are not admitted, so no operation hits under a miss. Fill writes, forwards,
-  eviction reads and the replay still pass.
-* The victim is chosen from the ways that no operation in the data or
-  write-back stage hits. Among them an invalid way is taken first, then a
-  way without waiters, then any way, each searched round-robin from the
-  set's pointer, which advances past the filled way. When every way is
-  excluded, the choice waits.
-* From the choice until the fill is written, requests to the victim's line
-  wait. Requests to the missing line wait until the miss register frees, so
-  the replay executes first.
-* The fill request is sent only after the eviction read of a dirty or waited
-  victim has passed the arbiter, which also keeps the fill write behind it.
-* The miss register frees when the fill is written and, for a dirty victim,
-  the write response has arrived. The pending write response is noted when
+* While the miss register is taken, no GPU request or registration is
+  admitted, and line reads are admitted one at a time. A lookup fails at tag
+  compare when it meets the miss set while the victim is chosen, hits the
+  victim's way until the fill is admitted, or misses with the register
+  taken. Any other lookup passes, so a line read that hits another line, the
+  missing line after its fill included, passes ahead of the replay. Fill
+  writes, forwards, eviction reads and the replay pass.
+* A failed GPU request or registration waits in the retry register, which has
+  returned its credit, holds back both input queues and is admitted ahead of
+  them once the miss register is free. A failed line read waits in a retry
+  register of its own, which holds back the line-read queue until the miss
+  register is free.
+* The victim is the first way without waiters and not excluded, counted from
+  the set's pointer, whether it is invalid, clean or dirty. When every way has
+  waiters and the way at the pointer is not excluded, that way is taken and
+  its waiters get a spurious wake. Otherwise the choice waits. The pointer
+  advances past the filled way.
+* From the choice until the fill is admitted, lookups that hit the victim's
+  way fail. Requests to the missing line wait until the miss register frees,
+  line reads excepted.
+* The fill request is sent when the miss is found. The fill write is admitted
+  after the eviction read of a dirty or waited victim, once both beats have
+  arrived.
+* The miss register frees at the admission of the replay, which waits for the
+  write response of a dirty victim. The pending write response is noted when
   the eviction read is admitted, because a fill can reach tag compare in the
   cycle in which the eviction read is in write-back.
 * A stash line read that misses takes the miss register, allocates nothing,
-  and sends the memory data to the line queue through the place it reserved
-  at admission. It waits while the miss register is taken.
-* Atomics, registrations and replays each reserve a wake place at admission.
-  An operation that misses hands its place to the miss, which uses it for the
-  victim's spurious wake, so an eviction read never waits for the coalescer.
-  This rule is modelled but no variant shows its loss.
+  and returns its line place. When both beats have arrived and the line queue
+  has a place, the forward reserves one and sends the memory data to the line
+  queue. The register frees when the forward is in the data stage.
+* An update reserves a wake place at admission and returns it in the data
+  stage when its line has no waiter entry. A failed operation returns its
+  place one cycle after tag compare, and a missing update keeps its place for
+  the replay. Registrations reserve none. A victim with waiters reserves its
+  place at the victim choice, which waits for it. The wake queue has three
+  places.
 * A wake clears the entry's waiter-present bit and does not write the waiter
   macro. The waiter macro is written only by registrations, through the
   waiter write buffer, so atomics cause no waiter-table bubbles.
-* The wake queue has at least four places. Reservations count the
-  operations in tag compare, data and write-back, and with one place the
-  first pipeline model admitted an atomic only after the previous one had
-  left write-back.
 * A wake merges only into a coalescer entry that has not issued, and an
-  entry frees at issue.
+  entry frees at issue. Only the oldest entry issues, and a wake is taken only
+  when the table has room for it.
 * The answer to a registration and a stash caused by that registration can
   reach the core in either order, and a core must accept the stash while its
   answer is outstanding.

@@ -468,42 +468,62 @@ port at the next edge. GPU requests and registrations are not admitted while
 the miss register is taken. One admitted in the cycle in which the miss is
 found fails at tag compare when it misses, and any lookup fails when it meets
 the miss set while the victim is chosen or the victim's way until its fill is
-written. Otherwise it passes (section 12.3). A failed GPU request or registration waits in the bank's
-retry register, which holds back both input queues and is admitted ahead of
-them once the miss register is free. A failed line read waits in a retry
-register of its own. Fill writes, forwards, eviction reads and the replay pass
-while the register is taken. Stash line reads are also admitted then, one at a
-time, and one that hits a line other than the victim passes (section 12.3).
+written. Otherwise it passes, so an operation that hits outside the miss set
+goes ahead under the miss. A failed GPU request or registration waits in the
+bank's retry register. It has already returned its credit, holds back both
+input queues and is admitted ahead of them once the miss register is free, so
+a registration in it goes ahead of GPU requests waiting in their queue. A
+failed line read waits in a retry register of its own, which holds back the
+line-read queue until the miss register is free. Fill writes, forwards,
+eviction reads and the replay pass while the register is taken. Stash line
+reads are also admitted then, one at a time, and one that hits a line other
+than the victim passes. A line read has priority over the replay, so it can
+read the missing line after its fill and before the replay. These rules are
+settled by the protocol models (section 7.3), except for a hit outside the
+miss set, which the single set of the pipeline model cannot show.
 
 The victim is chosen from the set's waiter-present bits, from the second cycle
-of the miss, and its dirty bit decides whether it is written back. Ways hit by an operation that changes the line's
-state (an update or a registration) in the data, write-back or line-state
-stage, and the way of an eviction read in write-back, are excluded. The victim
-is the first way without a waiter and not excluded, counting round-robin from
-the set's pointer. If every way has a waiter and the way at the pointer is not
-excluded, that way is the victim, and its entry is sent as a wake (a spurious
-one) and cleared. This choice waits for a free place in the wake queue. In
-every other case the choice waits a cycle and is made again. Without the
-exclusion, a registration in flight on the chosen way would be stored on a
-line that is being replaced, and its wake would be lost.
+of the miss, and its dirty bit decides whether it is written back. Ways hit
+by an operation that changes the line's state (an update or a registration)
+in the data, write-back or line-state stage, and the way of an eviction read
+in the line-state stage, are excluded. The exclusion is registered from the
+stages one earlier, so a way that an operation failing at tag compare would
+hit is also excluded for one cycle. The victim is the first way without a
+waiter and not excluded, counting round-robin from the set's pointer, whether
+it is invalid, clean or dirty. Fills advance the pointer past the filled way
+from the tag sweep on, so an invalid way, while one is left, is always the way
+at the pointer and is taken first. If every way has a waiter and the way at
+the pointer is not excluded, that way is the victim, and its entry is sent as
+a wake (a spurious one) and cleared. This choice waits for a free place in the
+wake queue. In every other case, a way without waiters that is excluded
+included, the choice waits a cycle and is made again. Without the exclusion, a
+registration in flight on the chosen way would be stored on a line that is
+being replaced, and its wake would be lost. The choice is settled by the
+pipeline model with two ways and, for the spurious wake, with one
+(section 7.2).
 
 A victim that is dirty or has waiters is read by an eviction read, which reads
 both halves through the write buffers when the line is dirty and the waiter
 table when it has waiters. A dirty line goes to the memory port on the line
 bus, and the miss notes the pending write response when the eviction read is
-admitted. The fill write is admitted only after the eviction read, when both
-fill beats have arrived. It writes both halves and the tag word, moves the
-set's pointer past the filled way, clears the way's dirty and waiter-present
-bits and discards any write-buffer entry for that set and way. The replay is
-admitted once the fill is written and the eviction's B has arrived, and the
-miss register frees at its admission, so a later miss to the evicted line
-cannot read stale memory. The replay then passes as an ordinary request.
+admitted. The fill request has gone out when the miss was found, before the
+victim is chosen, and the fill write is admitted only after the eviction read,
+when both fill beats have arrived. It writes both halves and the tag word,
+moves the set's pointer past the filled way, clears the way's dirty and
+waiter-present bits and discards any write-buffer entry for that set and way.
+The replay is admitted once the fill is written and the eviction's B has
+arrived, and the miss register frees at its admission, so a later miss to the
+evicted line cannot read stale memory. The replay then passes as an ordinary
+request. Both models settle this order of fill request, eviction read and
+fill write.
 
-A stash line read that misses does not allocate. It takes the miss register,
-its line is read from memory, and when both beats have arrived and the line
-queue has a place, the forward passes the arbiter and puts the fill buffer into
-the line queue without a write to the macros. No victim is chosen and no wake
-can result, so a line read never depends on room in the coalescer.
+A stash line read that misses does not allocate. It takes the miss register
+and returns its line place one cycle after tag compare, and its line is read
+from memory. When both beats have arrived and the line queue has a place, the
+forward passes the arbiter, reserving a new place, and puts the fill buffer
+into the line queue without a write to the macros. The miss register frees
+when the forward is in the data stage. No victim is chosen and no wake can
+result. Both models settle this rule.
 
 Reservations
 ------------
@@ -528,8 +548,10 @@ line places as given below.
 
 When the wake queue has no place left to reserve, the bank admits no update.
 Fill writes, forwards, eviction reads, line reads, the replay, GPU reads and
-registrations still pass. None of these waits for the coalescer, so the
-coalescer keeps draining and cannot deadlock against a bank that holds a wake.
+registrations still pass, and none of these waits for the coalescer. The
+victim choice for a set whose ways all have waiters does wait for it, and
+section 12.3 gives a cycle through which that wait can stop the bank and the
+coalescer for good.
 
 Line-bus arbitration
 --------------------
@@ -966,37 +988,19 @@ Results, and the runs that made them, are recorded in runs/.
 Open points
 -----------
 
-The bank differs from the rules that the protocol models were written to
-(section 7.5) in the points below. Each is described in section 6 as built,
-and each must be tested, by a bench case or by a model changed to the built
-rule, before the rule is taken as settled.
+One rule of section 6.4 is not yet settled. Both protocol models follow it
+and pass (section 7.3), but the cycle below lies outside their bounds, and it
+must be tested by a bench case before the rule is taken as settled.
 
-- Hits under a miss. The models cancel the operation admitted in the cycle
-  in which a miss is found, and admit no stash line read while the miss
-  register is taken. The bank lets that operation pass when it hits outside
-  the miss set, admits line reads one at a time while the register is taken,
-  and lets a line read pass when it hits a line other than the victim. A line
-  read has priority over the replay, so it can also read the missing line
-  after its fill and before the replay.
-- Victim preference. The models take an invalid way first, then a way without
-  waiters, then any way. The bank takes the first way without waiters from the
-  pointer, whether it is invalid, clean or dirty. It takes a way with waiters
-  only when all four have waiters, and then only the way at the pointer. When
-  a way without waiters is excluded, the choice waits instead of taking
-  another way.
-- Fill request. The models send the fill request after the eviction read has
-  passed the arbiter. The bank sends it when the miss is found, before the
-  victim is chosen, and holds the fill write behind the eviction read.
-- Wake places. The models reserve a wake place for every atomic,
-  registration and replay at admission, hand the missing operation's place
-  to the victim's spurious wake, and need a wake queue of four places. The
-  bank reserves places for updates only, returns an update's place in the
-  data stage when its line has no waiter entry, reserves the spurious wake's
-  place at the victim choice, which waits for it, and has three places.
-- Failed operations. The models keep an operation cancelled at tag compare at
-  the head of its input queue. The bank moves it to a retry register and has
-  returned its credit, so a registration in the retry register goes ahead of
-  GPU requests waiting in their queue.
-- Forward of a missing line read. The models send the fill data through the
-  line place reserved at the line read's admission. The bank returns that
-  place and reserves a new one for the forward when the beats have arrived.
+- Wake places. The victim choice for a set whose four ways all have waiters
+  waits for a free wake place. While it waits, every line read that meets
+  the miss set fails and waits in the line-read retry register, which holds
+  back the bank's line-read queue until the miss register frees. Once that
+  queue is full, the coalescer's oldest entry for the bank has no line-read
+  credit, and because only the oldest entry issues, the coalescer issues
+  nothing more. Its table stays full, it takes no wake, and the wakes in the
+  bank's wake queue never leave. When those wakes and the place kept by the
+  missing update take all three places, the choice never finds one, and the
+  bank and the coalescer stop for good. The case needs the egress and the
+  coalescer filled under stash back-pressure, and line reads of the miss set
+  at the head of the coalescer when the back-pressure ends.

@@ -3,14 +3,14 @@
 # ----------------------------------------------------------------------------
 
 BUILD       ?= ../build/model
-THREADS     ?= 4
+THREADS     ?= 3
 BUG_THREADS ?= 1
 LIMIT       ?= 300
 RUMUR       ?= rumur
 CC          ?= cc
 CFLAGS      ?= -O2 -mcx16
 
-MODELS      := messages pipeline
+MODELS      := messages pipeline pipeline-one-way
 BUGS        := messages-BUG_NO_VICTIM_WAKE \
                messages-BUG_FREE_BEFORE_B \
                messages-BUG_EARLY_FILL \
@@ -31,6 +31,16 @@ $(BUILD):
 
 # ------------------------------------------------------------ verifiers
 $(BUILD)/%.c: %.m | $(BUILD)
+	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection stuck --output $@ $<
+
+# With one way the only registration fills the set, so the victim takes the
+# spurious wake. Two atomics keep the run within the limit.
+$(BUILD)/pipeline-one-way.m: pipeline.m | $(BUILD)
+	sed -e 's/^\(  WAYS *:\) 2;/\1 1;/' -e 's/^\(  MAX_ATOMICS *:\) 3;/\1 2;/' $< > $@
+	grep -q '^  WAYS *: 1;' $@
+	grep -q '^  MAX_ATOMICS *: 2;' $@
+
+$(BUILD)/pipeline-one-way.c: $(BUILD)/pipeline-one-way.m
 	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection stuck --output $@ $<
 
 $(BUILD)/bug-messages-%.m: messages.m | $(BUILD)

@@ -9,7 +9,7 @@ const
   REG_DEPTH      : 2;
   LREAD_DEPTH    : 2;
   LINEQ_DEPTH    : 2;
-  WAKEQ_DEPTH    : 1;
+  WAKEQ_DEPTH    : 2;
   COALESCER_SIZE : 2;
   EGRESS_SLOTS   : 1;
 
@@ -104,6 +104,7 @@ var
     busy        : boolean;
     line        : Line;
     allocate    : boolean;
+    chosen      : boolean;
     victimHeld  : boolean;
     victim      : Line;
     evictRead   : boolean;
@@ -145,23 +146,25 @@ begin
   return way.valid & way.line = l;
 end;
 
+-- After its fill the missing line can be read by a line read before the replay.
 function blocked(l: Line): boolean;
 begin
-  return miss.busy & (miss.line = l | (miss.victimHeld & miss.victim = l));
+  return miss.busy
+       & (!miss.chosen | (miss.line = l & !miss.filled) | (miss.victimHeld & miss.victim = l));
 end;
 
 function lineFree(): 0..LINEQ_DEPTH;
-var reserved: 0..2;
+var reserved: 0..1;
 begin
   reserved := 0;
-  if miss.busy & !miss.allocate then reserved := reserved + 1; endif;
   if miss.busy & miss.evictRead then reserved := reserved + 1; endif;
   return LINEQ_DEPTH - lineCount - reserved;
 end;
 
+-- The replay of an update keeps the place its first admission reserved.
 function wakeFree(): boolean;
 begin
-  return wakeCount < WAKEQ_DEPTH;
+  return wakeCount + (replay.valid & replay.isGpu ? 1 : 0) < WAKEQ_DEPTH;
 end;
 
 function newer(a: Version; b: Version): Version;
@@ -310,22 +313,13 @@ begin
   endif;
 end;
 
--- A miss takes the register, picks the only way as victim and holds it
--- until the fill is written.
-procedure startMiss(l: Line; allocate: boolean);
+-- The only way is the victim, held until the fill is written. A victim with
+-- waiters sends them a spurious wake.
+procedure chooseVictim();
 var w: Wake;
 begin
-  if miss.busy then error "second miss in one bank"; endif;
-  undefine miss;
-  miss.busy := true;
-  miss.line := l;
-  miss.allocate := allocate;
-  miss.victimHeld := false;
-  miss.evictRead := false;
-  miss.fillAsked := false;
-  miss.filled := false;
-  miss.waitB := false;
-  if allocate & way.valid then
+  miss.chosen := true;
+  if miss.allocate & way.valid then
     miss.victimHeld := true;
     miss.victim := way.line;
     if waiter.valid then
@@ -340,17 +334,37 @@ begin
     endif;
     miss.evictRead := way.dirty;
   endif;
-  if BUG_EARLY_FILL | !miss.evictRead then
-    readAddress.valid := true;
-    readAddress.line := l;
-    miss.fillAsked := true;
-  endif;
+end;
+
+-- A miss takes the register and asks for the fill. The victim choice waits
+-- for a wake place when the victim has waiters.
+procedure startMiss(l: Line; allocate: boolean);
+begin
+  if miss.busy then error "second miss in one bank"; endif;
+  undefine miss;
+  miss.busy := true;
+  miss.line := l;
+  miss.allocate := allocate;
+  miss.chosen := false;
+  miss.victimHeld := false;
+  miss.evictRead := false;
+  miss.fillAsked := false;
+  miss.filled := false;
+  miss.waitB := false;
+  if !(allocate & way.valid & waiter.valid) then chooseVictim(); endif;
+  readAddress.valid := true;
+  readAddress.line := l;
+  miss.fillAsked := true;
 end;
 
 -- ------------------------------------------------------------ arbiter eligibility
+-- The fill write waits behind the eviction read, and the forward for a place
+-- in the line queue.
 function fillReady(): boolean;
 begin
-  return readData.valid;
+  return readData.valid
+       & (!miss.busy
+          | (miss.allocate ? miss.chosen & (BUG_EARLY_FILL | !miss.evictRead) : lineFree() > 0));
 end;
 
 function evictReady(): boolean;
@@ -366,19 +380,19 @@ end;
 
 function replayReady(): boolean;
 begin
-  return replay.valid & !miss.busy & wakeFree();
+  return replay.valid & !miss.busy;
 end;
 
 function gpuReady(): boolean;
 begin
-  return gpuCount > 0 & !replay.valid & wakeFree() & !blocked(gpuQueue[0].line)
-       & (hit(gpuQueue[0].line) | (!miss.busy & victimNeeds()));
+  return gpuCount > 0 & !replay.valid & !miss.busy & wakeFree()
+       & (hit(gpuQueue[0].line) | victimNeeds());
 end;
 
 function regReady(): boolean;
 begin
-  return regCount > 0 & !replay.valid & wakeFree() & !blocked(regQueue[0].line)
-       & (hit(regQueue[0].line) | (!miss.busy & victimNeeds()));
+  return regCount > 0 & !replay.valid & !miss.busy
+       & (hit(regQueue[0].line) | victimNeeds());
 end;
 
 -- ------------------------------------------------------------ bank arbiter
@@ -428,11 +442,6 @@ begin
   miss.evictRead := false;
   miss.waitB := true;
   pushLine(o);
-  if !miss.fillAsked then
-    readAddress.valid := true;
-    readAddress.line := miss.line;
-    miss.fillAsked := true;
-  endif;
 end;
 
 rule "stash line read"
@@ -499,6 +508,13 @@ begin
   popReg();
 end;
 
+rule "victim choice"
+  miss.busy & !miss.chosen & wakeFree()
+==>
+begin
+  chooseVictim();
+end;
+
 -- ------------------------------------------------------------ line bus
 rule "line bus"
   lineCount > 0
@@ -553,10 +569,10 @@ begin
 end;
 
 -- ------------------------------------------------------------ coalescer
+-- Entries are kept in age order from index 0. A wake is taken only when a
+-- free entry exists, even if it would merge.
 rule "wake to coalescer"
-  wakeCount > 0
-  & ((exists i: 0..COALESCER_SIZE-1 do entry[i].valid & entry[i].wake.line = wakeQueue[0].line endexists)
-   | (exists i: 0..COALESCER_SIZE-1 do !entry[i].valid endexists))
+  wakeCount > 0 & !entry[COALESCER_SIZE-1].valid
 ==>
 var merged: boolean;
 begin
@@ -580,19 +596,18 @@ begin
   popWake();
 end;
 
--- An entry frees at issue, so a later wake for its line allocates anew.
-ruleset i: 0..COALESCER_SIZE-1 do
-  rule "coalescer issue"
-    entry[i].valid & credits > 0 & lreadCount < LREAD_DEPTH
-  ==>
-  begin
-    lread[lreadCount] := entry[i].wake;
-    lreadCount := lreadCount + 1;
-    credits := credits - 1;
-    undefine entry[i];
-    entry[i].valid := false;
-  endrule;
-endruleset;
+-- The oldest entry issues and frees, so a later wake for its line allocates anew.
+rule "coalescer issue"
+  entry[0].valid & credits > 0 & lreadCount < LREAD_DEPTH
+==>
+begin
+  lread[lreadCount] := entry[0].wake;
+  lreadCount := lreadCount + 1;
+  credits := credits - 1;
+  for i: 0..COALESCER_SIZE-1 do if i < COALESCER_SIZE-1 then entry[i] := entry[i+1]; endif; endfor;
+  undefine entry[COALESCER_SIZE-1];
+  entry[COALESCER_SIZE-1].valid := false;
+end;
 
 -- ------------------------------------------------------------ egress and cores
 rule "stash taken"

@@ -8,7 +8,7 @@ const
   MAX_ATOMICS  : 3;
   MAX_REGS     : 1;
   MAX_LREADS   : 1;
-  WAKEQ_DEPTH  : 4;
+  WAKEQ_DEPTH  : 3;
   LINEQ_DEPTH  : 2;
 
 -- ------------------------------------------------------------ broken variants
@@ -25,7 +25,7 @@ type
   Value   : 0..3;
   Macro   : enum { Half0, Half1, Waiters };
   OpKind  : enum { Atomic, Register, StashRead, EvictRead, Fill, Forward };
-  MissState : enum { Choose, Evict, Fetch, FillReady, Filling, WaitB };
+  MissState : enum { Choosing, Evicting, Filling, Replaying, Forwarding, Forwarded };
   LineData  : array[Half] of Value;
 
   Entry : record
@@ -68,6 +68,10 @@ var
   regLeft   : 0..MAX_REGS;
   lreadLeft : 0..MAX_LREADS;
 
+  -- retry registers
+  retry      : Op;
+  lreadRetry : record valid: boolean; line: Line; end;
+
   -- stages after the arbiter
   stT : Op;
   stD : Op;
@@ -88,19 +92,26 @@ var
 
   -- miss register and replay
   miss : record
-    busy      : boolean;
-    state     : MissState;
-    line      : Line;
-    allocate  : boolean;
-    victim    : Way;
-    victimLine: Line;
-    held      : boolean;
-    holdsWake : boolean;
-    waitB     : boolean;
-    fill      : LineData;
+    busy       : boolean;
+    state      : MissState;
+    line       : Line;
+    loaded     : boolean;
+    victim     : Way;
+    victimLine : Line;
+    spurious   : boolean;
+    waitB      : boolean;
+    arrived    : boolean;
+    fill       : LineData;
   end;
-  readPending : boolean;
-  replay      : Op;
+  replay : Op;
+
+  -- victim choice inputs, registered from the cycle before
+  excluded   : array[Way] of boolean;
+  setPresent : array[Way] of boolean;
+
+  -- places returned one cycle after a failed lookup
+  lateWake : boolean;
+  lateLine : boolean;
 
   -- output queues
   wakeQueue : array[0..WAKEQ_DEPTH-1] of record line: Line; half: Half; end;
@@ -131,6 +142,11 @@ begin
   return k = Atomic | k = Register | k = StashRead;
 end;
 
+function changesLine(k: OpKind): boolean;
+begin
+  return k = Atomic | k = Register;
+end;
+
 -- macros an operation reads in tag compare
 function reads(o: Op; m: Macro): boolean;
 begin
@@ -138,7 +154,7 @@ begin
   case Atomic:    return m = halfMacro(o.half) | m = Waiters;
   case Register:  return m = halfMacro(o.half) | m = Waiters;
   case StashRead: return m != Waiters;
-  case EvictRead: return true;
+  case EvictRead: return m = Waiters ? o.holdsWake : o.holdsLine;
   case Fill:      return m != Waiters;
   case Forward:   return false;
   endswitch;
@@ -168,30 +184,37 @@ begin
   return 0;
 end;
 
-function blocked(l: Line): boolean;
+function holdsWake(o: Op): boolean;
 begin
-  return miss.busy & (miss.line = l | (miss.held & miss.victimLine = l));
+  return o.valid & o.holdsWake;
 end;
 
-function wakeReserved(): 0..4;
-var n: 0..4;
+function holdsLine(o: Op): boolean;
+begin
+  return o.valid & o.holdsLine;
+end;
+
+function wakeReserved(): 0..10;
+var n: 0..10;
 begin
   n := wakeCount;
-  if stT.valid & stT.holdsWake then n := n + 1; endif;
-  if stD.valid & stD.holdsWake then n := n + 1; endif;
-  if stW.valid & stW.holdsWake then n := n + 1; endif;
-  if miss.busy & miss.holdsWake then n := n + 1; endif;
+  if holdsWake(stT) then n := n + 1; endif;
+  if holdsWake(stD) then n := n + 1; endif;
+  if holdsWake(stW) then n := n + 1; endif;
+  if holdsWake(replay) then n := n + 1; endif;
+  if miss.busy & miss.spurious then n := n + 1; endif;
+  if lateWake then n := n + 1; endif;
   return n;
 end;
 
-function lineReserved(): 0..5;
-var n: 0..5;
+function lineReserved(): 0..6;
+var n: 0..6;
 begin
   n := lineCount;
-  if stT.valid & stT.holdsLine then n := n + 1; endif;
-  if stD.valid & stD.holdsLine then n := n + 1; endif;
-  if stW.valid & stW.holdsLine then n := n + 1; endif;
-  if miss.busy & !miss.allocate then n := n + 1; endif;
+  if holdsLine(stT) then n := n + 1; endif;
+  if holdsLine(stD) then n := n + 1; endif;
+  if holdsLine(stW) then n := n + 1; endif;
+  if lateLine then n := n + 1; endif;
   return n;
 end;
 
@@ -209,12 +232,6 @@ begin
   return false;
 end;
 
-function excludedWay(v: Way; d: Op; w: Op): boolean;
-begin
-  return !BUG_NO_VICTIM_EXCLUSION
-       & ((d.valid & mayMiss(d.kind) & d.way = v) | (w.valid & mayMiss(w.kind) & w.way = v));
-end;
-
 function fitsBubbles(o: Op): boolean;
 begin
   return forall m: Macro do !(drainSoon[m] & reads(o, m)) endforall;
@@ -228,6 +245,7 @@ end;
 function quiet(): boolean;
 begin
   return !gpuIn.valid & !regIn.valid & !lreadIn.valid & !inFlight()
+       & !retry.valid & !lreadRetry.valid & !lateWake & !lateLine
        & !dataBuf[0].valid & !dataBuf[1].valid & !waiterBuf.valid
        & !miss.busy & !replay.valid & wakeCount = 0 & lineCount = 0
        & !writeBuffer.valid
@@ -261,6 +279,12 @@ begin
   return captured;
 end;
 
+-- waiter-present bit of a way in the data stage, a clear by write-back not yet seen
+function presentEarly(w: Way): boolean;
+begin
+  return present[w] | (stores(stW) & stW.way = w);
+end;
+
 function idleOp(): Op;
 var o: Op;
 begin
@@ -269,81 +293,107 @@ begin
   return o;
 end;
 
+procedure clearChoice();
+begin
+  for w: Way do
+    excluded[w] := false;
+    setPresent[w] := false;
+  endfor;
+end;
+
 -- ------------------------------------------------------------ arbiter
 function pick(var o: Op): boolean;
+var wakeRoom: boolean;
 begin
   undefine o;
   o.valid := true;
   o.replay := false;
   o.holdsLine := false;
   o.holdsWake := false;
+  wakeRoom := wakeReserved() < WAKEQ_DEPTH;
 
-  -- fill write or no-allocate fill forward
-  if miss.busy & miss.state = FillReady then
+  -- fill write, or the forward of a fill that allocates nothing
+  if miss.busy & miss.arrived & miss.state = Filling then
+    o.kind := Fill;
     o.line := miss.line;
     o.read := miss.fill;
-    if miss.allocate then
-      o.kind := Fill;
-      o.way := miss.victim;
-      if fitsBubbles(o) then return true; endif;
-    else
-      o.kind := Forward;
-      o.holdsLine := true;
-      return true;
-    endif;
+    o.way := miss.victim;
+    if fitsBubbles(o) then return true; endif;
   endif;
-
-  -- eviction read of the victim
+  if miss.busy & miss.arrived & miss.state = Forwarding & lineReserved() < LINEQ_DEPTH then
+    o.kind := Forward;
+    o.line := miss.line;
+    o.read := miss.fill;
+    o.holdsLine := true;
+    return true;
+  endif;
   undefine o.read;
   undefine o.way;
-  if miss.busy & miss.state = Evict
+  o.holdsLine := false;
+
+  -- eviction read of the victim
+  if miss.busy & miss.state = Evicting
      & (!dirty[miss.victim] | lineReserved() < LINEQ_DEPTH) then
     o.kind := EvictRead;
     o.line := miss.victimLine;
     o.way := miss.victim;
     o.holdsLine := dirty[miss.victim];
-    o.holdsWake := present[miss.victim];
+    o.holdsWake := miss.spurious;
     if fitsBubbles(o) then return true; endif;
   endif;
+  undefine o.line;
   undefine o.way;
   o.holdsLine := false;
   o.holdsWake := false;
 
-  -- stash line read
-  if lreadIn.valid & !miss.busy & lineReserved() < LINEQ_DEPTH then
+  -- stash line read, from its retry register first, one at a time under a miss
+  if lineReserved() < LINEQ_DEPTH
+     & (lreadRetry.valid
+        ? !miss.busy
+        : lreadIn.valid & (!miss.busy | !(stT.valid & stT.kind = StashRead))) then
     o.kind := StashRead;
-    o.line := lreadIn.line;
+    o.line := lreadRetry.valid ? lreadRetry.line : lreadIn.line;
     o.holdsLine := true;
     if fitsBubbles(o) then return true; endif;
   endif;
+  undefine o.line;
   o.holdsLine := false;
 
-  -- replay of the miss
-  if replay.valid & !miss.busy & wakeReserved() < WAKEQ_DEPTH then
+  -- replay of the miss, which keeps the wake place of its first admission
+  if miss.busy & miss.state = Replaying & !miss.waitB then
     o := replay;
-    o.holdsLine := false;
-    o.holdsWake := true;
     if fitsBubbles(o) then return true; endif;
     return false;
   endif;
 
+  -- retry register, ahead of both input queues
+  if retry.valid then
+    if !miss.busy & (retry.kind != Atomic | wakeRoom) then
+      o := retry;
+      o.holdsWake := retry.kind = Atomic;
+      if fitsBubbles(o) then return true; endif;
+    endif;
+    return false;
+  endif;
+
   -- GPU atomic
-  if gpuIn.valid & !replay.valid & !miss.busy & wakeReserved() < WAKEQ_DEPTH then
+  if gpuIn.valid & !miss.busy & wakeRoom then
     o.kind := Atomic;
     o.line := gpuIn.line;
     o.half := gpuIn.half;
     o.holdsWake := true;
     if fitsBubbles(o) then return true; endif;
   endif;
+  undefine o.line;
   undefine o.half;
+  o.holdsWake := false;
 
   -- wait registration
-  if regIn.valid & !replay.valid & !miss.busy & wakeReserved() < WAKEQ_DEPTH then
+  if regIn.valid & !miss.busy then
     o.kind := Register;
     o.line := regIn.line;
     o.half := regIn.half;
     o.threshold := regIn.threshold;
-    o.holdsWake := true;
     if fitsBubbles(o) then return true; endif;
   endif;
   return false;
@@ -378,34 +428,56 @@ begin
   miss.busy := false;
 end;
 
+function carriesVictimWake(o: Op; v: Way): boolean;
+begin
+  return o.valid & o.kind = EvictRead & o.holdsWake & o.way = v;
+end;
+
 procedure cycle(readReturns: boolean; writeReturns: boolean; lineGrant: boolean; wakeTaken: boolean);
 var
-  admitted : boolean;
-  next     : Op;
-  t        : Op;
-  d        : Op;
-  w        : Op;
-  cancel   : boolean;
-  hold     : array[Macro] of boolean;
-  l        : Line;
-  loader   : Op;
-  found    : boolean;
-  victim   : Way;
+  admitted  : boolean;
+  next      : Op;
+  t         : Op;
+  d         : Op;
+  w         : Op;
+  hold      : array[Macro] of boolean;
+  l         : Line;
+  loader    : Op;
+  found     : boolean;
+  spurious  : boolean;
+  victim    : Way;
+  conflict  : boolean;
+  failed    : boolean;
+  tMatches  : boolean;
+  tWay      : Way;
+  wasChoose : boolean;
+  snapshot  : array[Way] of boolean;
+  failWake  : boolean;
+  failLine  : boolean;
 begin
   for m: Macro do accesses[m] := 0; endfor;
-  admitted := pick(next);
-  t := stT;
-  d := stD;
-  w := stW;
-  cancel := false;
+  for v: Way do snapshot[v] := present[v]; endfor;
+  wasChoose := miss.busy & miss.state = Choosing;
+  failWake := false;
+  failLine := false;
+  tMatches := false;
+  tWay := 0;
 
-  -- outputs leaving the bank
+  -- A wake that finds the queue empty leaves at the edge that decides it, so
+  -- the wake is taken ahead of the arbiter's count.
   if wakeTaken & wakeCount > 0 then
     if registered & wakeQueue[0].line = regLine then registered := false; endif;
     for i: 0..WAKEQ_DEPTH-1 do if i < WAKEQ_DEPTH-1 then wakeQueue[i] := wakeQueue[i+1]; endif; endfor;
     undefine wakeQueue[WAKEQ_DEPTH-1];
     wakeCount := wakeCount - 1;
   endif;
+
+  admitted := pick(next);
+  t := stT;
+  d := stD;
+  w := stW;
+
+  -- line bus
   if lineGrant & lineCount > 0 then
     if lineQueue[0].evict then
       if writeBuffer.valid then error "eviction with the memory write buffer taken"; endif;
@@ -418,7 +490,7 @@ begin
     lineCount := lineCount - 1;
   endif;
 
-  -- data stage: macro out, forwarding, ALU
+  -- data stage: macro out, forwarding, ALU, early return of wake places
   if d.valid then
     switch d.kind
     case Atomic:
@@ -426,6 +498,7 @@ begin
       d.new := (d.old + 1) % 4;
       d.entry := forwardEntry(d.way, d.entry);
       undefine d.read;
+      if d.holdsWake & !presentEarly(d.way) then d.holdsWake := false; endif;
     case Register:
       d.old := forwardHalf(d.half, d.way, d.read[d.half]);
       undefine d.read;
@@ -433,8 +506,16 @@ begin
     case StashRead:
       for h: Half do d.read[h] := forwardHalf(h, d.way, d.read[h]); endfor;
     case EvictRead:
-      for h: Half do d.read[h] := forwardHalf(h, d.way, d.read[h]); endfor;
-      d.entry := forwardEntry(d.way, d.entry);
+      if d.holdsLine then
+        for h: Half do d.read[h] := forwardHalf(h, d.way, d.read[h]); endfor;
+      endif;
+      if d.holdsWake then
+        d.entry := forwardEntry(d.way, d.entry);
+        if !presentEarly(d.way) then
+          d.holdsWake := false;
+          undefine d.entry;
+        endif;
+      endif;
     endswitch;
   endif;
 
@@ -445,6 +526,36 @@ begin
       t.hit := lookup(t.line);
       if t.hit then
         t.way := wayOf(t.line);
+        tWay := t.way;
+      endif;
+      tMatches := t.hit & changesLine(t.kind);
+
+      -- A lookup that meets the miss fails and waits in its retry register.
+      conflict := miss.busy
+                & (miss.state = Choosing
+                   | ((miss.state = Evicting | miss.state = Filling) & t.hit & t.way = miss.victim));
+      failed := !BUG_NO_CANCEL & (conflict | (!t.hit & miss.busy));
+      if !t.hit & miss.busy & !failed then
+        error "second miss while the miss register is taken";
+      endif;
+
+      if failed then
+        if t.replay then error "replay failed at tag compare"; endif;
+        if t.kind = StashRead then
+          if lreadRetry.valid then error "line read retry register overwritten"; endif;
+          lreadRetry.valid := true;
+          lreadRetry.line := t.line;
+          failLine := true;
+        else
+          if retry.valid then error "retry register overwritten"; endif;
+          retry := t;
+          undefine retry.hit;
+          undefine retry.way;
+          retry.holdsWake := false;
+          failWake := t.holdsWake;
+        endif;
+        t := idleOp();
+      elsif t.hit then
         if t.kind = StashRead then
           for h: Half do t.read[h] := data[h][t.way]; endfor;
         else
@@ -453,34 +564,33 @@ begin
         endif;
       else
         if t.replay then error "replay missed"; endif;
-        if miss.busy then error "second miss while the miss register is taken"; endif;
-        -- The operation admitted in this cycle is cancelled and stays at the
-        -- head of its queue, because it would miss behind a taken register.
-        cancel := !BUG_NO_CANCEL;
+        -- The fill request leaves at this edge, before any victim is chosen.
         undefine miss;
         miss.busy := true;
         miss.line := t.line;
-        miss.allocate := t.kind != StashRead;
-        miss.holdsWake := t.holdsWake;
-        miss.held := false;
+        miss.loaded := false;
+        miss.spurious := false;
         miss.waitB := false;
-        if miss.allocate then
-          miss.state := Choose;
+        miss.arrived := false;
+        if t.kind = StashRead then
+          miss.state := Forwarding;
+          failLine := true;
+        else
+          miss.state := Choosing;
           replay := t;
           replay.replay := true;
           undefine replay.hit;
+          undefine replay.way;
           undefine replay.read;
-          undefine replay.holdsLine;
-          undefine replay.holdsWake;
-        else
-          miss.state := Fetch;
-          readPending := true;
+          undefine replay.entry;
         endif;
         t := idleOp();
       endif;
     elsif t.kind = EvictRead then
-      for h: Half do t.read[h] := data[h][t.way]; endfor;
-      t.entry := waiters[t.way];
+      if t.holdsLine then
+        for h: Half do t.read[h] := data[h][t.way]; endfor;
+      endif;
+      if t.holdsWake then t.entry := waiters[t.way]; endif;
     elsif t.kind = Fill then
       for h: Half do
         data[h][t.way] := t.read[h];
@@ -493,44 +603,36 @@ begin
         undefine waiterBuf;
         waiterBuf.valid := false;
       endif;
-      dirty[t.way] := false;
-      if present[t.way] then error "fill over a way with waiters"; endif;
-      miss.held := false;
-      undefine miss.victimLine;
-      if miss.waitB then
-        miss.state := WaitB;
-      else
-        freeMiss();
+      if present[t.way] & !carriesVictimWake(d, t.way) & !carriesVictimWake(w, t.way) then
+        error "fill over a way with waiters";
       endif;
+      dirty[t.way] := false;
+      present[t.way] := false;
     endif;
   endif;
 
-  -- victim choice, skipping ways that operations past tag compare still update
-  if miss.busy & miss.state = Choose then
+  -- victim choice from the second cycle of the miss
+  if miss.busy & miss.state = Choosing & miss.loaded then
     found := false;
-    for pass: 0..2 do
-      for k: 0..WAYS-1 do
-        if !found & !excludedWay((pointer + k) % WAYS, d, w)
-           & (pass = 2
-              | (pass = 0 & !tag[(pointer + k) % WAYS].valid)
-              | (pass = 1 & !present[(pointer + k) % WAYS])) then
-          found := true;
-          victim := (pointer + k) % WAYS;
-        endif;
-      endfor;
+    for k: 0..WAYS-1 do
+      if !found & !setPresent[(pointer + k) % WAYS] & !excluded[(pointer + k) % WAYS] then
+        found := true;
+        victim := (pointer + k) % WAYS;
+      endif;
     endfor;
-    if found then
+    spurious := !found & !excluded[pointer] & (forall v: Way do setPresent[v] endforall);
+    if !found then victim := pointer; endif;
+    if spurious & wakeReserved() >= WAKEQ_DEPTH then spurious := false; endif;
+    if found | spurious then
       miss.victim := victim;
       if tag[victim].valid then
-        miss.held := true;
         miss.victimLine := tag[victim].line;
       endif;
-      if tag[victim].valid & (dirty[victim] | present[victim]) then
-        miss.state := Evict;
+      miss.spurious := spurious;
+      if dirty[victim] | spurious then
+        miss.state := Evicting;
       else
-        miss.holdsWake := false;
-        miss.state := Fetch;
-        readPending := true;
+        miss.state := Filling;
       endif;
     endif;
   endif;
@@ -543,6 +645,7 @@ begin
       latest[w.line][w.half] := w.new;
       dirty[w.way] := true;
       if present[w.way] & w.entry.half = w.half & w.entry.threshold = w.new then
+        if !w.holdsWake then error "wake without a reserved place"; endif;
         pushWake(w.line, w.half);
         present[w.way] := false;
       endif;
@@ -561,9 +664,14 @@ begin
       assert w.read = latest[w.line] "stash read an old line";
       pushLine(false, w.line, w.read);
     case EvictRead:
-      assert w.read = latest[w.line] "eviction read an old line";
-      if w.holdsLine then pushLine(true, w.line, w.read); endif;
-      if w.holdsWake then pushWake(w.line, w.entry.half); endif;
+      if w.holdsLine then
+        assert w.read = latest[w.line] "eviction read an old line";
+        pushLine(true, w.line, w.read);
+      endif;
+      if w.holdsWake then
+        pushWake(w.line, w.entry.half);
+        present[w.way] := false;
+      endif;
     case Forward:
       assert w.read = latest[w.line] "stash read an old line from memory";
       pushLine(false, w.line, w.read);
@@ -610,9 +718,22 @@ begin
     assert accesses[m] <= 1 "two accesses to one macro in a cycle";
   endfor;
 
+  -- victim choice inputs for the next cycle
+  if wasChoose & miss.busy & miss.state = Choosing then
+    miss.loaded := true;
+    for v: Way do
+      excluded[v] := !BUG_NO_VICTIM_EXCLUSION
+                   & ((tMatches & tWay = v)
+                      | (d.valid & changesLine(d.kind) & d.way = v)
+                      | (w.valid & (changesLine(w.kind) | w.kind = EvictRead) & w.way = v));
+      setPresent[v] := snapshot[v];
+    endfor;
+  else
+    clearChoice();
+  endif;
+
   -- admission, tag macro access and drain bubbles
   for m: Macro do hold[m] := false; endfor;
-  if admitted & cancel then admitted := false; endif;
   if admitted then
     for m: Macro do
       if buffers(next, m) & pendingWrite(m, l) then
@@ -621,45 +742,66 @@ begin
     endfor;
     switch next.kind
     case Atomic:
-      if !next.replay then
+      if next.replay then
+      elsif retry.valid then
+        undefine retry;
+        retry.valid := false;
+      else
         gpuIn.valid := false;
         undefine gpuIn.line;
         undefine gpuIn.half;
       endif;
     case Register:
-      if !next.replay then
+      if next.replay then
+      elsif retry.valid then
+        undefine retry;
+        retry.valid := false;
+      else
         regIn.valid := false;
         undefine regIn.line;
         undefine regIn.half;
         undefine regIn.threshold;
       endif;
     case StashRead:
-      lreadIn.valid := false;
-      undefine lreadIn.line;
+      if lreadRetry.valid then
+        undefine lreadRetry;
+        lreadRetry.valid := false;
+      else
+        lreadIn.valid := false;
+        undefine lreadIn.line;
+      endif;
     -- The write-back is noted at admission, because the fill can reach tag
     -- compare in the cycle that this read is in write-back.
     case EvictRead:
-      miss.state := Fetch;
-      miss.holdsWake := false;
-      miss.waitB := next.holdsLine;
-      present[next.way] := false;
-      readPending := true;
-    case Fill:
       miss.state := Filling;
+      miss.spurious := false;
+      miss.waitB := next.holdsLine;
+    case Fill:
+      miss.state := Replaying;
       pointer := (next.way + 1) % WAYS;
       tag[next.way].valid := true;
       tag[next.way].line := next.line;
+      undefine miss.victim;
+      undefine miss.victimLine;
+      undefine miss.fill;
     case Forward:
-      freeMiss();
+      miss.state := Forwarded;
+      undefine miss.fill;
     endswitch;
     if next.replay then
       undefine replay;
       replay.valid := false;
+      freeMiss();
     endif;
   endif;
   for m: Macro do
     drainSoon[m] := !BUG_NO_DRAIN & hold[m];
   endfor;
+
+  -- The forward frees the miss register from the data stage.
+  if d.valid & d.kind = Forward then freeMiss(); endif;
+  lateWake := failWake;
+  lateLine := failLine;
 
   -- stages advance
   stW := d;
@@ -673,12 +815,10 @@ begin
     writeBuffer.valid := false;
     if !(miss.busy & miss.waitB) then error "write response without an eviction"; endif;
     miss.waitB := false;
-    if miss.state = WaitB then freeMiss(); endif;
   endif;
-  if readReturns & readPending & miss.busy & miss.state = Fetch then
+  if readReturns & miss.busy & !miss.arrived then
     miss.fill := memory[miss.line];
-    miss.state := FillReady;
-    readPending := false;
+    miss.arrived := true;
   endif;
 end;
 
@@ -686,7 +826,7 @@ end;
 ruleset readReturns: boolean; writeReturns: boolean; lineGrant: boolean; wakeTaken: boolean do
   rule "clock"
     !quiet()
-    & (readReturns -> (readPending & miss.busy & miss.state = Fetch))
+    & (readReturns -> (miss.busy & !miss.arrived))
     & (writeReturns -> writeBuffer.valid)
     & (lineGrant -> lineCount > 0)
     & (wakeTaken -> wakeCount > 0)
@@ -714,6 +854,7 @@ ruleset l: Line; h: Half; v: Value do
     !regIn.valid & regLeft > 0 & !registered
     & !(stT.valid & stT.kind = Register) & !(stD.valid & stD.kind = Register)
     & !(stW.valid & stW.kind = Register) & !replay.valid
+    & !(retry.valid & retry.kind = Register)
   ==>
   begin
     regIn.valid := true;
@@ -754,6 +895,10 @@ begin
   regLeft := MAX_REGS;
   lreadLeft := MAX_LREADS;
 
+  retry := idleOp();
+  undefine lreadRetry;
+  lreadRetry.valid := false;
+
   stT := idleOp();
   stD := idleOp();
   stW := idleOp();
@@ -780,8 +925,10 @@ begin
   endfor;
 
   freeMiss();
-  readPending := false;
   replay := idleOp();
+  clearChoice();
+  lateWake := false;
+  lateLine := false;
 
   undefine wakeQueue;
   wakeCount := 0;
