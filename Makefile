@@ -201,6 +201,7 @@ ci-flow-selftest: | $(STAMP_DIR)/eco.$(ECO_KEY)
 include tools/checks.mk
 include tools/equiv.mk
 include scripts/clock_report.mk
+include flow/views.mk
 
 # One timing session a corner and mode, one after another.
 clock-check: | $(STAMP_DIR)/finish.$(FINISH_KEY)
@@ -248,7 +249,7 @@ early-check: | $(STAMP_DIR)/place.$(PLACE_KEY)
 
 # Everything from the sources to GDS, the own checks, then the whole sign-off.
 signoff: all
-	@status=0; for target in clock-check xcheck scan-check equiv model; do \
+	@status=0; for target in clock-check xcheck scan-check equiv model views; do \
 	    $(MAKE) --no-print-directory $$target || status=1; done; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; exit $$status
 
