@@ -18,5 +18,9 @@ export XCHECK_SEEDS      := 1 2 3
 # off, from X.
 export SCAN_RUN := $(POPPY) sim -nospecify --top scan_tb --seed 1 -f
 
+# ------------------------------------------------------------ meeting check
+# The file list follows the command, then the plusargs of one bench run.
+export MEETING_RUN := $(POPPY) sim --threads 1 --build-threads 2 --top tb_guadiana_esu --seed 1 -f
+
 # ------------------------------------------------------------ clock check
 export CLOCK_CHECK_TIMER := $(CHECK_TIMER) -exit -no_init -no_splash -threads 4
