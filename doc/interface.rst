@@ -529,10 +529,12 @@ first such edge.
        0, and ``gpu_bvalid``, ``gpu_rvalid``, ``wait_rsp_valid``,
        ``stash_valid``, ``mem_awvalid``, ``mem_wvalid`` and ``mem_arvalid``
        are 0. The partners hold their valids low while ``rst_n`` is low, as
-       AXI requires. The register port takes no transfer at any ``clk`` edge
-       from the third edge in reset to the first edge at which ``rst_n`` is
-       high, and a register response that was pending stays valid until it is
-       taken.
+       AXI requires. The register port sees the core reset only at
+       ``reg_clk`` edges, so it can still take one transfer at the first
+       ``reg_clk`` edge at or after the third edge in reset (the third or the
+       fourth edge). It takes no transfer from the fifth edge in reset to the
+       first edge at which ``rst_n`` is high, and a register response that
+       was pending stays valid until it is taken.
    * - after ``rst_n``
      - The memory port takes responses again within three cycles of the first
        edge at which ``rst_n`` is high. The GPU and wait ports stay not ready
@@ -559,84 +561,205 @@ Meeting cases
 =============
 
 The table below gives the outcome wherever requests can meet on one address or
-resource, or states that their order is free.
+resource, or states that their order is free and what holds in either order.
+Each rule is checked by the named assertions of the meeting checker, which is
+compiled with the testbench and bound into the block, its banks and its
+coalescer, and the bench runs named with them drive the case. The assertions
+are run over all twelve bench runs by ``make meeting-check``, which also fails
+when a case is met in no run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 24 50 26
 
    * - Case
      - Outcome
-   * - An atomic and a registration on one line
+     - Checked by
+   * - An atomic or plain write and a registration on one line
      - They execute in the order in which they pass the bank arbiter. A
-       registration after the atomic is answered with its result. A
-       registration before it is stored, and the atomic's write fires the
-       entry when the condition holds. No wake is lost.
-   * - An atomic and a registration on one line, accepted in the same cycle on
-       an otherwise idle bank
-     - The GPU request goes first, and the answer carries its result. Under
-       other traffic the order is free, but the answer and the wake always
-       agree with one order.
+       registration after the write is answered with its result. A
+       registration before it is answered with the value before the write,
+       is stored when its condition fails, and the write fires the entry
+       when the condition holds on the new value. No wake is lost.
+     - ``registration_in_line_order``, ``wake_on_met_write``;
+       ``test=race``, ``test=forward``, ``test=random``
+   * - An atomic and a registration on one signal, accepted in the same
+       cycle
+     - The registration reaches its bank one cycle before the atomic,
+       because the wait port dispatches from its ingress register and the
+       GPU port from a second register. On a bank with no other work it
+       passes the arbiter first, so its answer carries the value before the
+       atomic, and a registration whose condition fails on that value is
+       stored and woken by the atomic's write. Under other traffic the order
+       is free, and the answer and the wake agree with one order as in the
+       row above.
+     - ``same_cycle_registration_first``; ``test=race``, ``test=forward``
+   * - A registration whose condition becomes true through a decrement (or
+       any atomic) on its signal in flight at the same time
+     - Exactly one of two outcomes holds. Either the registration is
+       answered as met with the new value and nothing is stored, or it is
+       answered as unmet with the old value, stored, and woken by the
+       decrement's write.
+     - ``race_wake_kept``, ``registration_in_line_order``; ``test=race``
+   * - Two registrations on one line
+     - The second merges into the entry as given in section 3.3. Its core is
+       ORed into the mask, and the any flag is set when word, condition or
+       threshold differ.
+     - ``registration_merge``; ``test=forward``, ``test=reset_csr``,
+       ``test=random``
+   * - Two GPU requests to one line, two writes to one line among them
+     - They execute and are answered in acceptance order, atomics to one
+       signal at one a cycle. Each sees the result of the one before through
+       forwarding, the write buffer or the macro, and the bytes of the later
+       write win.
+     - ``gpu_line_order``, ``update_in_line_order``; ``test=forward``,
+       ``test=evict``, ``test=random``
+   * - Writes to different lines of one data half, or stored registrations on
+       different lines of one bank, in consecutive arbiter slots
+     - The slot after the second write leaves that macro idle, so the older
+       write drains before the write buffer is loaded again. No update is
+       lost, and such atomics run at most one every two cycles.
+     - ``drain_slot_keeps_buffer``; ``test=forward``, ``test=evict``,
+       ``test=random``
+   * - GPU requests to different lines or banks
+     - They may execute in any order, and their responses still leave in
+       acceptance order.
+     - ``gpu_responses_in_acceptance_order``; ``test=forward``,
+       ``test=evict``, ``test=random``
+   * - A GPU read and write valid in one cycle
+     - One request is accepted per cycle. A cycle in which both wait takes
+       the kind other than the request accepted last, so the two alternate.
+       Which goes first after reset is free.
+     - ``gpu_one_request_per_cycle``, ``gpu_read_write_alternate``;
+       ``test=forward``, ``test=evict``, ``test=random``
+   * - A request offered during the W beats of an erroneous burst
+     - No other write is accepted until the last beat is taken. Whether a
+       read is accepted meanwhile is free, and the block accepts none.
+     - ``nothing_accepted_during_burst_drain``; ``test=reset_both``,
+       ``test=random``
    * - Two wakes on one line before the first one's stash has sent its line
        read
-     - They merge into one stash with the OR of their masks.
+     - They merge into one stash with the OR of their masks. A wake taken by
+       the coalescer three or more cycles before the entry issues is merged
+       into it.
+     - ``wake_merge_before_line_read``; ``test=backpressure``
    * - Two wakes on one line after the first one's stash has sent its line
-       read
+       read, or in the cycle in which it issues
      - The second starts a new stash. Each stash carries the line as read at
        its own line read.
+     - ``wake_merge_before_line_read``, ``line_read_in_line_order``;
+       ``test=race``
    * - A stash line read and an atomic on one line at the bank arbiter in the
        same cycle
      - The line read goes first. The stash carries the value before the
        atomic, and the atomic's write can fire a new wake.
+     - ``line_read_first``, ``line_read_in_line_order``; ``test=race``,
+       ``test=random``
    * - A write to a line whose stash has not yet read the line
-     - The stash carries the newer value.
-   * - A hit on a victim line that is being evicted
-     - The request waits behind the miss. It is then replayed, misses itself
-       and refills the line from memory after the writeback. Younger
-       responses wait behind it.
+     - The stash carries the newer value, with every write admitted before
+       its line read included.
+     - ``line_read_in_line_order``, ``stash_carries_its_line_read``;
+       ``test=reset_core``, ``test=reset_csr``, ``test=random``
+   * - Stashes of one line, and of different lines
+     - Stashes leave in the order of the lines on the line bus, so stashes of
+       one line leave in the order of their line reads. The order of stashes
+       of different lines is free.
+     - ``stash_carries_its_line_read``; ``test=backpressure``,
+       ``test=random``
+   * - A GPU request or registration that hits a victim being chosen,
+       evicted or refilled
+     - It fails at tag compare and waits in the retry register until the
+       miss register is free. It is then replayed, misses itself and
+       refills the line from memory after the writeback. Younger responses
+       wait behind it.
+     - ``victim_hit_waits``, ``fill_data_is_newest``; ``test=evict``,
+       ``test=forward``, ``test=random``
+   * - A stash of a line that is being evicted
+     - The line read fails at tag compare and waits in the retry register of
+       the line reads. Issued again after the miss, it misses, takes the
+       miss register without allocating, and sends the line read from memory
+       after the writeback's B, so the stash carries the newest value.
+     - ``victim_hit_waits``, ``stash_miss_allocates_nothing``,
+       ``evicted_and_forwarded_lines_newest``; ``test=evict``,
+       ``test=random``
    * - A stash whose line has been evicted
      - The line is read from memory, after the writeback's B when that is
        still in flight, and sent without being allocated. No victim is
        chosen.
+     - ``stash_miss_allocates_nothing``,
+       ``evicted_and_forwarded_lines_newest``,
+       ``no_fill_of_line_in_writeback``; ``test=evict``
    * - A request or registration to a line with a miss outstanding
-     - It waits behind the miss and sees the filled line.
+     - It waits behind the miss, the replay executes first, and the request
+       sees the filled line.
+     - ``miss_line_waits``, ``update_in_line_order``; ``test=evict``,
+       ``test=random``
+   * - A miss into a set whose every way has a waiter entry
+     - The way at the pointer is the victim. Its entry is sent as a spurious
+       wake and cleared, so no registration is lost.
+     - ``victim_entry_woken``; ``test=evict``
    * - Fills and evictions of one bank
-     - One miss at a time. The writeback and the fill of a miss may overlap.
-       The next miss of the bank waits for the writeback's B.
+     - One miss at a time, with at most one fill and one writeback
+       outstanding. The writeback and the fill of a miss may overlap. The
+       next miss of the bank waits for the writeback's B, so no fill reads a
+       line whose writeback is unanswered.
+     - ``one_fill_one_writeback_per_bank``, ``writeback_before_next_fill``,
+       ``no_fill_of_line_in_writeback``; ``test=evict``, ``test=random``
    * - Fills and writebacks of different banks
-     - The order is free, and their R beats may interleave.
-   * - Two GPU requests to one address
-     - They execute and are answered in acceptance order.
-   * - GPU requests to different banks
-     - They may execute in any order, and their responses still leave in
-       acceptance order.
-   * - A GPU read and write valid in one cycle
-     - One request is accepted per cycle, and the two alternate. Which goes
-       first is free.
-   * - Two registrations on one line
-     - The second merges into the entry as given in section 3.3.
-   * - Wait answers
-     - They leave in registration order over all banks.
-   * - The answer to a registration and a stash that it causes
-     - Either may reach the core first. The core must accept the stash while
-       its answer is outstanding.
+     - The order is free, and their R beats may interleave. Every R and B
+       beat is taken in the cycle it is offered, and each fill collects the
+       beats of its own ID.
+     - ``memory_responses_taken``, ``fill_data_is_newest``; ``test=random``;
+       interleaved R beats in ``test=race``
    * - Back-pressure on stashes (``stash_ready`` low)
      - The egress buffer fills, then the 16 pending stashes, then the bank
        wake queues. A bank with no wake place takes no atomic or plain
-       write, so the GPU port stops being ready once its queue for that
-       bank is full. Registrations, fills, writebacks and line reads go on,
-       and nothing is lost.
+       write, so the GPU port stops being ready once its credits for that
+       bank are spent. Registrations, fills, writebacks and line reads go
+       on, and nothing is lost.
+     - ``no_update_without_wake_place``,
+       ``registration_passes_full_wake_queue``, ``wake_queue_never_overflows``;
+       ``test=backpressure``, ``test=reset_csr``, ``test=random``; a full
+       wake queue in ``test=race``
    * - Back-pressure on answers (``wait_rsp_ready`` low)
-     - Answers wait in order, and ``wait_ready`` falls with 16
-       outstanding. GPU traffic and stashes go on.
+     - Answers wait in registration order over all banks, and ``wait_ready``
+       falls with 16 outstanding. GPU traffic and stashes go on.
+     - ``answers_in_registration_order``, ``at_most_sixteen_registrations``;
+       ``test=backpressure``, ``test=random``
+   * - The answer to a registration and a stash that it causes
+     - Either may reach the core first. The core must accept the stash while
+       its answer is outstanding, and that answer then has ``wait_rsp_met``
+       0.
+     - ``stash_before_answer_means_unmet``; ``test=reset_csr``,
+       ``test=random``
    * - Register accesses during traffic
-     - Counter and STATUS values are read within two cycles as given in
-       section 6.3. Traffic is not affected.
+     - A counter or STATUS read returns the value held after one of the two
+       ``clk`` edges before the edge that raises ``csr_rvalid``, as given in
+       section 6.3. Traffic is not affected, because the register block
+       drives no signal into the core.
+     - ``register_read_in_window``; ``test=reset_csr``
    * - Register read and write offered together
-     - One is served and then the other. Which goes first is free.
+     - One access is served at a time. An edge at which both wait takes the
+       kind other than the access accepted last. Which goes first after
+       reset is free.
+     - ``register_one_access_at_a_time``, ``register_read_write_alternate``;
+       ``test=race``
    * - Register access during a core reset
-     - The port accepts nothing, as given in section 7, and a pending
-       response stays valid. The counters keep their values.
+     - The port takes no transfer from the fifth ``clk`` edge in reset until
+       ``rst_n`` is sampled high. An access offered earlier can still be
+       taken, because the reset reaches the port through its two-flop
+       pipeline and one ``reg_clk`` edge. A pending response stays valid,
+       and the counters keep their values. A counter clear written to CTRL
+       and taken by the port still acts, and the counters are cleared at the
+       fourth ``clk`` edge after the edge that takes the write.
+     - ``register_quiet_in_core_reset``,
+       ``register_response_kept_in_core_reset``,
+       ``counters_kept_in_core_reset``; ``test=reset_core``,
+       ``test=reset_both``, ``test=race``
    * - Register access during a register reset
-     - The port accepts nothing, and a pending response is dropped. Traffic
-       goes on, and events in the reset are not counted.
+     - The port takes no transfer from the third ``reg_clk`` edge in reset
+       until ``csr_rst_n`` is high, and a pending response is dropped after
+       that edge. Traffic goes on, and events in the reset are not counted.
+     - ``register_quiet_in_register_reset``, ``register_response_dropped``,
+       ``counters_clear_in_register_reset``; ``test=reset_csr``,
+       ``test=reset_both``, ``test=race``

@@ -47,6 +47,7 @@ module esu_tb_memory
   int           write_latency  = 3;
   int           latency_spread = 0;
   bit           ready_random   = 0;
+  bit           interleave     = 0;
   bit           judging        = 0;
 
   bit           read_error_armed  = 0;
@@ -65,6 +66,9 @@ module esu_tb_memory
     line_addr_t line;
     int         due;
     bit         error;
+    int         beat;
+    bit         loaded;
+    line_data_t data;
   } read_entry_t;
 
   typedef struct {
@@ -86,9 +90,7 @@ module esu_tb_memory
   write_entry_t   response_queue[$];
   line_data_t     write_assembly = '0;
   int             write_beat     = 0;
-  int             read_beat      = 0;
-  line_data_t     read_line      = '0;
-  bit             read_loaded    = 0;
+  int             read_index     = -1;
 
   // ------------------------------------------------------------ sampled handshakes
   bit           seen_ar;
@@ -195,8 +197,7 @@ module esu_tb_memory
     data_queue.delete();
     response_queue.delete();
     write_beat   = 0;
-    read_beat    = 0;
-    read_loaded  = 0;
+    read_index   = -1;
     mem_awready  = 0;
     mem_wready   = 0;
     mem_arready  = 0;
@@ -215,6 +216,21 @@ module esu_tb_memory
   endfunction
 
   // ------------------------------------------------------------ transfers
+  // Reads are answered in order, and a beat on R is held until it is taken.
+  // With interleave set, a due read of another ID is answered between the
+  // two beats of a line, as AXI allows.
+  function int next_read();
+    if (read_index >= 0 && !seen_r)
+      return read_index;
+    if (read_queue.size() == 0 || read_queue[0].due > cycle)
+      return -1;
+    if (interleave && seen_r)
+      foreach (read_queue[i])
+        if (read_queue[i].due <= cycle && read_queue[i].id != mem_rid)
+          return i;
+    return 0;
+  endfunction
+
   function void serve();
     ready_cycles++;
 
@@ -226,6 +242,9 @@ module esu_tb_memory
       entry.line = mem_araddr[47:6];
       entry.due = cycle + latency(read_latency);
       entry.error = read_error_armed && read_error_line == entry.line;
+      entry.beat = 0;
+      entry.loaded = 0;
+      entry.data = '0;
       if (entry.error)
         read_error_armed = 0;
       read_queue.push_back(entry);
@@ -270,24 +289,22 @@ module esu_tb_memory
     end
 
     // read data, two beats per line; the line is read as its first beat goes out
-    if (seen_r) begin
-      read_beat++;
-      if (read_beat == 2) begin
-        void'(read_queue.pop_front());
-        read_beat = 0;
-        read_loaded = 0;
-      end
+    if (seen_r && read_index >= 0) begin
+      read_queue[read_index].beat++;
+      if (read_queue[read_index].beat == 2)
+        read_queue.delete(read_index);
     end
     mem_rvalid = 0;
-    if (read_queue.size() > 0 && read_queue[0].due <= cycle) begin
-      if (!read_loaded)
-        read_line = model.memory_read(read_queue[0].line);
-      read_loaded = 1;
+    read_index = next_read();
+    if (read_index >= 0) begin
+      if (!read_queue[read_index].loaded)
+        read_queue[read_index].data = model.memory_read(read_queue[read_index].line);
+      read_queue[read_index].loaded = 1;
       mem_rvalid = 1;
-      mem_rid    = read_queue[0].id;
-      mem_rdata  = read_line[read_beat*256 +: 256];
-      mem_rresp  = (read_queue[0].error && read_beat == 0) ? RESP_SLVERR : RESP_OKAY;
-      mem_rlast  = read_beat == 1;
+      mem_rid    = read_queue[read_index].id;
+      mem_rdata  = read_queue[read_index].data[read_queue[read_index].beat*256 +: 256];
+      mem_rresp  = (read_queue[read_index].error && read_queue[read_index].beat == 0) ? RESP_SLVERR : RESP_OKAY;
+      mem_rlast  = read_queue[read_index].beat == 1;
     end
 
     // write response; memory is updated when B is taken, so a read that

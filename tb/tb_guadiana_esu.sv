@@ -1235,6 +1235,213 @@ module tb_guadiana_esu;
       fail($sformatf("stash latency %0d cycles, bound 14", stash_worst));
   endtask
 
+  // ------------------------------------------------------------ race helpers
+  // Two writes and a read are offered at one reg_clk edge, and the responses
+  // are taken late at random, so both kinds wait together more than once.
+  task automatic register_pair_offered(bit [11:0] write_addr, bit [11:0] read_addr);
+    int writes_left;
+    int responses;
+
+    while (csr_busy)
+      @(reg_tick);
+    csr_busy = 1;
+    @(reg_tick);
+    csr_got_aw = 0;
+    csr_got_ar = 0;
+    csr_got_b = 0;
+    csr_got_r = 0;
+    csr_awvalid = 1;
+    csr_awaddr = write_addr;
+    csr_wvalid = 1;
+    csr_wdata = 32'h5A5A_0001;
+    csr_wstrb = 4'hF;
+    csr_arvalid = 1;
+    csr_araddr = read_addr;
+    writes_left = 2;
+    responses = 0;
+
+    repeat (60) begin
+      @(reg_tick);
+      if (csr_got_aw) begin
+        csr_got_aw = 0;
+        writes_left--;
+        if (writes_left == 0) begin
+          csr_awvalid = 0;
+          csr_wvalid = 0;
+        end
+      end
+      if (csr_got_ar)
+        csr_arvalid = 0;
+      if (csr_got_b || csr_got_r) begin
+        responses++;
+        csr_got_b = 0;
+        csr_got_r = 0;
+      end
+      csr_bready = csr_bvalid && random.chance(40);
+      csr_rready = csr_rvalid && random.chance(40);
+      if (responses == 3)
+        break;
+    end
+
+    if (responses != 3)
+      fail($sformatf("race: two writes and a read offered together gave %0d responses", responses));
+    csr_awvalid = 0;
+    csr_wvalid = 0;
+    csr_arvalid = 0;
+    csr_bready = 0;
+    csr_rready = 0;
+    csr_busy = 0;
+  endtask
+
+  // An ID read is offered six cycles into a core or register reset of
+  // twelve cycles and must be answered after the release.
+  task automatic register_read_in_reset(bit core);
+    int waited;
+
+    while (csr_busy)
+      @(reg_tick);
+    if (core)
+      assert_core_reset();
+    else
+      csr_rst_n = 0;
+    wait_cycles(6);
+    csr_busy = 1;
+    @(reg_tick);
+    csr_got_ar = 0;
+    csr_got_r = 0;
+    csr_arvalid = 1;
+    csr_araddr = REG_ID;
+    csr_rready = 1;
+    wait_cycles(6);
+    if (core)
+      rst_n = 1;
+    else
+      csr_rst_n = 1;
+
+    waited = 0;
+    while (!csr_got_ar && waited < 100) begin
+      @(reg_tick);
+      waited++;
+    end
+    csr_arvalid = 0;
+    while (!csr_got_r && waited < 100) begin
+      @(reg_tick);
+      waited++;
+    end
+    if (!csr_got_r || csr_got_data !== ID_VALUE)
+      fail($sformatf("race: ID read offered in a %s reset: answered %0d, value %h",
+                     core ? "core" : "register", csr_got_r, csr_got_data));
+    csr_rready = 0;
+    csr_busy = 0;
+    if (core)
+      wait_ports_ready("race core reset");
+  endtask
+
+  // A wake's line read and an atomic on its line reach the bank arbiter in
+  // one slot, at one of the delays.
+  task automatic line_read_against_atomic();
+    bit [47:0] signal;
+
+    for (int delay = 3; delay <= 10; delay++) begin
+      signal = line_address(0, 5, 'h0700 + delay) | 48'd8;
+      push_beat_read(signal);
+      drain("race slot warm-up");
+      push_registration(delay, signal, COND_NE, model.word_value(signal));
+      wait_gpu_idle();
+      push_atomic(OP_ADD, signal, 64'd1);
+      wait_cycles(delay);
+      push_atomic(OP_ADD, signal, 64'd2);
+      drain("race slot");
+    end
+  endtask
+
+  // A second registration is woken on a line just after the first wake's
+  // line read, so it takes a stash of its own.
+  task automatic wake_after_line_read();
+    bit [47:0] signal;
+    int        stash_base;
+
+    for (int delay = 1; delay <= 8; delay++) begin
+      signal = line_address(1, 6, 'h0710 + delay) | 48'd16;
+      push_beat_read(signal);
+      drain("race second wake warm-up");
+      push_registration(0, signal, COND_NE, model.word_value(signal));
+      wait_gpu_idle();
+      stash_base = stash_count;
+      push_atomic(OP_ADD, signal, 64'd1);
+      wait_cycles(delay);
+      push_registration(1, signal, COND_NE, model.word_value(signal));
+      push_atomic(OP_ADD, signal, 64'd1);
+      drain("race second wake");
+      if (stash_count - stash_base < 1 || stash_count - stash_base > 2)
+        fail($sformatf("race: two wakes around a line read gave %0d stashes", stash_count - stash_base));
+    end
+  endtask
+
+  // Forty wakes in bank 2 with stash_ready held low fill the egress, the
+  // pending stashes and the bank's wake queue. Registrations that are met
+  // at once are offered to the bank while its wake queue is full.
+  task automatic full_wake_queue();
+    bit [47:0] crowd[40];
+    bit [47:0] bystander[4];
+    int        stash_base;
+
+    foreach (crowd[i])
+      crowd[i] = line_address(2, 8 + i / 4, 'h0720 + i % 4) | 48'(i % 8 * 8);
+    foreach (bystander[i])
+      bystander[i] = line_address(2, 20 + i, 'h0728) | 48'(i * 8);
+    foreach (crowd[i])
+      push_beat_read(crowd[i]);
+    foreach (bystander[i])
+      push_beat_read(bystander[i]);
+    drain("race crowd warm-up", 8000);
+    foreach (crowd[i])
+      push_registration(i % 16, crowd[i], COND_NE, model.word_value(crowd[i]));
+    wait_gpu_idle(8000);
+
+    stash_base = stash_count;
+    stash_block = 1;
+    foreach (crowd[i])
+      push_atomic(OP_ADD, crowd[i], 64'd1);
+    wait_cycles(150);
+    foreach (bystander[i])
+      push_registration(i, bystander[i], COND_NE, model.word_value(bystander[i]) + 64'd1);
+    wait_cycles(150);
+    stash_block = 0;
+    drain("race crowd", 8000);
+    if (stash_count - stash_base != 40)
+      fail($sformatf("race: forty waits in one bank gave %0d stashes", stash_count - stash_base));
+  endtask
+
+  // Misses of all four banks are held at the memory and answered together,
+  // with a due fill of another bank answered between the two beats of a
+  // line. Held fills are needed because the banks' ARs leave two cycles
+  // apart, which is as long as one line takes on R.
+  task automatic interleaved_fills();
+    int waited;
+
+    memory.interleave = 1;
+    for (int round = 0; round < 3; round++) begin
+      memory.read_latency = 100000;
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        push_atomic(OP_ADD, line_address(bank, 30 + round, 'h0740 + bank) | 48'(bank * 8), 64'd1);
+        push_beat_read(line_address(bank, 40 + round, 'h0740 + bank));
+      end
+      waited = 0;
+      while (memory.read_queue.size() < NUM_BANKS && waited < 200) begin
+        @(tick);
+        waited++;
+      end
+      if (memory.read_queue.size() < NUM_BANKS)
+        fail($sformatf("race: %0d fills held at the memory, expected one of each bank", memory.read_queue.size()));
+      for (int i = 0; i < memory.read_queue.size(); i++)
+        memory.read_queue[i].due = memory.cycle;
+      memory.read_latency = 3;
+      drain("race interleaved fills");
+    end
+    memory.interleave = 0;
+  endtask
+
   // ------------------------------------------------------------ run: race
   task automatic test_race();
     bit [47:0]  signal;
@@ -1281,6 +1488,17 @@ module tb_guadiana_esu;
                          core, offset));
       end
     drain("race");
+
+    $display("CHECK  race: line read against an atomic, wakes after a line read, full wake queue, interleaved fills, register pairs and resets");
+    line_read_against_atomic();
+    wake_after_line_read();
+    full_wake_queue();
+    interleaved_fills();
+    for (int i = 0; i < 3; i++)
+      register_pair_offered(REG_SCRATCH, REG_ID);
+    register_read_in_reset(1);
+    register_read_in_reset(0);
+    drain("race registers");
   endtask
 
   // ------------------------------------------------------------ forward helpers
@@ -2811,6 +3029,208 @@ module tb_guadiana_esu;
     end
   endtask
 
+  // ------------------------------------------------------------ wake place helpers
+  // Lines of one attempt. Bank 0 set 10 is the crowded set, and the lines of
+  // banks 1 to 3 lie in sets of their own, so no miss evicts another line.
+  localparam int CROWDED_SET = 10;
+  localparam int STOP_CYCLES = 600;
+
+  function automatic bit [47:0] other_bank_line(int index, int first_set, int tag);
+    return line_address(1 + index % 3, first_set + index / 3, tag) | 48'(index % 8 * 8);
+  endfunction
+
+  // Registers at the ports of a stopped attempt, with the GPU request that
+  // waits longest, which is the miss of the stuck bank.
+  task automatic report_wake_stop(int last_bank, int offset, int owed, int silent, int stash_base_count,
+                                  bit [31:0] wakes_before, bit [31:0] stashes_before);
+    bit [31:0] status;
+    bit [31:0] wakes;
+    bit [31:0] stashes;
+    gpu_expect oldest;
+
+    csr_read(REG_STATUS, status);
+    csr_read(REG_WAKE_COUNT, wakes);
+    csr_read(REG_STASH_COUNT, stashes);
+    if (model.gpu_queue.size() == 0) begin
+      fail($sformatf("wake place attempt, last wake from bank %0d, offset %0d: no stash for %0d cycles with %0d owed, no GPU request outstanding, STATUS %h",
+                     last_bank, offset, silent, owed, status));
+      return;
+    end
+    oldest = model.gpu_queue[0];
+    fail($sformatf("wake place deadlock, last wake from bank %0d, offset %0d: bank %0d stuck on its miss of line %h (set %0d, atomic accepted at cycle %0d, no response for %0d cycles); no stash for %0d cycles with %0d of %0d stashes owed; coalescer entries %0d of 16, egress slots in use %0d of 7; WAKE_COUNT +%0d, STASH_COUNT +%0d",
+                   last_bank, offset, bank_of(oldest.addr), oldest.addr[47:6],
+                   int'(oldest.addr[6 + BANK_BITS +: SET_BITS]), oldest.accept_cycle, cycle - oldest.accept_cycle,
+                   silent, owed, stash_count - stash_base_count + owed, status[12:8], status[19:16],
+                   wakes - wakes_before, stashes - stashes_before));
+  endtask
+
+  // One attempt at the cycle. last_bank gives the last wake taken before the
+  // coalescer fills, which leaves the wake arbiter's priority just above that
+  // bank. offset is the cycle at which stash_ready rises, counted from the
+  // acceptance of the atomic that misses into the crowded set, and a negative
+  // offset raises it that many cycles before the atomic is sent.
+  task automatic wake_place_attempt(int last_bank, int offset, int round, output bit stuck);
+    bit [47:0] crowded[5];
+    bit [47:0] egress[7];
+    bit [47:0] blocked;
+    bit [47:0] table_lines[11];
+    bit [47:0] last_line;
+    bit [47:0] queued[4];
+    bit [47:0] backlog[6];
+    bit [47:0] all_lines[$];
+    bit [31:0] status;
+    bit [31:0] wakes_before;
+    bit [31:0] stashes_before;
+    int        tag;
+    int        expected;
+    int        stash_base;
+    int        accepted;
+    int        silent;
+    int        seen;
+
+    // lines
+    tag = 'h0C00 + round;
+    foreach (crowded[i])
+      crowded[i] = line_address(0, CROWDED_SET, tag + i * 'h40) | 48'(i * 8);
+    blocked = line_address(0, 11, tag) | 48'd8;
+    last_line = line_address(last_bank, 12, tag) | 48'd16;
+    foreach (queued[i])
+      queued[i] = line_address(0, 13 + i, tag) | 48'(i * 8);
+    foreach (egress[i])
+      egress[i] = other_bank_line(i, 20, tag);
+    foreach (table_lines[i])
+      table_lines[i] = other_bank_line(i, 24, tag);
+    foreach (backlog[i])
+      backlog[i] = other_bank_line(i, 30, tag);
+    for (int i = 0; i < 4; i++)
+      all_lines.push_back(crowded[i]);
+    all_lines.push_back(blocked);
+    all_lines.push_back(last_line);
+    foreach (queued[i])
+      all_lines.push_back(queued[i]);
+    foreach (egress[i])
+      all_lines.push_back(egress[i]);
+    foreach (table_lines[i])
+      all_lines.push_back(table_lines[i]);
+    foreach (backlog[i])
+      all_lines.push_back(backlog[i]);
+
+    // every line cached and waited on
+    foreach (all_lines[i])
+      push_beat_read(all_lines[i]);
+    drain("wake place warm-up");
+    foreach (all_lines[i])
+      push_registration(i % 16, all_lines[i], COND_NE, model.word_value(all_lines[i]));
+    wait_gpu_idle();
+    csr_read(REG_WAKE_COUNT, wakes_before);
+    csr_read(REG_STASH_COUNT, stashes_before);
+    stash_base = stash_count;
+
+    // egress full
+    stash_block = 1;
+    foreach (egress[i])
+      push_atomic(OP_ADD, egress[i], 64'd1);
+    wait_gpu_idle();
+    wait_cycles(30);
+
+    // oldest entries read the crowded set, then its ways are waited on again
+    for (int i = 0; i < 3; i++)
+      push_atomic(OP_ADD, crowded[i], 64'd1);
+    push_atomic(OP_ADD, blocked, 64'd1);
+    wait_gpu_idle();
+    wait_cycles(20);
+    for (int i = 0; i < 4; i++)
+      push_registration(4 + i, crowded[i], COND_NE, model.word_value(crowded[i]));
+    wait_gpu_idle();
+
+    // coalescer full, the last wake from last_bank
+    foreach (table_lines[i])
+      push_atomic(OP_ADD, table_lines[i], 64'd1);
+    wait_gpu_idle();
+    wait_cycles(30);
+    push_atomic(OP_ADD, last_line, 64'd1);
+    wait_gpu_idle();
+    wait_cycles(20);
+
+    // wakes held in front of the full coalescer
+    foreach (queued[i])
+      push_atomic(OP_ADD, queued[i], 64'd1);
+    wait_gpu_idle();
+    foreach (backlog[i])
+      push_atomic(OP_ADD, backlog[i], 64'd1);
+    wait_gpu_idle();
+    wait_cycles(20);
+    csr_read(REG_STATUS, status);
+    if (status[12:8] != 5'd16 || status[19:16] != 4'd7)
+      fail($sformatf("wake place attempt, last wake from bank %0d, offset %0d: STATUS %h before the miss, expected 16 coalescer entries and 7 egress slots in use",
+                     last_bank, offset, status));
+
+    // the miss into the crowded set and the release of stash_ready
+    expected = 7 + 4 + 11 + 1 + 4 + 6 + 1;
+    if (offset < 0) begin
+      stash_block = 0;
+      wait_cycles(-offset);
+      push_atomic(OP_ADD, crowded[4], 64'd1, 1);
+    end else begin
+      accepted = atomic_accepts;
+      push_atomic(OP_ADD, crowded[4], 64'd1, 1);
+      while (atomic_accepts == accepted)
+        @(tick);
+      wait_cycles(offset);
+      stash_block = 0;
+    end
+
+    // every stash, or a silence that marks the stop
+    silent = 0;
+    seen = stash_count;
+    while (stash_count - stash_base < expected && silent < STOP_CYCLES) begin
+      @(tick);
+      if (stash_count != seen) begin
+        seen = stash_count;
+        silent = 0;
+      end else begin
+        silent++;
+      end
+    end
+    stuck = stash_count - stash_base < expected;
+    if (stuck) begin
+      report_wake_stop(last_bank, offset, expected - (stash_count - stash_base), silent, stash_base,
+                       wakes_before, stashes_before);
+    end else begin
+      drain($sformatf("wake place attempt, last wake from bank %0d, offset %0d", last_bank, offset));
+      if (stash_count - stash_base != expected)
+        fail($sformatf("wake place attempt, last wake from bank %0d, offset %0d: %0d stashes, expected %0d",
+                       last_bank, offset, stash_count - stash_base, expected));
+    end
+    $display("INFO   wake place attempt, last wake from bank %0d, offset %3d: %0d of %0d stashes, %s",
+             last_bank, offset, stash_count - stash_base, expected, stuck ? "stopped" : "drained");
+
+    // a fresh start for the next attempt
+    core_reset(8);
+    wait_ports_ready("wake place attempt");
+    wait_cycles(4);
+  endtask
+
+  // ------------------------------------------------------------ run: wake_place_deadlock
+  task automatic test_wake_place_deadlock();
+    int offsets[8] = '{-6, -2, 0, 2, 4, 8, 16, 48};
+    int round;
+    int stops;
+    bit stuck;
+
+    $display("CHECK  wake_place_deadlock: crowded-set miss waiting for a wake place behind a full coalescer, every last bank and release offset");
+    round = 0;
+    stops = 0;
+    for (int last_bank = 0; last_bank < NUM_BANKS; last_bank++)
+      foreach (offsets[i]) begin
+        wake_place_attempt(last_bank, offsets[i], round, stuck);
+        round++;
+        if (stuck)
+          stops++;
+      end
+    $display("INFO   wake_place_deadlock: %0d of %0d attempts stopped", stops, round);
+  endtask
+
   // ------------------------------------------------------------ main
   initial begin
     model = new;
@@ -2834,6 +3254,7 @@ module tb_guadiana_esu;
       "errors":       test_errors();
       "random":       test_random();
       "registers":    test_registers();
+      "wake_place_deadlock": test_wake_place_deadlock();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     model.check_lost_wakes();
