@@ -202,6 +202,8 @@ include tools/checks.mk
 include tools/equiv.mk
 include scripts/clock_report.mk
 include flow/views.mk
+include scripts/meeting_check.mk
+include scripts/open_case.mk
 
 # One timing session a corner and mode, one after another.
 clock-check: | $(STAMP_DIR)/finish.$(FINISH_KEY)

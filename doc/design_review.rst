@@ -281,10 +281,14 @@ open.
      - serious
      - Open. Both models follow the bank's reservations and pass, but
        neither can fill the coalescer, so the cycle lies outside them
-       (section 12.3).
+       (section 12.3). The bench case reproduces it, so the RTL needs a fix
+       at the cause, with that case as the reason for the change after
+       freeze.
      - ``make -C model THREADS=3``, messages.m with two wake places,
-       5,745,264 states, 59 s, pipeline.m 3,508,946 states, 202 s. Bench
-       case not yet written.
+       5,745,264 states, 59 s, pipeline.m 3,508,946 states, 202 s.
+       ``make open-cases`` (``test=wake_place_deadlock``) fails: 6 of 32
+       attempts stop for good, all with the last wake before the coalescer
+       fills from bank 0.
    * - P5
      - Failed operations. The models kept an operation cancelled at tag
        compare at the head of its input queue, while the bank moves it to a

@@ -747,17 +747,17 @@ Pins
 ----
 
 The 2,059 signal pins are placed as listed below. Pins on the west and east
-edges use M4 and M6, and
-pins on the north and south edges use M5 and M7 and cross the macro rows.
+edges may use M4 and M6, and the pin placer put all of them on M4 (run r06).
+Pins on the north and south edges use M5 and M7 and cross the macro rows.
 
 =========  ====================================================  =====
 Edge       Ports                                                 Pins
 =========  ====================================================  =====
-west       ``gpu_*``, ``test_mode``, ``scan_en``, ``scan_in``,   485
-           ``scan_out``, and ``clk``, ``rst_n``,
-           ``reg_clk_phase`` at its south end
+west       ``gpu_*``, ``test_mode``, ``scan_en``, ``scan_in``,   482
+           ``scan_out``
 east       ``stash_*``, ``wait_*``                               773
-south      ``mem_*``, east of the middle                         694
+south      ``mem_*``, east of the middle, and ``clk``,           697
+           ``rst_n``, ``reg_clk_phase`` at its west end
 north      ``csr_*``, ``csr_rst_n``, at the middle               107
 =========  ====================================================  =====
 
@@ -767,11 +767,14 @@ Power grid
 The block's grid uses M1 and M2 rails along the rows, vertical straps on M5
 over rows and macros, horizontal straps on M6, and straps on M8 and M9 at the
 pitch of the SoC grid, which connects on M9. The M5 straps reach the macro
-supply pins on M4. Signals route on M1 to M7, and M7 carries no straps, so that
-it stays free for the clock trunk and the north and south pins.
+supply pins on M4. Signals route on M1 to M7. M7 carries a mesh of straps
+0.544 um wide at a pitch of 10.8 um, which leaves most of its tracks to the
+clock trunk and the north and south pins.
 
 The static drop is held to 3 % per rail, 18.9 mV of 0.63 V, from the M9
-connection to every cell and macro pin. The block is one level, so the whole
+connection to every cell and macro pin. The sign-off command states the drop
+as a share of the nominal 0.70 V, so its 3 % is 21 mV and its figures must be
+read against 18.9 mV. The block is one level, so the whole
 limit is its own. At full activity the macros draw 36 mW (8 x 3 mW and
 8 x 1.5 mW), 57 mA per rail. Cell power is taken from the activity of the
 bench run ``test=workload`` (section 12.1).
@@ -785,8 +788,9 @@ Clock tree
 The core clock enters at the south-west corner, and the farthest sinks are
 about 600 um of wire away at the north-east. The tree is built of SLVT
 buffers from a BUFx24 root, with its upper levels routed on M6 and M7, and
-each SRAM clock pin gets a BUFx24 of its own fed from the net ahead of the
-nearest leaf buffer (run r04). The budgets are 380 ps of insertion from the port to
+each SRAM clock pin gets a buffer of its own, fed from the tree pin within
+80 um that gives it about 10 ps of lead over its bank's median register
+(run r06). The budgets are 380 ps of insertion from the port to
 every flop and SRAM clock pin, 450 ps through the divider, and 60 ps of skew
 over the flops and SRAM clock pins of both clocks. The macros hang on the
 register tree, not on a tree of their own. Their views give no internal clock
@@ -839,9 +843,13 @@ Ports
 -----
 
 Port delays count from the mean clock arrival at the registers. Every port is
-registered with no logic between the register and the pin, so the internal
-share covers the register's clock-to-output or setup, the wire to the pin, the
-register's offset from the mean arrival and the 5 % derate. The shares are
+registered with no logic between the register and the pin, except the AXI
+ready outputs, which follow their valid inputs through one complex gate,
+because a write is accepted only when its AW and W valids are both high
+(Guadiana-ESU Interface, GPU port and register port), so that those paths run from input to output in
+one cycle with 900 - 2 x 360 = 180 ps at the GPU port. For every other port the
+internal share covers the register's clock-to-output or setup, the wire to the
+pin, the register's offset from the mean arrival and the 5 % derate. The shares are
 given below, in ps, as period less external delay less 25 ps of setup
 uncertainty. The external delay in mode ``shift`` is 40 % of the period.
 
@@ -988,9 +996,14 @@ Results, and the runs that made them, are recorded in runs/.
 Open points
 -----------
 
-One rule of section 6.4 is not yet settled. Both protocol models follow it
-and pass (section 7.3), but the cycle below lies outside their bounds, and it
-must be tested by a bench case before the rule is taken as settled.
+One rule of section 6.4 is not settled. Both protocol models follow it and
+pass (section 7.3), but the cycle below lies outside their bounds, and the
+directed bench case ``test=wake_place_deadlock`` (``make open-cases``, outside
+the twelve runs of section 12.1) reproduces it: of 32 attempts, the 6 in which
+the last wake before the coalescer fills comes from bank 0 and the stash
+back-pressure ends after the missing atomic stop for good, with 16 coalescer
+entries, an empty egress and no response to the atomic. The rule must be
+changed in the RTL.
 
 - Wake places. The victim choice for a set whose four ways all have waiters
   waits for a free wake place. While it waits, every line read that meets
