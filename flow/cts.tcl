@@ -44,10 +44,13 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------ tree
 # SLVT buffers: the corner port is about 600 um from the farthest banks, and
 # an LVT tree there took 450 ps of the 380 ps allowed. Its trunk nets go on
-# M6 and M7 (clock_layers).
+# M6 and M7 (clock_layers). Sink clusters of at most 25 um keep the routed
+# leaf nets short: with the builder's own clusters the routed skew was 65 ps
+# against 60 ps, with these 44 ps (run r08).
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
                   BUFx24_ASAP7_75t_SL}
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL \
+    -sink_clustering_max_diameter 25
 
 set ::clock_tree_built 1
 read_constraints
@@ -57,15 +60,17 @@ estimate_parasitics -placement
 # ------------------------------------------------------------ SRAM lead
 # Each SRAM clock pin gets a BUFx24 of its own (the pin is 25 fF, as much as
 # 40 flops) in the channel in front of it. The buffer is fed from the tree
-# net, at a pin within 80 um of the SRAM's and ahead of any clock gate, that lets the
-# SRAM's clock arrive about 10 ps before the median arrival at the register
-# clock pins of its bank: the read paths out of the macros are the longest
-# of the design, and the specification lets the macros run up to 20 ps
-# early. The choice is made on the placement estimate and made again twice
+# net, at a pin within 80 um of the SRAM's and ahead of any clock gate, that
+# lets the SRAM's clock arrive about 8 ps before the median arrival at the
+# register clock pins of its bank: the read paths out of the macros are the
+# longest of the design, and the specification lets the macros run up to
+# 20 ps early. The estimate may lead by 15 ps at most, since routing moved
+# leads by up to 5 ps (run r08). The choice is made on the placement estimate and made again twice
 # for the SRAMs whose lead is then more than 3 ps off, with the delay from
 # the feed that each of them got; each keeps its best round's feed.
-set sram_lead_target 10.0
+set sram_lead_target 8.0
 set sram_feed_reach 80.0
+set sram_lead_ceiling 15.0
 set sram_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 
 # The database escapes the brackets in instance names; the timer does not.
@@ -213,7 +218,7 @@ for {set round 0} {$round < 3} {incr round} {
         dict set sram_offset $name [expr {$arrival - $feed_arrival - 0.1 * $distance}]
         set lead [expr {[dict get $bank_medians $bank] - $arrival}]
         dict set sram_lead $name $lead
-        set error [expr {abs($lead - $sram_lead_target) + ($lead > 18.0 ? 100.0 : 0.0)}]
+        set error [expr {abs($lead - $sram_lead_target) + ($lead > $sram_lead_ceiling ? 100.0 : 0.0)}]
         dict lappend sram_tries $name [list $lead [lindex [dict get $sram_feed $name] 0]]
         if {![dict exists $sram_best $name] || $error < [lindex [dict get $sram_best $name] 0]} {
             dict set sram_best $name [list $error [lindex [dict get $sram_feed $name] 0]]
@@ -241,8 +246,9 @@ puts "cts: kept SRAM leads over their bank's median (ps): $leads"
 # Where the tree offers only a feed that is too late and one that is too
 # early, the early one is taken with a weaker buffer, which is slower into
 # the 25 fF pin, as long as the lead then lies within 5 ps below the target
-# and 18 ps. An SRAM that leads by more than 18 ps keeps its feed and gets a
-# weaker buffer in the same way.
+# and the ceiling. An SRAM that leads by more than the ceiling keeps its feed
+# and gets a weaker buffer in the same way. With clusters of 25 um the feeds
+# lie 25 to 50 ps apart, so the buffers go down to BUFx3.
 proc sram_lead_of {name} {
     global bank_medians sram_pins
     lassign [bank_arrivals] bank_medians sram_pins
@@ -254,7 +260,7 @@ set trimmed 0
 dict for {name buffer} $sram_buffers {
     set lead [sram_lead_of $name]
     set input [$buffer findITerm A]
-    if {$lead > 18.0} {
+    if {$lead > $sram_lead_ceiling} {
         set early [list $lead [$input getNet]]
     } elseif {$lead < $sram_lead_target - 5.0} {
         set early ""
@@ -271,14 +277,15 @@ dict for {name buffer} $sram_buffers {
     set input [$buffer findITerm A]
     set late_net [$input getNet]
     set kept 0
-    foreach cell {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} {
+    foreach cell {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+                  BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL} {
         $buffer swapMaster [[ord::get_db] findMaster $cell]
         set input [$buffer findITerm A]
         $input disconnect
         $input connect [lindex $early 1]
         estimate_parasitics -placement
         set new_lead [sram_lead_of $name]
-        if {$new_lead >= $sram_lead_target - 5.0 && $new_lead <= 18.0} {
+        if {$new_lead >= $sram_lead_target - 5.0 && $new_lead <= $sram_lead_ceiling} {
             puts [format "cts: %s takes an earlier feed through %s, lead %.1f ps instead of %.1f" \
                       $name $cell $new_lead $lead]
             set kept 1
