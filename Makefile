@@ -168,25 +168,39 @@ floorplan-check-selftest: | $(STAMP_DIR)/place.$(PLACE_KEY)
 CI_DIR  := $(FLOW_DIR)/ci
 CI_GATE  = FINDINGS=$(1) SLACK_REPORT=$(2) DRC_REPORT=$(3) PENDING=$(4) tclsh flow/ci_gate.tcl
 
-ci-flow: $(STAMP_DIR)/eco.$(ECO_KEY)
+# Worst setup and hold of the final layout, one timer session a corner.
+CORNER_SLACK := $(FLOW_DIR)/final/corner_slack.rpt
+
+$(CORNER_SLACK): $(STAMP_DIR)/finish.$(FINISH_KEY) flow/corner_slack.tcl constraints/$(DESIGN).sdc
+	@rm -f $@.part
+	@for corner in slow fast; do \
+	    CORNER=$$corner FINAL_DEF=$(FLOW_DIR)/final/$(DESIGN).def FINAL_SPEF=$(FLOW_DIR)/final/$(DESIGN).spef \
+	    SLACK_OUT=$@.part $(OPENROAD) -exit -no_init -no_splash -threads 8 flow/corner_slack.tcl \
+	        > $(FLOW_DIR)/final/corner_slack_$$corner.log 2>&1 \
+	        || { tail -20 $(FLOW_DIR)/final/corner_slack_$$corner.log; rm -f $@.part; exit 1; }; \
+	done
+	@mv $@.part $@
+	@cat $@
+
+ci-flow: $(STAMP_DIR)/eco.$(ECO_KEY) $(CORNER_SLACK)
 	@mkdir -p $(CI_DIR)
 	ROUTED_DEF=$(FLOW_DIR)/eco/5_eco.def FINDINGS=$(CI_DIR)/findings.txt \
 	    $(OPENROAD) -exit -no_init -no_splash -threads 8 flow/ci_layout.tcl > $(CI_DIR)/layout.log 2>&1 \
 	    || { tail -20 $(CI_DIR)/layout.log; echo "ci-flow: FAIL, the layout check did not run"; exit 1; }
-	@$(call CI_GATE,$(CI_DIR)/findings.txt,$(FLOW_DIR)/eco/slack.rpt,$(FLOW_DIR)/eco/drc.rpt,signoff/pending) \
+	@$(call CI_GATE,$(CI_DIR)/findings.txt,$(CORNER_SLACK),$(FLOW_DIR)/eco/drc.rpt,signoff/pending) \
 	    || { echo "ci-flow: FAIL"; exit 1; }
 
 # Bad inputs made from the routed run's reports, each of which the gate must
 # reject: a negative setup slack with no pending row, and a router marker.
-ci-flow-selftest: | $(STAMP_DIR)/eco.$(ECO_KEY)
+ci-flow-selftest: $(CORNER_SLACK) | $(STAMP_DIR)/eco.$(ECO_KEY)
 	@mkdir -p $(CI_DIR)/selftest
 	@test -s $(CI_DIR)/findings.txt || { echo "ci-flow-selftest: run make ci-flow first"; exit 1; }
-	@sed '1s/^setup *\(\S*\) .*/setup  \1      -12.50/' $(FLOW_DIR)/eco/slack.rpt > $(CI_DIR)/selftest/slack.rpt
+	@sed '1s/^setup *\(\S*\) .*/setup  \1      -12.50/' $(CORNER_SLACK) > $(CI_DIR)/selftest/slack.rpt
 	@grep -v ':slack' signoff/pending > $(CI_DIR)/selftest/pending || true
 	@printf 'violation type: Short\n\tsrcs: net_a net_b\n\tbbox = ( 1, 1 ) - ( 2, 2 ) on Layer M2\n' \
 	    > $(CI_DIR)/selftest/drc.rpt
 	@for fault in slack drc; do \
-	    slack=$(FLOW_DIR)/eco/slack.rpt; drc=$(FLOW_DIR)/eco/drc.rpt; pending=signoff/pending; \
+	    slack=$(CORNER_SLACK); drc=$(FLOW_DIR)/eco/drc.rpt; pending=signoff/pending; \
 	    if [ $$fault = slack ]; then slack=$(CI_DIR)/selftest/slack.rpt; pending=$(CI_DIR)/selftest/pending; \
 	    else drc=$(CI_DIR)/selftest/drc.rpt; fi; \
 	    if $(call CI_GATE,$(CI_DIR)/findings.txt,$$slack,$$drc,$$pending) \
