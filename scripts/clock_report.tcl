@@ -99,6 +99,8 @@ foreach line [lrange $lines 1 end-1] {
         fail "cannot find the unannotated driver '$name'"
     }
     set net [get_nets -quiet -of_objects $pin]
+    # An output pin with no net comes back as the name NULL.
+    if {$net eq "NULL"} continue
     if {[llength $net] && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
                            || [llength [get_ports -quiet -of_objects $net]])} {
         lappend loaded $name
