@@ -8,14 +8,18 @@ its budgets. Each finding below was shown with a failing case. Rows R1 to R12
 are the findings of that review, and rows S1 to S6 are further cases found the
 same way in the ordering rules and the floorplan. Rows M1 to M4 are
 counterexamples of the protocol models that needed a rule, and row F1 is the
-size finding of the first synthesis. The Fix column gives the design as built,
-and its section numbers refer to Guadiana-ESU Specification.
+size finding of the first synthesis. Rows P1 to P6 are the points in which
+the bank departed from the rules that the protocol models were written to,
+each run again on models changed to the rule as built. The Fix column gives
+the design as built, and its section numbers refer to Guadiana-ESU
+Specification.
 
 The last column names the bench run, model or run record that covers the fix.
-The twelve bench runs and both protocol models have been run and pass
-(sections 7.3 and 12.1). The floorplan check, placement at four banks and the
-sign-off command have not yet been run, so the rows that name them are still
-open.
+The twelve bench runs, the three model runs and the floorplan check have been
+run and pass (sections 7.3 and 12.1, runs r06 and r09), and the layout at
+four banks has been through the whole sign-off (runs r07 and r09). Row P4
+is open: its directed bench case fails, and the RTL change it calls for has
+not been made.
 
 .. list-table::
    :header-rows: 1
