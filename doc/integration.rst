@@ -451,7 +451,7 @@ Static IR drop and power
 
 The sign-off measured the static drop at the typical corner, with the power
 of the bench run ``test=workload`` in mode ``func`` and ideal supplies at the
-17 M9 pin shapes of each rail (run r07). The results are given below. The
+17 M9 pin shapes of each rail (run r09). The results are given below. The
 limit of the requirements is 3% per rail from the M9 pins, and the block is
 one level, so that limit is its whole share. The drop of the SoC grid down to
 M9 is not included.
@@ -459,11 +459,11 @@ M9 is not included.
 =================  ===================  =======================================
 Figure             Value                Location or note
 =================  ===================  =======================================
-Drop on ``VDD``    9.91 mV (1.42%)      at ``clkbuf_sram_15``, (179.06, 85.05)
-Drop on ``VSS``    7.69 mV (1.10%)      at ``rebuffer31747``, (166.24, 169.56)
-Total power        174.7 mW             TT, 0.70 V, ``test=workload``
+Drop on ``VDD``    7.85 mV (1.12%)      at a leaf clock buffer, (167.00, 156.87)
+Drop on ``VSS``    7.95 mV (1.14%)      at a bank 0 register, (167.02, 156.60)
+Total power        177.3 mW             TT, 0.70 V, ``test=workload``
 SRAM macros        87.5 mW              estimate, from the macros' views
-Clock network      35.1 mW
+Clock network      37.6 mW
 Leakage            2.8 mW
 =================  ===================  =======================================
 
@@ -548,32 +548,34 @@ output drives 4 fF, and the memory port's outputs 8 fF. Each port has a
 buffer of its own at the pin.
 
 The mean clock arrivals at the registers, which the budgets count from, are
-given below (run r07, mode ``func``).
+given below (run r09, mode ``func``).
 
 ===========  ==============  ==============  ==============
 Clock        Slow (ps)       Typical (ps)    Fast (ps)
 ===========  ==============  ==============  ==============
-``clk``      321.8           255.6           221.4
-``reg_clk``  328.4           257.7           221.0
+``clk``      331.6           264.3           229.4
+``reg_clk``  337.8           267.5           230.6
 ===========  ==============  ==============  ==============
 
-The 1,938 ``clk`` registers on port paths lie within 20.4 ps of that mean
-and the 100 ``reg_clk`` ones within 18.8 ps at every corner.
+The registers on port paths lie within 19.8 ps of that mean at every corner
+(the sign-off's port skew).
 
 The ready outputs of the GPU and register ports follow their valid inputs in
 the same cycle, through one gate, because a write is accepted only when its
 AW and W are both valid and reads alternate with writes. These ports
 therefore have paths from input to output through the block, such as
 ``csr_awvalid`` to ``csr_wready`` and ``gpu_awvalid`` to ``gpu_arready``.
-The worst boundary margins of run r07 are given below.
+The worst boundary margins of run r09 are given below.
 
 =========================  ========  =========================================
 Check                      Slack     Path
 =========================  ========  =========================================
-Setup, input to output     +22.0 ps  ``csr_awvalid`` to ``csr_wready``, SS
-Setup, internal            +7.3 ps   bank 1's low data macro to a bank
+Setup, input to output     +22.8 ps  ``csr_wvalid`` to ``csr_arready``, SS
+Setup, internal            +17.4 ps  bank 1's low data macro to a bank
                                      register, SS (estimate, SRAM path)
-Hold                       +0.6 ps   ``mem_rdata[13]`` to its input register, FF
+Hold, mode ``func``        +6.7 ps   a bank register to the next one's scan
+                                     input, FF
+Hold, mode ``shift``       +3.3 ps   ``csr_wdata[6]`` to its input register, FF
 =========================  ========  =========================================
 
 Boundary timing model
@@ -610,7 +612,7 @@ Shift                mode ``shift``, ``clk`` at 5000 ps (200 MHz)
 Test ports           ``test_mode`` and ``scan_en`` at 1 for the whole shift
 Output polarity      every chain inverts between its input and its output (run r09)
 Not on the chains    the SRAM macros, and the first stage of each reset pipeline
-Shift timing         setup +871.5 ps at SS, hold +0.6 ps at FF (run r07)
+Shift timing         setup +865.2 ps at SS, hold +3.3 ps at FF (run r09)
 ===================  =============================================================
 
 ``scan_en`` is also the test enable of every clock gate, and ``test_mode``

@@ -4,7 +4,7 @@ Run register
 
 Each run that decided something has a record beside this file, and the RTL
 freeze has one of its own (``rtl_freeze.rst``). ``signoff.csv`` holds the
-main figures of run r07 as the sign-off command wrote them with
+main figures of run r09 as the sign-off command wrote them with
 ``--record``; its record check compares later runs with it. The table
 gives the stage each reached and its figures at the slow corner, from the
 flow's own reports unless the record says otherwise.
@@ -92,3 +92,26 @@ flow's own reports unless the record says otherwise.
      - 0 judged (stock rules only)
      - 117,985 synthesized
      - 27,979 standard cells (sign-off figure)
+   * - r08
+     - 4
+     - eight layout trials of the clock tree and global routing, routed
+       repair
+     - -15.9 to +1.2 (flow, both corners in one session); +17.4 (sign-off
+       slack check, trial H)
+     - n/a
+     - -0.37 to +1.53 fast
+     - 13,469 to 17,418 over the adjusted capacity
+     - 0
+     - n/a
+     - n/a
+   * - r09
+     - 4
+     - flow of commit 05e93c0 rebuilt by make; whole sign-off on its GDS:
+       SIGNOFF PASS
+     - +17.4 (sign-off); +11.78 (flow, slow corner alone)
+     - 0
+     - +3.3 fast (sign-off); +6.46 fast (flow, fast corner alone)
+     - none short of tracks (15,373 over the adjusted capacity)
+     - 0
+     - 167,187 after fill, fill and taps left out
+     - 62,606 with macros, after the routed repair
