@@ -381,14 +381,17 @@ module esu_bank
   end
 
   always_comb begin
-    replay_candidate        = miss_op;
-    replay_candidate.replay = 1'b1;
+    replay_candidate          = miss_op;
+    replay_candidate.replay   = 1'b1;
+    replay_candidate.reserved = miss_op.reserved && !miss_spurious;
   end
 
   // ------------------------------------------------------------ arbiter
   logic [3:0] wake_count;
   logic [1:0] queue_line_count;
   logic [3:0] wake_free;
+  logic       t_claims;
+  logic       wake_room;
   logic       run;
   logic       fill_go;
   logic       evict_go;
@@ -424,6 +427,10 @@ module esu_bank
   assign wait_access   = {wait_store, wait_half, !wait_half};
 
   assign wake_free = 4'(WAKE_DEPTH) - wake_count - 4'(wake_reserved);
+  // A GPU read or registration in the tag stage takes a wake place if it
+  // misses, so an update admitted in the same cycle leaves that place to it.
+  assign t_claims   = t_request && !t_op.reserved;
+  assign wake_room  = (wake_free != 4'd0) && !(t_claims && (wake_free == 4'd1));
   assign run       = arbiter_run;
   assign miss_busy = !miss_idle;
 
@@ -439,10 +446,10 @@ module esu_bank
   assign replay_go = run && (miss_state == MISS_REPLAY) && !evict_pending
                          && !(|(replay_access & blocks));
   assign retry_go  = run && retry_valid && !miss_busy
-                         && (!retry_op.reserved || (wake_free != 4'd0))
+                         && (!retry_op.reserved || wake_room)
                          && !(|(retry_access & blocks));
   assign gpu_go    = run && !retry_valid && gpu_available && !miss_busy
-                         && (!gpu_update || (wake_free != 4'd0))
+                         && (!gpu_update || wake_room)
                          && !(|(gpu_access & blocks));
   assign wait_go   = run && !retry_valid && wait_available && !miss_busy
                          && !(|(wait_access & blocks));
@@ -611,6 +618,7 @@ module esu_bank
   logic             t_lookup;
   logic             t_conflict;
   logic             t_miss;
+  logic             t_place;
   logic             t_take;
   logic             t_fail;
   logic             t_pass;
@@ -641,7 +649,12 @@ module esu_bank
                    && ((miss_state == MISS_CHOOSE)
                        || (((miss_state == MISS_EVICT) || (miss_state == MISS_FILL)) && t_hit && (hit_way == miss_way)));
   assign t_miss     = t_valid && t_lookup && !t_hit && !t_conflict;
-  assign t_take     = t_miss && (miss_state == MISS_IDLE);
+  // A miss that may choose a victim holds a wake place from here on: an
+  // update its own, a GPU read or registration one that it takes now. With
+  // none free it fails and waits in the retry register, so the victim choice
+  // never waits for the wake queue.
+  assign t_place    = t_lread || t_op.reserved || (wake_free != 4'd0);
+  assign t_take     = t_miss && (miss_state == MISS_IDLE) && t_place;
   assign t_fail     = t_conflict || (t_miss && !t_take);
   assign t_pass     = t_valid && !t_fail && !t_take;
 
@@ -1251,7 +1264,7 @@ module esu_bank
   logic             wake_release_data;
   logic             wake_release_write;
   logic             wake_add_admit;
-  logic             wake_add_choice;
+  logic             wake_add_take;
   logic [WAKE_W-1:0] wake_out;
 
   esu_wake_queue #(.WIDTH(WAKE_W), .DEPTH(WAKE_DEPTH)) wake_queue (
@@ -1275,7 +1288,7 @@ module esu_bank
   logic choose_now;
 
   assign wake_add_admit     = admitted && arb_wake;
-  assign wake_add_choice    = choose_now && victim_spurious;
+  assign wake_add_take      = t_take && !t_lread && !t_op.reserved;
   // An update whose line has no waiter entry cannot wake, so its place is
   // returned from the data stage. This keeps back-to-back atomics on one bank
   // at full rate with two places. An entry that the write-back stage clears
@@ -1284,10 +1297,10 @@ module esu_bank
   assign wake_release_data  = d_valid && d_op.reserved && !d_present_early;
   assign wake_release_write = w_valid && w_reserve_kept;
 
-  // The admission, which is decided late, selects between two sums.
+  // The admission and the miss take, both decided late, are added last.
   logic [2:0] wake_reserved_base;
 
-  assign wake_reserved_base = wake_reserved + 3'(wake_add_choice)
+  assign wake_reserved_base = wake_reserved
                             - 3'(wake_release_tag) - 3'(wake_release_data) - 3'(wake_release_write);
 
   // The place of an operation that failed in the tag stage is returned one
@@ -1298,7 +1311,7 @@ module esu_bank
       wake_reserved    <= 3'd0;
     end else begin
       wake_release_tag <= t_valid && t_fail && t_op.reserved;
-      wake_reserved    <= wake_add_admit ? wake_reserved_base + 3'd1 : wake_reserved_base;
+      wake_reserved    <= wake_reserved_base + 3'(wake_add_admit) + 3'(wake_add_take);
     end
   end
 
@@ -1427,10 +1440,11 @@ module esu_bank
     .spurious (victim_spurious)
   );
 
-  // A victim whose every way has waiters needs a wake place for the spurious
-  // wake, so the choice waits for one.
-  assign choose_now = (miss_state == MISS_CHOOSE) && set_loaded && victim_found
-                   && (!victim_spurious || (wake_free != 4'd0));
+  // A victim whose every way has waiters takes the miss's wake place for its
+  // spurious wake, so the choice does not wait for the wake queue. The replay
+  // then holds no place: its line was just filled with no waiter, and no
+  // registration is admitted before it, so it cannot wake.
+  assign choose_now = (miss_state == MISS_CHOOSE) && set_loaded && victim_found;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1501,7 +1515,8 @@ module esu_bank
   // the operation that takes it without waiting for the tag compare.
   always_ff @(posedge clk) begin
     if ((miss_state == MISS_IDLE) && t_valid && t_lookup) begin
-      miss_op       <= t_op;
+      miss_op          <= t_op;
+      miss_op.reserved <= t_op.reserved || !t_lread;
       replay_access <= accesses(t_op);
       miss_pointer  <= tag_read_data[62:61];
       for (int w = 0; w < 4; w++) begin

@@ -72,7 +72,8 @@ for test in $tests; do
         "+period_ns=$period_ns" > "$log" 2>&1
     status=$?
     seconds=$((SECONDS - start))
-    if [ $status -eq 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ] \
+    # The simulator prints its own report after the bench's verdict line.
+    if [ $status -eq 0 ] && grep -qx 'BENCH PASS' "$log" \
         && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' "$log"; then
         echo "PASS open-cases $test (${seconds} s)"
         continue

@@ -177,6 +177,7 @@ module esu_meeting_bank_checks
   input logic                block_waiter_next,
   input logic [3:0]          wake_free,
   input logic [3:0]          wake_count,
+  input logic [2:0]          wake_reserved,
 
   // tag stage
   input logic                t_valid,
@@ -548,6 +549,16 @@ module esu_meeting_bank_checks
           else $error("meeting check registration_passes_full_wake_queue: bank %0d holds a registration for a wake place",
                       BANK_INDEX);
       end
+
+      // Every miss that can choose a victim holds a place, and the replay of
+      // an update whose place went to a spurious victim wakes nobody.
+      wake_places_never_overcommitted: assert (wake_count + 4'(wake_reserved) <= 4'd3)
+        else $error("meeting check wake_places_never_overcommitted: bank %0d has %0d wakes and %0d places reserved",
+                    BANK_INDEX, wake_count, wake_reserved);
+
+      wake_only_with_place: assert (!w_wake_update || w_op.reserved)
+        else $error("meeting check wake_only_with_place: bank %0d line %h wakes without a place (replay %0d)",
+                    BANK_INDEX, w_op.line, w_op.replay);
 
       wake_queue_never_overflows: assert (!(w_clears && wake_count == 4'd3))
         else $error("meeting check wake_queue_never_overflows: bank %0d wake %h pushed into a full queue",

@@ -3212,16 +3212,19 @@ module tb_guadiana_esu;
   endtask
 
   // ------------------------------------------------------------ run: wake_place_deadlock
-  task automatic test_wake_place_deadlock();
+  // The sweep stopped in the attempts with the last wake from bank 0, which
+  // the backpressure run repeats after its own steps.
+  task automatic test_wake_place_deadlock(int first_bank = 0, int final_bank = NUM_BANKS - 1);
     int offsets[8] = '{-6, -2, 0, 2, 4, 8, 16, 48};
     int round;
     int stops;
     bit stuck;
 
-    $display("CHECK  wake_place_deadlock: crowded-set miss waiting for a wake place behind a full coalescer, every last bank and release offset");
+    $display("CHECK  wake_place_deadlock: crowded-set miss behind a full coalescer, last wake from banks %0d to %0d, every release offset",
+             first_bank, final_bank);
     round = 0;
     stops = 0;
-    for (int last_bank = 0; last_bank < NUM_BANKS; last_bank++)
+    for (int last_bank = first_bank; last_bank <= final_bank; last_bank++)
       foreach (offsets[i]) begin
         wake_place_attempt(last_bank, offsets[i], round, stuck);
         round++;
@@ -3247,7 +3250,12 @@ module tb_guadiana_esu;
       "race":         test_race();
       "forward":      test_forward();
       "evict":        test_evict();
-      "backpressure": test_backpressure();
+      "backpressure": begin
+        test_backpressure();
+        core_reset(8);
+        wait_ports_ready("wake place sweep");
+        test_wake_place_deadlock(0, 0);
+      end
       "reset_core":   test_reset_core();
       "reset_csr":    test_reset_csr();
       "reset_both":   test_reset_both();
