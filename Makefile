@@ -264,10 +264,13 @@ early-check: | $(STAMP_DIR)/place.$(PLACE_KEY)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/3_place.def -j 4 --out $(SIGNOFF_DIR)/early
 
 # Everything from the sources to GDS, the own checks, then the whole sign-off.
+# SIGNOFF_FLAGS=--record adds the run to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: all
-	@status=0; for target in clock-check xcheck scan-check equiv model views; do \
+	@status=0; for target in clock-check xcheck scan-check equiv model meeting-check open-cases views; do \
 	    $(MAKE) --no-print-directory $$target || status=1; done; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=1; exit $$status
 
 # ------------------------------------------------------------ continuous integration
 ci:

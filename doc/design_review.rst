@@ -18,8 +18,8 @@ The last column names the bench run, model or run record that covers the fix.
 The twelve bench runs, the three model runs and the floorplan check have been
 run and pass (sections 7.3 and 12.1, runs r06 and r09), and the layout at
 four banks has been through the whole sign-off (runs r07 and r09). Row P4
-is open: its directed bench case fails, and the RTL change it calls for has
-not been made.
+was fixed in the RTL after freeze, with its directed bench case as the
+reason for the change.
 
 .. list-table::
    :header-rows: 1
@@ -223,8 +223,8 @@ not been made.
        victim before its eviction read has passed the arbiter.
      - serious
      - The fill write is admitted only after the eviction read (section
-       6.3). The fill request itself goes out when the miss is found, which
-       differs from the models (section 12.3).
+       6.3). The fill request itself goes out when the miss is found, and
+       both models follow that since row P3.
      - ``test=evict``, ``make -C model bugs``
    * - M4
      - A registration misses, is replayed and stored, a GPU update meets its
@@ -283,16 +283,17 @@ not been made.
        with two wakes queued and the missing update's place taken the choice
        waits for good.
      - serious
-     - Open. Both models follow the bank's reservations and pass, but
-       neither can fill the coalescer, so the cycle lies outside them
-       (section 12.3). The bench case reproduces it, so the RTL needs a fix
-       at the cause, with that case as the reason for the change after
-       freeze.
-     - ``make -C model THREADS=3``, messages.m with two wake places,
-       5,745,264 states, 59 s, pipeline.m 3,508,946 states, 202 s.
-       ``make open-cases`` (``test=wake_place_deadlock``) fails: 6 of 32
-       attempts stop for good, all with the last wake before the coalescer
-       fills from bank 0.
+     - A miss holds a wake place from tag compare: an update its own, a GPU
+       read or registration one it takes there or else fails. A victim with
+       waiters uses that place, so the choice never waits for the coalescer
+       (section 6.4). Neither model can fill the coalescer, so the cycle
+       itself lay outside them. The directed case failed on the earlier RTL
+       (6 of 32 attempts stopped, all with the last wake from bank 0) and
+       was the reason for the change after freeze.
+     - ``make open-cases`` (``test=wake_place_deadlock``), 32 of 32 attempts
+       drain; ``test=backpressure`` repeats the 8 attempts with the last wake
+       from bank 0; ``make -C model THREADS=3``, messages.m 6,014,916 states,
+       62 s, pipeline.m 3,508,946 states, 251 s, ``make -C model bugs``
    * - P5
      - Failed operations. The models kept an operation cancelled at tag
        compare at the head of its input queue, while the bank moves it to a

@@ -716,9 +716,12 @@ when a case is met in no run.
        wake queues. A bank with no wake place takes no atomic or plain
        write, so the GPU port stops being ready once its credits for that
        bank are spent. Registrations, fills, writebacks and line reads go
-       on, and nothing is lost.
+       on, and nothing is lost. A miss holds its wake place from tag compare,
+       so a miss into a set whose ways all have waiters completes while the
+       coalescer is full.
      - ``no_update_without_wake_place``,
-       ``registration_passes_full_wake_queue``, ``wake_queue_never_overflows``;
+       ``registration_passes_full_wake_queue``, ``wake_queue_never_overflows``,
+       ``wake_places_never_overcommitted``, ``wake_only_with_place``;
        ``test=backpressure``, ``test=reset_csr``, ``test=random``; a full
        wake queue in ``test=race``
    * - Back-pressure on answers (``wait_rsp_ready`` low)

@@ -25,16 +25,18 @@ Message model
 The bank executes each operation in one step, in the arbiter's priority order:
 fill write or no-allocate forward, eviction read, stash line read, replay,
 GPU update, registration. A miss takes the miss register and sends the fill
-request in the same step. The victim choice is a step of its own, which waits
-for a wake place when the victim has waiters, and until it is made every line
-of the set is held. The fill write waits until the eviction read has passed,
+request in the same step. The victim choice is a step of its own, in which a
+victim with waiters takes the miss's wake place for its spurious wake, and
+until it is made every line of the set is held. The fill write waits until the eviction read has passed,
 and a forward waits for a free place in the line queue. No GPU request or
 registration is executed while the miss register is taken. A line read is
 executed then when it hits a line other than the victim, the missing line
 once its fill is written included.
 
-An update needs a free wake place, and the replay of an update keeps the
-place of its first admission. A registration needs none. The coalescer keeps
+An update needs a free wake place, and a registration that misses takes one
+with the miss register or waits. The replay keeps that place unless a
+spurious wake took it. GPU reads and the retry register are not modelled, so
+a GPU request may pass a registration that waits for a place. The coalescer keeps
 its entries in age order, issues only the oldest and takes a wake only when
 it has a free entry, as the coalescer of the block does.
 
@@ -42,7 +44,7 @@ A message that arrives in a state that does not expect it (a fill without a
 miss, a write response without a write-back, a stash for a core that has no
 registration, an answer for a core that is not asking) is an error. The sizes
 below were chosen so that two lines collide in one way, the coalescer and
-egress fill, and the victim choice waits for a wake place.
+egress fill, and a victim with waiters takes the miss's wake place.
 
 .. table:: Sizes of the message model
 
@@ -124,8 +126,11 @@ and both wait until the miss register is free.
 A miss sends the fill request at once, and the fill data can return from the
 next cycle. The victim is chosen from the second cycle of the miss, from the
 waiter-present bits and the exclusions registered in the cycle before, as
-section 6.3 describes. The replay keeps the wake place of the missing update,
-and the miss register frees at its admission. A line read that misses takes
+section 6.3 describes. A missing update keeps its wake place, a registration
+that misses takes a free one at tag compare or fails, and an update is
+admitted only while a place remains for a registration in tag compare. A
+victim with waiters takes the miss's place, and the replay then holds none.
+The miss register frees at the replay's admission. A line read that misses takes
 the register and returns its line place a cycle later, and its forward
 reserves a new place when admitted. The register frees when the forward is in
 the data stage. Wake and line places are counted as section 6.4 gives, with
@@ -174,40 +179,44 @@ one set, an operation admitted in the cycle in which a miss is found always
 meets the miss set, so a hit outside the miss set under a miss is not
 covered. Under a line read's miss, which holds no set, such a hit is covered.
 With one registration at most one wake is in the bank at a time, so the wake
-queue never fills. The hold of updates at a full queue and the wait of the
-victim choice for a wake place are therefore not reached, which reachability
-probes confirmed in both runs. A line enters the line queue in write-back,
+queue never fills. The hold of updates at a full queue, a registration refused
+a place at tag compare and an update held back for one are therefore not
+reached, which reachability probes confirmed in both runs. A line enters the line queue in write-back,
 one cycle later than in the bank, which only delays its grant. A second
 registration and a second line read were left out to keep the run under five
-minutes, because the liveness proof already takes about 160 of its 202 s.
+minutes, because the liveness proof already takes most of the run.
 
-Neither model contains the cycle of section 12.3, in which the victim
-choice waits for a wake place that the coalescer can no longer free. The
+Neither model contains the cycle found on the bench (``test=wake_place_deadlock``)
+under the bank's earlier rule, in which a victim choice waiting for a wake
+place held back the line reads that a full coalescer needed to drain. The
 pipeline model's coalescer takes a wake in any cycle, and the message model
 has too few cores and entries for its table to fill. The message model also
 serves one bank only, so no other bank refills the coalescer while this one
 waits. A copy of it with four cores, four updates, one coalescer entry, two
 egress slots and a line-read queue of one place was searched for the cycle
 and stopped at its limit of 900 s after 83 million states without a result,
-so it is counted as undecided.
+so it is counted as undecided. The earlier rule stays in both models as
+``BUG_CHOICE_WAITS``. It passes the message model and the one-way pipeline
+with their earlier state counts, and the two-way pipeline ran past its limit
+on one thread, so it is not among the variants that must fail.
 
 Results
 -------
 
 All three runs are made by ``make -C model THREADS=3``, which fails when a
 model reports an error or runs past 300 s. The figures below are from that
-command, with the build folder ``build/model_points/final``. The times vary by
-about 10 % from run to run, and an earlier run of the same models took 52 s,
-223 s and 46 s.
+command, with the build folder ``build/model``. The times vary with the load
+of the machine, and the pipeline run took 213 s in an earlier run of the same
+model.
 
 .. table:: Results of ``make -C model THREADS=3``
 
    ==================  ==========  =============  ========  ========
    Model               States      Rules fired    Time      Verdict
    ==================  ==========  =============  ========  ========
-   messages            5,745,264   20,837,382     59 s      no error
-   pipeline            3,508,946    8,654,444     202 s     no error
-   pipeline, one way     664,912    1,633,838     55 s      no error
+   messages            6,014,916   21,801,892     62 s      no error
+   pipeline            3,508,946    8,654,444     251 s     no error
+   pipeline, one way     666,112    1,635,926     55 s      no error
    ==================  ==========  =============  ========  ========
 
 Each model keeps the broken forms of its rules behind constants that default
@@ -224,6 +233,7 @@ after the start state, and for the pipeline model the clock cycles among them.
    messages ``BUG_NO_VICTIM_WAKE``       registration kept                                    8
    messages ``BUG_FREE_BEFORE_B``        cached line is newest                                15
    messages ``BUG_EARLY_FILL``           memory is newest when nothing newer is held          9
+   messages ``BUG_REPLAY_KEEPS_PLACE``   wake places not over-committed                       12
    pipeline ``BUG_NO_DRAIN``             write buffer overwritten before it drained           19 (15 cycles)
    pipeline ``BUG_LATE_BUFFER_LOAD``     write buffer overwritten before it drained           20 (16 cycles)
    pipeline ``BUG_NO_VICTIM_EXCLUSION``  registration kept                                    23 (19 cycles)
@@ -284,14 +294,19 @@ registration on line 0 evicts it. When the miss register frees at the fill
 without the write response (``BUG_FREE_BEFORE_B``), a later miss to the
 evicted line reads memory before the write-back lands and caches a value
 older than an acknowledged update. Bench run for both: ``+test=evict``.
+When the spurious wake leaves the miss's place with the replay
+(``BUG_REPLAY_KEEPS_PLACE``), the wake queue holds more wakes and places than
+it has places. Bench run: ``+test=evict``, with the meeting assertion
+``wake_places_never_overcommitted``.
 
 Rules for the specification
 ---------------------------
 
 The models follow the rules below, which are those of the bank as built
-(section 6). Every rule but the one on wake places is settled by the runs of
-section 7.3 within the bounds given above. The wake-place rule passes both
-models and stays open (section 12.3).
+(section 6). Every rule is settled by the runs of section 7.3 within the
+bounds given above. For the wake places this covers the spurious wake in the
+miss's place and the replay without one; the cases in which a place is short
+are not reached, and the bench run ``test=backpressure`` drives them.
 
 * The result of an atomic or a stored registration enters its write buffer
   at the end of the data stage. When a write to a data half or to the waiter
@@ -336,10 +351,13 @@ models and stays open (section 12.3).
   queue. The register frees when the forward is in the data stage.
 * An update reserves a wake place at admission and returns it in the data
   stage when its line has no waiter entry. A failed operation returns its
-  place one cycle after tag compare, and a missing update keeps its place for
-  the replay. Registrations reserve none. A victim with waiters reserves its
-  place at the victim choice, which waits for it. The wake queue has three
-  places.
+  place one cycle after tag compare. A registration reserves none at
+  admission. One that misses takes a free place with the miss register, or
+  fails at tag compare without one, and an update is admitted only while a
+  place remains for a registration in tag compare. A victim with waiters
+  takes the miss's place for its spurious wake, so the choice never waits,
+  and the replay then holds none. Otherwise the replay keeps the place. The
+  wake queue has three places.
 * A wake clears the entry's waiter-present bit and does not write the waiter
   macro. The waiter macro is written only by registrations, through the
   waiter write buffer, so atomics cause no waiter-table bubbles.

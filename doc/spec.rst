@@ -464,23 +464,25 @@ Misses, victims and line reads
 
 A GPU request, registration or stash line read that misses at tag compare while
 the miss register is free takes it, and the fill request goes to the memory
-port at the next edge. GPU requests and registrations are not admitted while
-the miss register is taken. One admitted in the cycle in which the miss is
-found fails at tag compare when it misses, and any lookup fails when it meets
-the miss set while the victim is chosen or the victim's way until its fill is
-written. Otherwise it passes, so an operation that hits outside the miss set
-goes ahead under the miss. A failed GPU request or registration waits in the
-bank's retry register. It has already returned its credit, holds back both
-input queues and is admitted ahead of them once the miss register is free, so
-a registration in it goes ahead of GPU requests waiting in their queue. A
-failed line read waits in a retry register of its own, which holds back the
-line-read queue until the miss register is free. Fill writes, forwards,
-eviction reads and the replay pass while the register is taken. Stash line
-reads are also admitted then, one at a time, and one that hits a line other
-than the victim passes. A line read has priority over the replay, so it can
-read the missing line after its fill and before the replay. These rules are
-settled by the protocol models (section 7.3), except for a hit outside the
-miss set, which the single set of the pipeline model cannot show.
+port at the next edge. A GPU read or registration takes it only together with a
+free wake place (section 6.4), and without one it fails. GPU requests and
+registrations are not admitted while the miss register is taken. One admitted
+in the cycle in which the miss is found fails at tag compare when it misses,
+and any lookup fails when it meets the miss set while the victim is chosen or
+the victim's way until its fill is written. Otherwise it passes, so an
+operation that hits outside the miss set goes ahead under the miss. A failed
+GPU request or registration waits in the bank's retry register. It has already
+returned its credit, holds back both input queues and is admitted ahead of them
+once the miss register is free, so a registration in it goes ahead of GPU
+requests waiting in their queue. A failed line read waits in a retry register
+of its own, which holds back the line-read queue until the miss register is
+free. Fill writes, forwards, eviction reads and the replay pass while the
+register is taken. Stash line reads are also admitted then, one at a time, and
+one that hits a line other than the victim passes. A line read has priority
+over the replay, so it can read the missing line after its fill and before the
+replay. These rules are settled by the protocol models (section 7.3), except
+for a hit outside the miss set, which the single set of the pipeline model
+cannot show.
 
 The victim is chosen from the set's waiter-present bits, from the second cycle
 of the miss, and its dirty bit decides whether it is written back. Ways hit
@@ -494,8 +496,9 @@ it is invalid, clean or dirty. Fills advance the pointer past the filled way
 from the tag sweep on, so an invalid way, while one is left, is always the way
 at the pointer and is taken first. If every way has a waiter and the way at
 the pointer is not excluded, that way is the victim, and its entry is sent as
-a wake (a spurious one) and cleared. This choice waits for a free place in the
-wake queue. In every other case, a way without waiters that is excluded
+a wake (a spurious one) and cleared. The spurious wake takes the wake place
+that the miss holds, so the choice never waits for the wake queue. In every
+other case, a way without waiters that is excluded
 included, the choice waits a cycle and is made again. Without the exclusion, a
 registration in flight on the chosen way would be stored on a line that is
 being replaced, and its wake would be lost. The choice is settled by the
@@ -537,10 +540,15 @@ line places as given below.
 - An update (an atomic or a plain write) reserves a place in the wake queue at
   admission. An update whose line has no waiter entry returns it in the data
   stage, and an operation that fails at tag compare returns it one cycle
-  later. An update that misses keeps its place through the miss for its
-  replay.
-- GPU reads and registrations fire no entry and reserve no wake place. A
-  victim with waiters reserves its own place at the victim choice.
+  later.
+- GPU reads and registrations fire no entry and reserve no wake place at
+  admission. One that misses takes a free place at tag compare with the miss
+  register, and one that finds no place free fails. An update is admitted
+  only while a place remains for a GPU read or registration in the tag stage.
+- A miss thus holds one place from tag compare. A victim with waiters takes it
+  for the spurious wake, and the replay then holds none. The replayed line was
+  filled without waiters and no registration is admitted before the replay,
+  so it cannot wake. Otherwise the replay returns the place in its data stage.
 - A line read, a forward and the eviction read of a dirty victim reserve a
   place in the line queue at admission. A line read that fails or misses
   returns its place one cycle after tag compare, and its forward reserves one
@@ -548,10 +556,13 @@ line places as given below.
 
 When the wake queue has no place left to reserve, the bank admits no update.
 Fill writes, forwards, eviction reads, line reads, the replay, GPU reads and
-registrations still pass, and none of these waits for the coalescer. The
-victim choice for a set whose ways all have waiters does wait for it, and
-section 12.3 gives a cycle through which that wait can stop the bank and the
-coalescer for good.
+registrations still pass, and none of these waits for the coalescer. Nor does
+the victim choice, so a miss always completes and the line reads that wait
+behind it always resume. The coalescer depends on those line reads to drain,
+and an earlier rule, under which the choice waited for a place, let a full
+coalescer and a bank stop each other for good. Only a GPU read or
+registration that misses waits for a place, in the retry register, which
+holds back the GPU and wait queues but not the line reads.
 
 Line-bus arbitration
 --------------------
@@ -911,8 +922,10 @@ Run                     Stimulus and checks
                         and a pending stash whose line is evicted
 ``test=backpressure``   ``stash_ready`` toggling and held low until the egress,
                         the coalescer and the wake queues are full, 16
-                        registrations back to back, and answers held back until
-                        the wait port stops
+                        registrations back to back, answers held back until
+                        the wait port stops, and a miss into a set whose ways
+                        all have waiters behind a full coalescer (eight
+                        release offsets)
 ``test=reset_core``     ``rst_n`` alone at its minimum length from a random
                         start and in mid traffic on every link, with an access
                         in the first ready cycle, and counters kept
@@ -992,28 +1005,3 @@ Results, and the runs that made them, are recorded in runs/.
      - every check of the sign-off command on its configuration for this
        block, modes ``func`` and ``shift``, from a clean checkout to GDS
      - not yet
-
-Open points
------------
-
-One rule of section 6.4 is not settled. Both protocol models follow it and
-pass (section 7.3), but the cycle below lies outside their bounds, and the
-directed bench case ``test=wake_place_deadlock`` (``make open-cases``, outside
-the twelve runs of section 12.1) reproduces it: of 32 attempts, the 6 in which
-the last wake before the coalescer fills comes from bank 0 and the stash
-back-pressure ends after the missing atomic stop for good, with 16 coalescer
-entries, an empty egress and no response to the atomic. The rule must be
-changed in the RTL.
-
-- Wake places. The victim choice for a set whose four ways all have waiters
-  waits for a free wake place. While it waits, every line read that meets
-  the miss set fails and waits in the line-read retry register, which holds
-  back the bank's line-read queue until the miss register frees. Once that
-  queue is full, the coalescer's oldest entry for the bank has no line-read
-  credit, and because only the oldest entry issues, the coalescer issues
-  nothing more. Its table stays full, it takes no wake, and the wakes in the
-  bank's wake queue never leave. When those wakes and the place kept by the
-  missing update take all three places, the choice never finds one, and the
-  bank and the coalescer stop for good. The case needs the egress and the
-  coalescer filled under stash back-pressure, and line reads of the miss set
-  at the head of the coalescer when the back-pressure ends.

@@ -44,13 +44,15 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------ tree
 # SLVT buffers: the corner port is about 600 um from the farthest banks, and
 # an LVT tree there took 450 ps of the 380 ps allowed. Its trunk nets go on
-# M6 and M7 (clock_layers). Sink clusters of at most 25 um keep the routed
-# leaf nets short: with the builder's own clusters the routed skew was 65 ps
-# against 60 ps, with these 44 ps (run r08).
+# M6 and M7 (clock_layers). Sink clusters are held to 40 um. The builder's
+# own clusters gave 65 ps of routed skew against 60 ps (run r08). On the
+# netlist of run r10, 25 um clusters put the latest pin at 412.7 ps against
+# 380 ps, because the builder then did not pair far cells, and 40 um gave
+# 369.0 ps with 45.2 ps of skew.
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
                   BUFx24_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL \
-    -sink_clustering_max_diameter 25
+    -sink_clustering_max_diameter 40
 
 set ::clock_tree_built 1
 read_constraints
@@ -247,8 +249,8 @@ puts "cts: kept SRAM leads over their bank's median (ps): $leads"
 # early, the early one is taken with a weaker buffer, which is slower into
 # the 25 fF pin, as long as the lead then lies within 5 ps below the target
 # and the ceiling. An SRAM that leads by more than the ceiling keeps its feed
-# and gets a weaker buffer in the same way. With clusters of 25 um the feeds
-# lie 25 to 50 ps apart, so the buffers go down to BUFx3.
+# and gets a weaker buffer in the same way. With small sink clusters the
+# feeds lie 25 to 50 ps apart, so the buffers go down to BUFx3.
 proc sram_lead_of {name} {
     global bank_medians sram_pins
     lassign [bank_arrivals] bank_medians sram_pins

@@ -14,6 +14,7 @@ MODELS      := messages pipeline pipeline-one-way
 BUGS        := messages-BUG_NO_VICTIM_WAKE \
                messages-BUG_FREE_BEFORE_B \
                messages-BUG_EARLY_FILL \
+               messages-BUG_REPLAY_KEEPS_PLACE \
                pipeline-BUG_NO_DRAIN \
                pipeline-BUG_LATE_BUFFER_LOAD \
                pipeline-BUG_NO_VICTIM_EXCLUSION \

@@ -14,9 +14,11 @@ const
   EGRESS_SLOTS   : 1;
 
 -- ------------------------------------------------------------ broken variants
-  BUG_NO_VICTIM_WAKE : false;
-  BUG_FREE_BEFORE_B  : false;
-  BUG_EARLY_FILL     : false;
+  BUG_NO_VICTIM_WAKE     : false;
+  BUG_FREE_BEFORE_B      : false;
+  BUG_EARLY_FILL         : false;
+  BUG_CHOICE_WAITS       : false;
+  BUG_REPLAY_KEEPS_PLACE : false;
 
 -- ------------------------------------------------------------ types
 type
@@ -119,6 +121,7 @@ var
     isGpu        : boolean;
     gpu          : GpuRequest;
     registration : Registration;
+    holdsWake    : boolean;
   end;
 
   -- bank output queues
@@ -161,10 +164,17 @@ begin
   return LINEQ_DEPTH - lineCount - reserved;
 end;
 
--- The replay of an update keeps the place its first admission reserved.
+-- A miss that may choose a victim holds a wake place in its replay until a
+-- spurious wake takes it. Admission and tag compare are one step here, so an
+-- update leaves no place for a registration behind it.
+function wakeReserved(): 0..WAKEQ_DEPTH+1;
+begin
+  return wakeCount + (replay.valid & replay.holdsWake ? 1 : 0);
+end;
+
 function wakeFree(): boolean;
 begin
-  return wakeCount + (replay.valid & replay.isGpu ? 1 : 0) < WAKEQ_DEPTH;
+  return wakeReserved() < WAKEQ_DEPTH;
 end;
 
 function newer(a: Version; b: Version): Version;
@@ -263,10 +273,11 @@ begin
 end;
 
 -- ------------------------------------------------------------ bank operations
-procedure checkWaiters();
+procedure checkWaiters(reserved: boolean);
 var w: Wake;
 begin
   if waiter.valid & (waiter.any | way.data.value = waiter.threshold) then
+    if !reserved then error "wake without a reserved place"; endif;
     w.line := way.line;
     w.mask := waiter.mask;
     w.version := way.data.version;
@@ -276,7 +287,7 @@ begin
   endif;
 end;
 
-procedure applyUpdate(r: GpuRequest);
+procedure applyUpdate(r: GpuRequest; reserved: boolean);
 begin
   if !hit(r.line) then error "update applied to a line that is not cached"; endif;
   assert r.sequence = latest[r.line].version "updates to one line applied out of order";
@@ -288,7 +299,7 @@ begin
   way.data.version := way.data.version + 1;
   way.dirty := true;
   latest[r.line] := way.data;
-  checkWaiters();
+  checkWaiters(reserved);
 end;
 
 procedure applyRegistration(r: Registration);
@@ -314,7 +325,7 @@ begin
 end;
 
 -- The only way is the victim, held until the fill is written. A victim with
--- waiters sends them a spurious wake.
+-- waiters sends them a spurious wake in the miss's wake place.
 procedure chooseVictim();
 var w: Wake;
 begin
@@ -329,6 +340,7 @@ begin
         w.version := way.data.version;
         pushWake(w);
       endif;
+      if !BUG_CHOICE_WAITS & !BUG_REPLAY_KEEPS_PLACE then replay.holdsWake := false; endif;
       undefine waiter;
       waiter.valid := false;
     endif;
@@ -336,8 +348,8 @@ begin
   endif;
 end;
 
--- A miss takes the register and asks for the fill. The victim choice waits
--- for a wake place when the victim has waiters.
+-- A miss takes the register and asks for the fill. A victim with waiters is
+-- chosen in a later step.
 procedure startMiss(l: Line; allocate: boolean);
 begin
   if miss.busy then error "second miss in one bank"; endif;
@@ -389,10 +401,13 @@ begin
        & (hit(gpuQueue[0].line) | victimNeeds());
 end;
 
+-- A registration that misses takes a free wake place, or waits. Its retry
+-- register is not modelled, so GPU requests may pass it. GPU reads are left
+-- out.
 function regReady(): boolean;
 begin
   return regCount > 0 & !replay.valid & !miss.busy
-       & (hit(regQueue[0].line) | victimNeeds());
+       & (hit(regQueue[0].line) | (victimNeeds() & (wakeFree() | BUG_CHOICE_WAITS)));
 end;
 
 -- ------------------------------------------------------------ bank arbiter
@@ -470,7 +485,7 @@ rule "replay"
 ==>
 begin
   if replay.isGpu then
-    applyUpdate(replay.gpu);
+    applyUpdate(replay.gpu, replay.holdsWake);
   else
     applyRegistration(replay.registration);
   endif;
@@ -483,12 +498,13 @@ rule "gpu request"
 ==>
 begin
   if hit(gpuQueue[0].line) then
-    applyUpdate(gpuQueue[0]);
+    applyUpdate(gpuQueue[0], true);
   else
     startMiss(gpuQueue[0].line, true);
     replay.valid := true;
     replay.isGpu := true;
     replay.gpu := gpuQueue[0];
+    replay.holdsWake := true;
   endif;
   popGpu();
 end;
@@ -504,12 +520,13 @@ begin
     replay.valid := true;
     replay.isGpu := false;
     replay.registration := regQueue[0];
+    replay.holdsWake := !BUG_CHOICE_WAITS;
   endif;
   popReg();
 end;
 
 rule "victim choice"
-  miss.busy & !miss.chosen & wakeFree()
+  miss.busy & !miss.chosen & (wakeFree() | !BUG_CHOICE_WAITS)
 ==>
 begin
   chooseVictim();
@@ -760,6 +777,9 @@ invariant "registration kept"
   forall c: Core do
     registered[c] -> (stored(c) | pending(c))
   endforall;
+
+invariant "wake places not over-committed"
+  wakeReserved() <= WAKEQ_DEPTH;
 
 invariant "cached line is newest"
   way.valid -> way.data = latest[way.line];

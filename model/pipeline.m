@@ -16,6 +16,7 @@ const
   BUG_LATE_BUFFER_LOAD    : false;
   BUG_NO_VICTIM_EXCLUSION : false;
   BUG_NO_CANCEL           : false;
+  BUG_CHOICE_WAITS        : false;
 
 -- ------------------------------------------------------------ types
 type
@@ -303,14 +304,20 @@ end;
 
 -- ------------------------------------------------------------ arbiter
 function pick(var o: Op): boolean;
-var wakeRoom: boolean;
+var
+  claim    : boolean;
+  wakeRoom : boolean;
 begin
   undefine o;
   o.valid := true;
   o.replay := false;
   o.holdsLine := false;
   o.holdsWake := false;
-  wakeRoom := wakeReserved() < WAKEQ_DEPTH;
+
+  -- An update leaves one place to a registration in tag compare, which takes
+  -- a place in this cycle if it misses.
+  claim := !BUG_CHOICE_WAITS & stT.valid & stT.kind = Register & !stT.replay;
+  wakeRoom := wakeReserved() + (claim ? 1 : 0) < WAKEQ_DEPTH;
 
   -- fill write, or the forward of a fill that allocates nothing
   if miss.busy & miss.arrived & miss.state = Filling then
@@ -359,7 +366,7 @@ begin
   undefine o.line;
   o.holdsLine := false;
 
-  -- replay of the miss, which keeps the wake place of its first admission
+  -- replay of the miss, with the miss's wake place unless a spurious wake took it
   if miss.busy & miss.state = Replaying & !miss.waitB then
     o := replay;
     if fitsBubbles(o) then return true; endif;
@@ -454,6 +461,8 @@ var
   snapshot  : array[Way] of boolean;
   failWake  : boolean;
   failLine  : boolean;
+  placeFree : boolean;
+  noPlace   : boolean;
 begin
   for m: Macro do accesses[m] := 0; endfor;
   for v: Way do snapshot[v] := present[v]; endfor;
@@ -472,6 +481,7 @@ begin
     wakeCount := wakeCount - 1;
   endif;
 
+  placeFree := wakeReserved() < WAKEQ_DEPTH;
   admitted := pick(next);
   t := stT;
   d := stD;
@@ -503,6 +513,7 @@ begin
       d.old := forwardHalf(d.half, d.way, d.read[d.half]);
       undefine d.read;
       undefine d.entry;
+      if d.holdsWake & !presentEarly(d.way) then d.holdsWake := false; endif;
     case StashRead:
       for h: Half do d.read[h] := forwardHalf(h, d.way, d.read[h]); endfor;
     case EvictRead:
@@ -534,7 +545,11 @@ begin
       conflict := miss.busy
                 & (miss.state = Choosing
                    | ((miss.state = Evicting | miss.state = Filling) & t.hit & t.way = miss.victim));
-      failed := !BUG_NO_CANCEL & (conflict | (!t.hit & miss.busy));
+      -- A miss that may choose a victim holds a wake place from here: an
+      -- update its own, a registration a free one. GPU reads are not
+      -- modelled, and take a place as a registration does.
+      noPlace := !BUG_CHOICE_WAITS & !t.hit & t.kind = Register & !t.holdsWake & !placeFree;
+      failed := (!BUG_NO_CANCEL & (conflict | (!t.hit & miss.busy))) | noPlace;
       if !t.hit & miss.busy & !failed then
         error "second miss while the miss register is taken";
       endif;
@@ -579,6 +594,7 @@ begin
           miss.state := Choosing;
           replay := t;
           replay.replay := true;
+          replay.holdsWake := t.holdsWake | !BUG_CHOICE_WAITS;
           undefine replay.hit;
           undefine replay.way;
           undefine replay.read;
@@ -622,13 +638,16 @@ begin
     endfor;
     spurious := !found & !excluded[pointer] & (forall v: Way do setPresent[v] endforall);
     if !found then victim := pointer; endif;
-    if spurious & wakeReserved() >= WAKEQ_DEPTH then spurious := false; endif;
+    if BUG_CHOICE_WAITS & spurious & wakeReserved() >= WAKEQ_DEPTH then spurious := false; endif;
     if found | spurious then
       miss.victim := victim;
       if tag[victim].valid then
         miss.victimLine := tag[victim].line;
       endif;
       miss.spurious := spurious;
+
+      -- The spurious wake takes the miss's place, so the replay holds none.
+      if spurious & !BUG_CHOICE_WAITS then replay.holdsWake := false; endif;
       if dirty[victim] | spurious then
         miss.state := Evicting;
       else

@@ -48,3 +48,16 @@ Starting utilization            63.00% (54,688 of 86,810 um2, taps and end caps
 
 The outline is the same in runs r04 and r06; run r06 moved only the register
 port's pins within the north edge.
+
+Change after freeze
+===================
+
+One change was made to the RTL after freeze, in commit 1b6b6ca, with a
+failing bench case as its reason. The directed case
+``test=wake_place_deadlock`` stopped for good in 6 of 32 attempts: a bank's
+victim choice waited for a wake place while it held back the line reads that
+the full coalescer needed to drain. The bank now lets a miss hold its wake
+place from tag compare, so the choice never waits (Guadiana-ESU
+Specification, section 6.4). The change touches ``esu_bank.sv`` alone and
+adds no register. The outline stays as frozen; the netlist and layout of the
+change are those of run r10.
