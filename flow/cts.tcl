@@ -44,15 +44,15 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------ tree
 # SLVT buffers: the corner port is about 600 um from the farthest banks, and
 # an LVT tree there took 450 ps of the 380 ps allowed. Its trunk nets go on
-# M6 and M7 (clock_layers). Sink clusters are held to 40 um. The builder's
-# own clusters gave 65 ps of routed skew against 60 ps (run r08). On the
-# netlist of run r10, 25 um clusters put the latest pin at 412.7 ps against
-# 380 ps, because the builder then did not pair far cells, and 40 um gave
-# 369.0 ps with 45.2 ps of skew.
+# M6 and M7 (clock_layers). Sink clusters are held to 50 um. The builder's
+# own clusters gave 65 ps of routed skew against 60 ps (run r08). Smaller
+# clusters made the tree later where the builder did not pair far cells: in
+# the frozen outline (run r11) 32 um gave 386.4 ps of insertion against
+# 380 ps, 40 um 377.5 ps, and 50 um 369.6 ps with 47.8 ps of skew.
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
                   BUFx24_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL \
-    -sink_clustering_max_diameter 40
+    -sink_clustering_max_diameter 50
 
 set ::clock_tree_built 1
 read_constraints

@@ -23,8 +23,9 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------ outline
-# The core holds cells and macros at 63% utilization. The die is 3:2 with a
-# margin of ten rows round the core, so the core is 1.5 H + margin wide.
+# The outline is the one frozen with the RTL: cells and macros at 63%
+# utilization in a 3:2 die with a margin of ten rows round the core. It is
+# kept as frozen, since a change of the netlist would otherwise move it.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -39,18 +40,18 @@ foreach inst [$block getInsts] {
 
 set utilization 0.63
 set margin      2.7
-set row_height  0.27
-set site_width  0.054
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {(-$margin + sqrt($margin * $margin + 6.0 * $core_area)) / 3.0}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set core_width  362.07
+set core_height 239.76
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
+set filled      [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-          $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, %.2f%% filled" \
+          $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100 * $filled}]]
+if {abs($filled - $utilization) > 0.005} {
+    error "floorplan: the netlist fills [format %.2f [expr {100 * $filled}]]% of the frozen core, against 63%"
+}
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
