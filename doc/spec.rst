@@ -945,7 +945,7 @@ Run                     Stimulus and checks
                         response held until taken
 ======================  ========================================================
 
-All twelve runs pass on the bench of commit 49ac48b at four banks. The figures
+All twelve runs pass on the bench of commit c8ab18b at four banks (run r10). The figures
 they print are given below. Each is within its bound in Guadiana-ESU
 Interface, section 2.6.
 
@@ -963,8 +963,8 @@ wait_answer_cycles            6       ``test=latency``
 Other checks
 ------------
 
-The checks outside the bench are listed below, with whether each has been run.
-Results, and the runs that made them, are recorded in runs/.
+The checks outside the bench are listed below, with the run that last made
+them. Results are recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -975,33 +975,34 @@ Results, and the runs that made them, are recorded in runs/.
      - Run
    * - ``make -C model``
      - the two protocol models of section 7, with the figures of section 7.3
-     - yes
+     - r10
    * - ``make -C model bugs``
      - every broken variant of section 7.3 must fail
-     - yes
+     - r10
    * - scan shift simulation
      - the stitched netlist in mode ``shift``, a pattern through every chain
        checked at ``scan_out``
-     - not yet, planned
+     - r11 (``make scan-check``)
    * - four-state reset simulation
      - from an all-unknown register state through both resets at their
        minimum lengths and the tag sweep, in which no valid, ready, last or
        response output and no ``reg_clk_phase`` may be unknown after the
        reset
-     - not yet, planned
+     - r10 (``make xcheck``)
    * - clock-tree check
      - insertion and skew per clock, hold-buffer area and SLVT share of the
        placed and routed design
-     - not yet, planned
+     - r11 (``make clock-check``)
    * - ``make floorplan-check``
      - utilization, keep-outs, pin edges, macro orientation, scan chains and
        routing layers of the placed design against section 10
-     - not yet at four banks
+     - ``make ci`` on commit a5651d3
    * - equivalence
      - the synthesized and routed netlists against the RTL, with
        ``test_mode`` and ``scan_en`` at 0
-     - not yet
+     - r11 (``make equiv``)
    * - sign-off command
      - every check of the sign-off command on its configuration for this
        block, modes ``func`` and ``shift``, from a clean checkout to GDS
-     - not yet
+     - r10 (``make signoff``), 27 of 28 items, the die area failed; r11,
+       the items that depend on the layout
