@@ -4,8 +4,9 @@ Run register
 
 Each run that decided something has a record beside this file, and the RTL
 freeze has one of its own (``rtl_freeze.rst``). ``signoff.csv`` holds the
-main figures of run r09 as the sign-off command wrote them with
-``--record``; its record check compares later runs with it. The table
+main figures of run r09, the last whole run that passed, as the sign-off
+command wrote them with ``--record``; its record check compares later runs
+with it. The table
 gives the stage each reached and its figures at the slow corner, from the
 flow's own reports unless the record says otherwise.
 
@@ -115,3 +116,26 @@ flow's own reports unless the record says otherwise.
      - 0
      - 167,187 after fill, fill and taps left out
      - 62,606 with macros, after the routed repair
+   * - r10
+     - 4
+     - wake-place fix (commit 1b6b6ca), clock-tree trials, and
+       ``make signoff`` from a clean clone of commit c8ab18b: SIGNOFF FAIL
+       on the die-area goal alone (90,129 um2), own checks and views pass
+     - +21.9 (sign-off); +21.29 (flow, slow corner alone)
+     - 0
+     - +7.8 fast (sign-off)
+     - none short of tracks (9,897 over the adjusted capacity)
+     - 0
+     - 169,107 placed
+     - 62,202 with macros (sign-off cell and macro area)
+   * - r11
+     - 4
+     - frozen outline and 50 um sink clusters (commit a5651d3); layout
+       items of the sign-off and own layout checks
+     - +18.8 (sign-off); +15.53 (flow, slow corner alone)
+     - 0
+     - +4.9 fast (sign-off); +4.87 (flow, fast corner alone)
+     - none short of tracks (11,585 over the adjusted capacity)
+     - 0
+     - 168,958 placed
+     - 62,170 with macros (sign-off cell and macro area)
