@@ -59,5 +59,8 @@ victim choice waited for a wake place while it held back the line reads that
 the full coalescer needed to drain. The bank now lets a miss hold its wake
 place from tag compare, so the choice never waits (Guadiana-ESU
 Specification, section 6.4). The change touches ``esu_bank.sv`` alone and
-adds no register. The outline stays as frozen; the netlist and layout of the
-change are those of run r10.
+adds no register, and the cells grew by 27.9 um2 to 20,529.2 um2. Run r10
+laid the change out in an outline derived again from the netlist, three
+sites wider than frozen, which the die-area goal rejected. Since commit
+a5651d3 the floorplan keeps the frozen outline, at 63.03% utilization
+(run r11).
