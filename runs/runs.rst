@@ -4,7 +4,7 @@ Run register
 
 Each run that decided something has a record beside this file, and the RTL
 freeze has one of its own (``rtl_freeze.rst``). ``signoff.csv`` holds the
-main figures of run r09, the last whole run that passed, as the sign-off
+main figures of run r12, the release run of release 1.0, as the sign-off
 command wrote them with ``--record``; its record check compares later runs
 with it. The table
 gives the stage each reached and its figures at the slow corner, from the
@@ -138,4 +138,16 @@ flow's own reports unless the record says otherwise.
      - none short of tracks (11,585 over the adjusted capacity)
      - 0
      - 168,958 placed
+     - 62,170 with macros (sign-off cell and macro area)
+   * - r12
+     - 4
+     - release run: ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+       clone of commit 5cf6272, the layout of r11 rebuilt byte for byte;
+       SIGNOFF PASS, own checks and views pass
+     - +18.8 (sign-off)
+     - 0
+     - +4.9 fast (sign-off)
+     - none short of tracks (11,585 over the adjusted capacity)
+     - 0
+     - 118,070 synthesized, 168,958 placed
      - 62,170 with macros (sign-off cell and macro area)
