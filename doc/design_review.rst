@@ -15,11 +15,11 @@ the design as built, and its section numbers refer to Guadiana-ESU
 Specification.
 
 The last column names the bench run, model or run record that covers the fix.
-The twelve bench runs, the three model runs and the floorplan check have been
-run and pass (sections 7.3 and 12.1, runs r06 and r09), and the layout at
-four banks has been through the whole sign-off (runs r07 and r09). Row P4
-was fixed in the RTL after freeze, with its directed bench case as the
-reason for the change.
+The twelve bench runs and the three model runs pass on the released RTL
+(sections 7.3 and 12.1, run r12), the floorplan check passes in CI, and the
+layout at four banks has been through the whole sign-off (runs r07 and r09,
+and the release run r12, SIGNOFF PASS). Row P4 was fixed in the RTL after
+freeze, with its directed bench case as the reason for the change.
 
 .. list-table::
    :header-rows: 1

@@ -945,7 +945,7 @@ Run                     Stimulus and checks
                         response held until taken
 ======================  ========================================================
 
-All twelve runs pass on the bench of commit c8ab18b at four banks (run r10). The figures
+All twelve runs pass on the bench of commit 5cf6272 at four banks (run r12). The figures
 they print are given below. Each is within its bound in Guadiana-ESU
 Interface, section 2.6.
 
@@ -975,24 +975,24 @@ them. Results are recorded in runs/.
      - Run
    * - ``make -C model``
      - the two protocol models of section 7, with the figures of section 7.3
-     - r10
+     - r12
    * - ``make -C model bugs``
      - every broken variant of section 7.3 must fail
-     - r10
+     - r10, on the model files that r12 ran
    * - scan shift simulation
      - the stitched netlist in mode ``shift``, a pattern through every chain
        checked at ``scan_out``
-     - r11 (``make scan-check``)
+     - r12 (``make scan-check``)
    * - four-state reset simulation
      - from an all-unknown register state through both resets at their
        minimum lengths and the tag sweep, in which no valid, ready, last or
        response output and no ``reg_clk_phase`` may be unknown after the
        reset
-     - r10 (``make xcheck``)
+     - r12 (``make xcheck``)
    * - clock-tree check
      - insertion and skew per clock, hold-buffer area and SLVT share of the
        placed and routed design
-     - r11 (``make clock-check``)
+     - r12 (``make clock-check``)
    * - ``make floorplan-check``
      - utilization, keep-outs, pin edges, macro orientation, scan chains and
        routing layers of the placed design against section 10
@@ -1000,9 +1000,8 @@ them. Results are recorded in runs/.
    * - equivalence
      - the synthesized and routed netlists against the RTL, with
        ``test_mode`` and ``scan_en`` at 0
-     - r11 (``make equiv``)
+     - r12 (``make equiv``)
    * - sign-off command
      - every check of the sign-off command on its configuration for this
        block, modes ``func`` and ``shift``, from a clean checkout to GDS
-     - r10 (``make signoff``), 27 of 28 items, the die area failed; r11,
-       the items that depend on the layout
+     - r12 (``make signoff``), SIGNOFF PASS, 28 items passed
