@@ -978,7 +978,7 @@ them. Results are recorded in runs/.
      - r12
    * - ``make -C model bugs``
      - every broken variant of section 7.3 must fail
-     - r10, on the model files that r12 ran
+     - on the clone of run r12, after that run (8 of 8 variants fail)
    * - scan shift simulation
      - the stitched netlist in mode ``shift``, a pattern through every chain
        checked at ``scan_out``

@@ -89,8 +89,11 @@ Check                       Result  Figures
                                     hand-off SDC differ from the project SDC
 ==========================  ======  ================================================
 
+Three targets ran on the same clone and build after the run.
 ``make clock-report`` and ``make pin-table``, which give the integration
-notes their tables, ran on the same build afterwards.
+notes their tables, gave files equal byte for byte to those of run r11.
+``make -C model bugs`` took 270 s, and each of its 8 listed variants failed
+with a counterexample, ``BUG_REPLAY_KEEPS_PLACE`` among them.
 
 4. Not checked
 ==============
@@ -98,7 +101,7 @@ notes their tables, ran on the same build afterwards.
 The SRAM views are typical only, so the paths and power through the macros
 are estimates, and the GDS holds the SRAMs as empty cells. The DRC deck ran
 on 185 of the die's 925 windows, the sign-off command's draw. The floorplan
-check (``make floorplan-check``) and ``make -C model bugs`` are not part of
-``make signoff``; the floorplan check runs in CI. The global-route overflow
+check (``make floorplan-check``) is not part of ``make signoff``; it runs
+in CI. The global-route overflow
 against the adjusted capacity stays open (section 1). The macro count
 stays at 16 for four banks (run r01).
