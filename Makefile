@@ -245,7 +245,10 @@ equiv: | $(STAMP_DIR)/finish.$(FINISH_KEY)
 equiv-selftest: | $(STAMP_DIR)/finish.$(FINISH_KEY)
 	$(call run_equiv_selftest,$(RTL))
 
+# The protocol models need the model checker rumur, a Debian package; it is
+# installed where it is missing, as the CI script installs its packages.
 model:
+	@command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur > /dev/null; }
 	$(MAKE) -C model
 
 docs:

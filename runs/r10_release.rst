@@ -45,7 +45,7 @@ Case                                Frozen RTL            Commit 1b6b6ca
 The backpressure run now repeats the eight attempts with the last wake from
 bank 0 after its own steps, so the sign-off bench, its coverage and its
 mutants run the case. Two meeting assertions were added, and each was seen
-to fire on a copy of the bank with one rule broken (``poppy`` runs of the
+to fire on a copy of the bank with one rule broken (simulator runs of the
 meeting checker, seed 1):
 
 =====================================  ==========================================  ==============================
