@@ -23,9 +23,12 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------ outline
-# The outline is the one frozen with the RTL: cells and macros at 63%
-# utilization in a 3:2 die with a margin of ten rows round the core. It is
-# kept as frozen, since a change of the netlist would otherwise move it.
+# The outline is the one frozen with the RTL of release 1.0: cells and macros
+# at 63% utilization in a 3:2 die with a margin of ten rows round the core.
+# It is kept as frozen, so a smaller netlist leaves the outline as it is and
+# only the utilization falls; the stage reports it. A netlist that fills more
+# than the 63% that fixed the outline (with the 0.5% tolerance of the freeze)
+# needs a new outline and stops the stage.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -49,9 +52,11 @@ set filled      [expr {($cell_area + $macro_area) / ($core_width * $core_height)
 
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, %.2f%% filled" \
           $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100 * $filled}]]
-if {abs($filled - $utilization) > 0.005} {
-    error "floorplan: the netlist fills [format %.2f [expr {100 * $filled}]]% of the frozen core, against 63%"
+if {$filled > $utilization + 0.005} {
+    error "floorplan: the netlist fills [format %.2f [expr {100 * $filled}]]% of the frozen core, above the 63% that fixed it"
 }
+puts [format "utilization: %.2f%% of the frozen core at the floorplan (the outline was fixed at 63%%)" \
+          [expr {100 * $filled}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \

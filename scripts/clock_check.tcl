@@ -56,7 +56,7 @@ set divided_insertion_limit 450.0
 set skew_limit              60.0
 set slvt_limit              35.0
 set hold_area_limit         7.0
-set utilization_target      63.0
+set utilization_frozen      63.0
 set utilization_tolerance   0.5
 
 # ------------------------------------------------------------ libraries
@@ -414,6 +414,9 @@ if {$hold_count == 0} {
 
 # ------------------------------------------------------------ starting utilization
 # Cells as synthesized and macros over the core, without taps and end caps.
+# The outline was fixed at 63% with release 1.0 and is kept; a smaller
+# netlist is reported at its lower utilization, and only one that fills more
+# than the outline was fixed for fails.
 set floorplan_db [odb::dbDatabase_create]
 foreach lef $lef_files {
     odb::read_lef $floorplan_db $lef
@@ -433,8 +436,7 @@ if {$core_area <= 0} {
 } else {
     set utilization [format %.2f [expr {100.0 * $used / $core_area}]]
     figure utilization_pct $utilization [format "(%.0f of %.0f um2 at the floorplan)" $used $core_area]
-    judge utilization_pct $utilization [expr {$utilization_target + $utilization_tolerance}]
-    judge utilization_pct $utilization [expr {$utilization_target - $utilization_tolerance}] min
+    judge utilization_pct $utilization [expr {$utilization_frozen + $utilization_tolerance}]
 }
 
 # ------------------------------------------------------------ verdict

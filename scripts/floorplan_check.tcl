@@ -55,8 +55,8 @@ foreach inst [$start_block getInsts] {
     set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set start_util [expr {$used / $core_area}]
-result [expr {abs($start_util - $utilization) <= $util_tolerance}] utilization \
-    [format "%.2f%% of a %.0f um2 core at the floorplan (target %.0f%% +- %.1f)" \
+result [expr {$start_util <= $utilization + $util_tolerance}] utilization \
+    [format "%.2f%% of a %.0f um2 core at the floorplan (the frozen outline was fixed at %.0f%%, at most %.1f%% more)" \
          [expr {100 * $start_util}] $core_area [expr {100 * $utilization}] [expr {100 * $util_tolerance}]]
 
 # ------------------------------------------------------------ placed design
