@@ -46,7 +46,15 @@ set_dont_use {
 set_layout_estimate -figures {leak_price 0.25}
 
 # ------------------------------------------------------------ design
-read_rtl -top guadiana_esu $rtl_files
+# SYNTH_PARAMETERS, where set, overrides parameters of the top, as in
+# NUM_BANKS=8 for the size report at eight banks; the flow leaves it unset.
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach assignment $::env(SYNTH_PARAMETERS) {
+        lappend parameters -parameter $assignment
+    }
+}
+read_rtl -top guadiana_esu {*}$parameters $rtl_files
 
 # Registers keep their names and polarity for the sign-off RTL check and the
 # equivalence proof.
