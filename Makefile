@@ -15,7 +15,7 @@ include tools/tools.mk
 
 RTL := rtl/esu_pkg.sv $(filter-out rtl/esu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: all synth floorplan place cts route eco finish gds image clean \
+.PHONY: all synth size-report size-report-selftest floorplan place cts route eco finish gds image clean \
         floorplan-check floorplan-check-selftest ci-flow ci-flow-selftest \
         model xcheck xcheck-selftest clock-check clock-check-selftest scan-check \
         scan-check-selftest equiv equiv-selftest docs function-check early-check signoff ci
@@ -51,6 +51,44 @@ $(STAMP_DIR)/synth.$(SYNTH_KEY):
 	@mkdir -p $(FLOW_DIR)/synth $(STAMP_DIR)
 	$(call run_synthesis,$(FLOW_DIR)/synth,$(RTL))
 	$(call stamp,synth,$(SYNTH_KEY))
+
+# ------------------------------------------------------------ size report
+# Where the cells and register bits go, per unit and register group, at the
+# four banks of the flow and at eight (a synthesis of its own). The figures
+# are those of the synthesized netlists, before layout.
+SIZE_DIR := build/size
+
+size-report: $(SIZE_DIR)/banks4.rpt $(SIZE_DIR)/banks8.rpt
+	@cat $^
+
+$(SIZE_DIR)/banks4.rpt: $(STAMP_DIR)/synth.$(SYNTH_KEY) scripts/size_report.py
+	@mkdir -p $(SIZE_DIR)
+	python3 scripts/size_report.py $(FLOW_DIR)/synth/$(DESIGN).v $(FLOW_DIR)/synth/cells.rpt \
+	    --title "Four banks (the flow's synthesis)" > $@.part && mv $@.part $@
+
+$(SIZE_DIR)/synth8.$(SYNTH_KEY):
+	@mkdir -p $(SIZE_DIR)/synth8
+	@rm -f $(SIZE_DIR)/synth8.*
+	SYNTH_PARAMETERS=NUM_BANKS=8 $(call run_synthesis,$(SIZE_DIR)/synth8,$(RTL))
+	@touch $@
+
+$(SIZE_DIR)/banks8.rpt: $(SIZE_DIR)/synth8.$(SYNTH_KEY) scripts/size_report.py
+	python3 scripts/size_report.py $(SIZE_DIR)/synth8/$(DESIGN).v $(SIZE_DIR)/synth8/cells.rpt \
+	    --title "Eight banks (NUM_BANKS = 8)" > $@.part && mv $@.part $@
+
+# The report must refuse a cell report that misses a cell type of the
+# netlist, and a netlist without registers.
+size-report-selftest: $(STAMP_DIR)/synth.$(SYNTH_KEY)
+	@mkdir -p $(SIZE_DIR)/selftest
+	@grep -v 'DFFHQNx1_ASAP7_75t_L' $(FLOW_DIR)/synth/cells.rpt > $(SIZE_DIR)/selftest/cells.rpt
+	@grep -v 'DFFHQN' $(FLOW_DIR)/synth/$(DESIGN).v > $(SIZE_DIR)/selftest/no_registers.v
+	@for case in "missing cell type:$(FLOW_DIR)/synth/$(DESIGN).v:$(SIZE_DIR)/selftest/cells.rpt" \
+	             "no registers:$(SIZE_DIR)/selftest/no_registers.v:$(FLOW_DIR)/synth/cells.rpt"; do \
+	    name=$${case%%:*}; rest=$${case#*:}; \
+	    if python3 scripts/size_report.py $${rest%%:*} $${rest#*:} > $(SIZE_DIR)/selftest/out.txt 2>&1; then \
+	        echo "size-report-selftest: FAIL, the report passed a case of $$name"; exit 1; fi; \
+	    echo "size-report-selftest: $$name rejected: $$(tail -1 $(SIZE_DIR)/selftest/out.txt)"; \
+	done
 
 # ------------------------------------------------------------ layout
 floorplan: $(STAMP_DIR)/floorplan.$(FLOORPLAN_KEY)

@@ -41,6 +41,8 @@ step early-check
 step floorplan-check
 step floorplan-check-selftest
 step equiv
+step size-report
+step size-report-selftest
 
 start=$SECONDS
 if wait "$function_job"; then
