@@ -30,12 +30,16 @@ foreach macro {fakeram7_256x256 fakeram7_64x256 fakeram_256x128} {
 }
 
 # ------------------------------------------------------------ cells
-# The small xp cells are barred as in the platform, for pin access. Flops are
-# LVT DFFHQN only, because the layout swaps them for SDFH scan flops; DFFHQx4
-# has no scan twin. RVT and SLVT flops stay out, so that no register that
-# drives an SRAM input is SLVT.
+# The small xp cells are allowed: the scan flops drive QN alone, and the
+# inverting xp cells (OAI22xp33, AOI22xp33 and the like) take the complement
+# where a register is read, which halved the inverters behind registers and
+# took 8.9% off the cell area, with the layout routed clean (run r13). The
+# layout's own repair still bars them. The x1p cells stay barred as in the
+# platform. Flops are LVT DFFHQN only, because the layout swaps them for SDFH
+# scan flops; DFFHQx4 has no scan twin. RVT and SLVT flops stay out, so that
+# no register that drives an SRAM input is SLVT.
 set_dont_use {
-    *x1p*_ASAP7* *xp*_ASAP7*
+    *x1p*_ASAP7*
     SDF* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
     DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
     ICG*_ASAP7_75t_SL
