@@ -46,8 +46,10 @@ proc read_libraries {corners} {
 }
 
 # ------------------------------------------------------------ cells
-# As in synthesis: no small xp cells, LVT flops only, no flop without a scan
-# twin. SDFH stays free for the scan swap and its sizing.
+# Repair adds no small xp cells (their hold buffer HB1xp67 landed on port
+# feedthroughs and cost 25 ps of setup, run r13), though synthesis uses them;
+# LVT flops only, no flop without a scan twin. SDFH stays free for the scan
+# swap and its sizing.
 set barred_cells {
     *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4* DFFLQ* DFFASR* DHL* DLL* SDFL*
