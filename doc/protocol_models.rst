@@ -40,6 +40,12 @@ a GPU request may pass a registration that waits for a place. The coalescer keep
 its entries in age order, issues only the oldest and takes a wake only when
 it has a free entry, as the coalescer of the block does.
 
+The memory port's eviction buffer is shared by the banks. An eviction line
+leaves the line queue only while the buffer is free, and waits at the head
+of the queue otherwise, with the lines behind it. Another bank's eviction is
+modelled by a rule that takes the free buffer once, while this bank's
+eviction waits, and a rule that frees it again at that bank's writeback.
+
 A message that arrives in a state that does not expect it (a fill without a
 miss, a write response without a write-back, a stash for a core that has no
 registration, an answer for a core that is not asking) is an error. The sizes
@@ -63,6 +69,7 @@ egress fill, and a victim with waiters takes the miss's wake place.
    Line queue                  2        2
    Coalescer entries           2        16
    Egress slots and credits    1        7
+   Eviction buffer             1        1, all banks
    ==========================  =======  ===============
 
 The wake queue has two places, the least that holds both the place kept for
@@ -205,7 +212,7 @@ Results
 
 All three runs are made by ``make -C model THREADS=3``, which fails when a
 model reports an error or runs past 300 s. The figures below are from that
-command, with the build folder ``build/model``. The times vary with the load
+command in run r13, with the build folder ``build/model``. The times vary with the load
 of the machine, and the pipeline run took 213 s in an earlier run of the same
 model.
 
@@ -214,9 +221,9 @@ model.
    ==================  ==========  =============  ========  ========
    Model               States      Rules fired    Time      Verdict
    ==================  ==========  =============  ========  ========
-   messages            6,014,916   21,801,892     62 s      no error
-   pipeline            3,508,946    8,654,444     251 s     no error
-   pipeline, one way     666,112    1,635,926     55 s      no error
+   messages            11,705,460  43,099,352     121 s     no error
+   pipeline            3,508,946    8,654,444     209 s     no error
+   pipeline, one way     666,112    1,635,926     43 s      no error
    ==================  ==========  =============  ========  ========
 
 Each model keeps the broken forms of its rules behind constants that default

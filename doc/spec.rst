@@ -213,7 +213,7 @@ Unit                    Job
 ``esu_coalescer``       16 pending stashes, held wake, merge, issue of line reads
 ``esu_stash_port``      seven egress slots, stash handshake, line-bus arbiter
 ``esu_wait_port``       registration ingress, 16 answer slots in registration order
-``esu_mem_port``        AXI5 manager, fill requests and beats, eviction buffers
+``esu_mem_port``        AXI5 manager, fill requests and beats, one shared eviction buffer
 ``esu_csr``             AXI4-Lite registers on ``reg_clk``, counters, error capture
 wrappers                SRAM wrappers, ``esu_clock_gate``, ``esu_clock_divider``,
                         ``esu_reset_pipeline``
@@ -285,25 +285,52 @@ byte 0 in bits 7:0) and the bank number (3). A bank drives zeros unless it is
 granted, and the top ORs the bank outputs into one bus that reaches both the
 stash port and the memory port.
 
-The arbiter in the stash port grants the bus round-robin with the two signals
-per bank given below.
+The arbiter in the stash port grants the bus round-robin with the signals
+given below. The first three exist once per bank.
 
-==============  ==================  ==================================================
-Signal          Direction           Meaning
-==============  ==================  ==================================================
-``line_count``  bank to arbiter, 2  registered, lines in the queue at this edge plus
-                                    one if a line lands in the queue at the next edge
-``line_grant``  arbiter to bank, 1  registered, at most one bank, drive the head of the
-                                    queue in this cycle and pop it at the next edge
-==============  ==================  ==================================================
+==============  =========================  ============================================
+Signal          Direction                  Meaning
+==============  =========================  ============================================
+``line_count``  bank to arbiter, 2         registered, lines in the queue at this edge
+                                           plus one if a line lands in the queue at
+                                           the next edge
+``line_evict``  bank to arbiter, 2         registered with ``line_count``, bit i set
+                                           when line i of the count (0 the head) is an
+                                           eviction line, bits beyond the count clear
+``line_grant``  arbiter to bank, 1         registered, at most one bank, drive the head
+                                           of the queue in this cycle and pop it at
+                                           the next edge
+``evict_free``  memory port to arbiter, 1  registered, the eviction buffer holds no
+                                           eviction
+==============  =========================  ============================================
 
 The count runs one cycle ahead of the queue, so a line that lands at edge t is
 on a free bus in the cycle after t. A grant issued at one edge pops the queue
 only at the next, so the arbiter never grants bank b when the count of b less
 the grant given to b in the previous cycle is zero. A stash line goes into an
 egress slot, which is always free because the coalescer spent a credit for it.
-An eviction line goes into the memory port's eviction buffer for its bank,
-which is free because the bank has one miss at a time.
+
+An eviction line goes into the memory port's single eviction buffer, which
+all banks share, so the arbiter must know where each line will go before it
+grants. In cycle t the count of a bank covers its queue and the line pushed at
+the end of t. If the bank holds a grant in cycle t, it drives line 0 in t and
+pops it at edge t+1, so a grant issued in t makes it drive line 1 in t+1.
+Otherwise that grant makes it drive line 0. The line that a grant would
+move is therefore line g of the count, with g the bank's grant in cycle t,
+and its destination is bit g of ``line_evict``. The bank keeps these bits in
+step with the count. A grant drops bit 0 and moves bit 1 down, and a line
+that lands at the next edge writes the bit just behind the lines kept.
+
+The arbiter grants a bank whose line g is an eviction only while
+``evict_free`` is set and no eviction was granted in the cycle before. An
+eviction granted in cycle t is on the bus in t+1 and fills the buffer at
+edge t+2, and ``evict_free`` falls at the same edge. For cycle t+1 the arbiter
+therefore holds the buffer with a registered flag of its own. Two evictions
+are never granted into one buffer. A bank whose eviction waits keeps its
+grant back, and the stash lines behind that eviction wait with it. This is
+safe for the bank, which admits a line-producing operation only with a
+reserved place in its line queue. The buffer is freed by the AW and W
+channels alone, so the wait always ends.
 
 Fills and evictions
 -------------------
@@ -314,9 +341,22 @@ round-robin with the bank number as ID. Every R beat is registered and
 broadcast to all banks with the bank number, the beat number (taken from
 ``mem_rlast``, 0 for bytes 0 to 31) and its 256 bits. The addressed bank
 collects both beats in its fill buffer. An eviction line is loaded from the
-line bus into the 512-bit buffer of its bank and sent as an AW and two W
-beats. The B response of bank b returns to it as a one-cycle ``evict_done``
-pulse. The memory port sinks every R and B beat in the cycle it is offered.
+line bus into the eviction buffer (line address 42 bits, line 512, bank number
+3) and sent as an AW with the bank number as ID and two W beats. The buffer is
+free again once the AW and both beats have been taken, before the B response.
+One buffer serves any number of banks, because the arbiter holds back evictions
+while it is taken (section 4.5). The line of each bank's outstanding write is
+kept in a 42-bit register per bank for the error report of its B response. The
+B response of bank b returns to it as a one-cycle ``evict_done`` pulse. The
+memory port sinks every R and B beat in the cycle it is offered.
+
+With the memory ready, an eviction on the bus in cycle a starts its
+writeback at a+1, and AW and beat 0 are taken at a+2 and beat 1 at a+4. The
+buffer frees at edge a+6, and the next eviction is on the bus at a+7. The
+memory port therefore writes back at most one line every seven cycles, where
+a buffer per bank allowed one every five. Each bank evicts at most once per
+miss, and its replay waits for the B response of that writeback, so the
+limit is reached only when several banks miss on dirty victims at once.
 
 Pipeline schedules
 ==================
@@ -569,9 +609,11 @@ Line-bus arbitration
 
 The line bus is granted round-robin among banks with lines waiting, one bank a
 cycle. A bank's lines leave in queue order, stash and eviction lines alike, and
-a granted line is always taken. Stashes of different lines may leave in any
-order. Stashes of one line leave in the order of their wakes, because the
-coalescer issues in order and their line reads pass one bank in order.
+a granted line is always taken. A bank whose next line is an eviction is passed
+over while the eviction buffer is taken (section 4.5). Stashes of different
+lines may leave in any order. Stashes of one line leave in the order of their
+wakes, because the coalescer issues in order and their line reads pass one bank
+in order.
 
 .. include:: protocol_models.rst
 

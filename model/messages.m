@@ -142,6 +142,8 @@ var
   readData    : record valid: boolean; line: Line; data: Data; end;
   evictBuffer : record valid: boolean; line: Line; data: Data; end;
   writeDone   : boolean;
+  otherHolds  : boolean;
+  otherLeft   : 0..1;
 
 -- ------------------------------------------------------------ helpers
 function hit(l: Line): boolean;
@@ -533,8 +535,10 @@ begin
 end;
 
 -- ------------------------------------------------------------ line bus
+-- The eviction buffer is shared with the other banks, so an eviction line
+-- waits at the head of the queue until the buffer is free.
 rule "line bus"
-  lineCount > 0
+  lineCount > 0 & (lineQueue[0].dest = ToStash | (!evictBuffer.valid & !otherHolds))
 ==>
 begin
   if lineQueue[0].dest = ToStash then
@@ -542,12 +546,29 @@ begin
     egress[egressCount] := lineQueue[0];
     egressCount := egressCount + 1;
   else
-    if evictBuffer.valid then error "eviction line without a free buffer"; endif;
     evictBuffer.valid := true;
     evictBuffer.line := lineQueue[0].line;
     evictBuffer.data := lineQueue[0].data;
   endif;
   popLine();
+end;
+
+-- Another bank's eviction takes the free buffer once, while this bank's
+-- eviction waits at the head of its queue, and leaves it at its writeback.
+rule "other bank takes the eviction buffer"
+  otherLeft > 0 & !evictBuffer.valid & !otherHolds
+  & lineCount > 0 & lineQueue[0].dest = ToMemory
+==>
+begin
+  otherHolds := true;
+  otherLeft := otherLeft - 1;
+end;
+
+rule "other bank's writeback"
+  otherHolds
+==>
+begin
+  otherHolds := false;
 end;
 
 -- ------------------------------------------------------------ memory
@@ -765,6 +786,8 @@ begin
   undefine evictBuffer;
   evictBuffer.valid := false;
   writeDone := false;
+  otherHolds := false;
+  otherLeft := 1;
 end;
 
 -- ------------------------------------------------------------ invariants

@@ -47,6 +47,7 @@ module esu_bank
   input  logic         wake_credit,
 
   output logic [1:0]   line_count,
+  output logic [1:0]   line_evict,
   input  logic         line_grant,
   output logic         line_bus_valid,
   output logic         line_bus_dest,
@@ -1368,6 +1369,28 @@ module esu_bank
     end
   end
 
+  // ------------------------------------------------------------ line destinations
+  // Bit i of line_evict marks line i of line_count as an eviction, so both
+  // move together: a grant shifts the bits down and a landing line is added
+  // behind the lines kept. Bits beyond the count stay clear.
+  logic [1:0] line_evict_kept;
+  logic       line_kept;
+
+  assign line_evict_kept = line_grant ? {1'b0, line_evict[1]} : line_evict;
+  assign line_kept       = line_count != 2'(line_grant);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_evict <= 2'b00;
+    end else begin
+      line_evict <= line_evict_kept;
+      if (line_landing) begin
+        line_evict[line_kept] <= t_op.kind == KIND_EVICT;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------ line bus drive
   // The bus is an OR of every bank, so a bank drives zeros unless granted.
   assign line_bus_valid = line_grant;
   assign line_bus_dest  = line_grant & line_head[570];

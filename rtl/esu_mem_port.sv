@@ -64,6 +64,7 @@ module esu_mem_port
   input  logic [LINE_W-1:0]      line_bus_line,
   input  logic [LINE_DATA_W-1:0] line_bus_data,
   input  logic [2:0]             line_bus_bank,
+  output logic                   evict_free,
   output logic [NUM_BANKS-1:0]   evict_done,
 
   // events
@@ -201,76 +202,61 @@ module esu_mem_port
   assign fill_beat  = rlast_q;
   assign fill_data  = rdata_q;
 
-  // ------------------------------------------------------------ eviction buffers
-  logic [NUM_BANKS-1:0]   evict_pending_q;
-  logic [LINE_W-1:0]      evict_line_q [NUM_BANKS];
-  logic [LINE_DATA_W-1:0] evict_data_q [NUM_BANKS];
-  logic [NUM_BANKS-1:0]   evict_arrive;
-  logic [NUM_BANKS-1:0]   evict_load;
-  logic [NUM_BANKS-1:0]   evict_bank_q;
+  // ------------------------------------------------------------ eviction buffer
+  logic                   evict_full_q;
+  logic [LINE_W-1:0]      evict_line_q;
+  logic [LINE_DATA_W-1:0] evict_data_q;
+  logic [2:0]             evict_bank_q;
+  logic                   evict_arrive;
+  logic                   evict_load;
   logic                   evict_finish;
 
-  // An empty buffer takes every line its bank drives, stash lines too, so
-  // its enable comes from the registered grant and not from the bus. Only
-  // an eviction marks it pending. A bank has one writeback outstanding until
-  // evict_done, so its buffer is empty when the next eviction comes.
-  always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      evict_arrive[b] = line_bus_valid && line_bus_dest && (line_bus_bank == 3'(b));
-      evict_load[b]   = line_grant[b] && !evict_pending_q[b];
-    end
-  end
+  // The buffer is shared by all banks. The line-bus arbiter grants an
+  // eviction only while evict_free is set and no eviction is on the bus, so
+  // an eviction always finds the buffer empty. An empty buffer takes every
+  // granted line, stash lines too, so its enable comes from the registered
+  // grant and not from the bus. Only an eviction fills it.
+  assign evict_arrive = line_bus_valid && line_bus_dest;
+  assign evict_load   = |line_grant && !evict_full_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      evict_pending_q <= '0;
+      evict_full_q <= 1'b0;
     end else begin
-      evict_pending_q <= (evict_pending_q & ~({NUM_BANKS{evict_finish}} & evict_bank_q)) | evict_arrive;
+      evict_full_q <= (evict_full_q && !evict_finish) || evict_arrive;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (evict_load[b]) begin
-        evict_line_q[b] <= line_bus_line;
-        evict_data_q[b] <= line_bus_data;
-      end
+    if (evict_load) begin
+      evict_line_q <= line_bus_line;
+      evict_data_q <= line_bus_data;
+      evict_bank_q <= line_bus_bank;
     end
   end
 
+  assign evict_free = !evict_full_q;
+
   // ------------------------------------------------------------ writeback sequence
-  // One eviction at a time: AW and beat 0 are offered together, beat 1
-  // follows beat 0, and the buffer frees once AW and both beats are taken.
-  logic                 evict_busy_q;
-  logic                 beats_done_q;
-  logic                 awvalid_q;
-  logic                 wvalid_q;
-  logic                 wlast_q;
-  logic [NUM_BANKS-1:0] evict_pick;
-  logic                 evict_start;
+  // AW and beat 0 are offered together, beat 1 follows beat 0, and the
+  // buffer frees once AW and both beats are taken.
+  logic evict_busy_q;
+  logic beats_done_q;
+  logic awvalid_q;
+  logic wvalid_q;
+  logic wlast_q;
+  logic evict_start;
 
-  esu_round_robin #(
-    .WIDTH (NUM_BANKS)
-  ) u_evict_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (evict_pending_q),
-    .advance (evict_start),
-    .grant   (evict_pick)
-  );
-
-  assign evict_start  = !evict_busy_q && |evict_pending_q;
+  assign evict_start  = !evict_busy_q && evict_full_q;
   assign evict_finish = evict_busy_q && beats_done_q && !awvalid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       evict_busy_q <= 1'b0;
-      evict_bank_q <= '0;
       beats_done_q <= 1'b0;
     end else begin
       if (evict_start) begin
         evict_busy_q <= 1'b1;
-        evict_bank_q <= evict_pick;
       end else if (evict_finish) begin
         evict_busy_q <= 1'b0;
       end
@@ -282,21 +268,23 @@ module esu_mem_port
     end
   end
 
+  // ------------------------------------------------------------ written lines
+  // The buffer is reused before the B response returns, so the line of each
+  // bank's outstanding write is kept for the error report.
+  logic [LINE_W-1:0] written_line_q [NUM_BANKS];
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (evict_start && (evict_bank_q == 3'(b))) begin
+        written_line_q[b] <= evict_line_q;
+      end
+    end
+  end
+
   // ------------------------------------------------------------ write address
   logic [2:0]        awid_q;
   logic [LINE_W-1:0] awline_q;
-  logic [2:0]        evict_pick_index;
-  logic [LINE_W-1:0] evict_pick_line;
   logic              evict_q;
-
-  always_comb begin
-    evict_pick_index = '0;
-    evict_pick_line  = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      evict_pick_index = evict_pick_index | ({3{evict_pick[b]}} & 3'(b));
-      evict_pick_line  = evict_pick_line | ({LINE_W{evict_pick[b]}} & evict_line_q[b]);
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -310,8 +298,8 @@ module esu_mem_port
 
   always_ff @(posedge clk) begin
     if (!awvalid_q) begin
-      awid_q   <= evict_pick_index;
-      awline_q <= evict_pick_line;
+      awid_q   <= evict_bank_q;
+      awline_q <= evict_line_q;
     end
   end
 
@@ -324,20 +312,8 @@ module esu_mem_port
   assign evict       = evict_q;
 
   // ------------------------------------------------------------ write data
-  // Idle, the register holds beat 0 of the bank about to start; busy, it
-  // holds beat 1 of the bank in progress.
+  // Idle, the register holds beat 0 of the buffer; busy, it holds beat 1.
   logic [HALF_W-1:0] wdata_q;
-  logic [HALF_W-1:0] first_beat;
-  logic [HALF_W-1:0] second_beat;
-
-  always_comb begin
-    first_beat  = '0;
-    second_beat = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      first_beat  = first_beat | ({HALF_W{evict_pick[b]}} & evict_data_q[b][HALF_W-1:0]);
-      second_beat = second_beat | ({HALF_W{evict_bank_q[b]}} & evict_data_q[b][LINE_DATA_W-1:HALF_W]);
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -353,7 +329,7 @@ module esu_mem_port
 
   always_ff @(posedge clk) begin
     if (!wvalid_q) begin
-      wdata_q <= evict_busy_q ? second_beat : first_beat;
+      wdata_q <= evict_busy_q ? evict_data_q[LINE_DATA_W-1:HALF_W] : evict_data_q[HALF_W-1:0];
     end
   end
 
@@ -416,7 +392,7 @@ module esu_mem_port
     read_report_line   = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       write_report_index = write_report_index | ({3{write_report[b]}} & 3'(b));
-      write_report_line  = write_report_line | ({LINE_W{write_report[b]}} & evict_line_q[b]);
+      write_report_line  = write_report_line | ({LINE_W{write_report[b]}} & written_line_q[b]);
       read_report_line   = read_report_line | ({LINE_W{rid_q == 3'(b)}} & fill_line_q[b]);
     end
   end

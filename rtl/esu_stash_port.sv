@@ -19,6 +19,8 @@ module esu_stash_port
 
   // line-bus arbitration
   input  logic [1:0]             line_count [NUM_BANKS],
+  input  logic [1:0]             line_evict [NUM_BANKS],
+  input  logic                   evict_free,
   output logic [NUM_BANKS-1:0]   line_grant,
 
   // line bus
@@ -40,14 +42,24 @@ module esu_stash_port
   localparam int QUEUE_SLOTS = 6;
 
   // ------------------------------------------------------------ line-bus arbiter
-  // A grant issued last cycle pops a line that line_count still shows.
+  // A grant issued last cycle pops a line that line_count still shows, so a
+  // grant now drives line 0 of the count, or line 1 after a grant last cycle.
+  // An eviction there waits for the eviction buffer. The memory port marks
+  // the buffer taken only once the line has crossed the bus, so an eviction
+  // granted last cycle holds it until then.
   logic [NUM_BANKS-1:0] line_grant_q;
+  logic [NUM_BANKS-1:0] next_evict;
+  logic                 evict_granted_q;
+  logic                 evict_open;
   logic [NUM_BANKS-1:0] available;
   logic [NUM_BANKS-1:0] grant;
 
+  assign evict_open = evict_free && !evict_granted_q;
+
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      available[b] = line_count[b] > {1'b0, line_grant_q[b]};
+      next_evict[b] = line_evict[b][line_grant_q[b]];
+      available[b]  = (line_count[b] > {1'b0, line_grant_q[b]}) && (evict_open || !next_evict[b]);
     end
   end
 
@@ -63,9 +75,11 @@ module esu_stash_port
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      line_grant_q <= '0;
+      line_grant_q    <= '0;
+      evict_granted_q <= 1'b0;
     end else begin
-      line_grant_q <= grant;
+      line_grant_q    <= grant;
+      evict_granted_q <= |(grant & next_evict);
     end
   end
 

@@ -160,6 +160,8 @@ module guadiana_esu
   logic                    egress_credit;
 
   logic [1:0]              line_count     [NUM_BANKS];
+  logic [1:0]              line_evict     [NUM_BANKS];
+  logic                    evict_free;
   logic [NUM_BANKS-1:0]    line_grant;
   logic [NUM_BANKS-1:0]    bank_line_valid;
   logic [NUM_BANKS-1:0]    bank_line_dest;
@@ -345,6 +347,7 @@ module guadiana_esu
       .wake_mask      (wake_mask[bank]),
       .wake_credit    (wake_credit[bank]),
       .line_count     (line_count[bank]),
+      .line_evict     (line_evict[bank]),
       .line_grant     (line_grant[bank]),
       .line_bus_valid (bank_line_valid[bank]),
       .line_bus_dest  (bank_line_dest[bank]),
@@ -414,6 +417,8 @@ module guadiana_esu
     .stash_data     (stash_data),
     .stash_mask     (stash_mask),
     .line_count     (line_count),
+    .line_evict     (line_evict),
+    .evict_free     (evict_free),
     .line_grant     (line_grant),
     .line_bus_valid (line_bus_valid),
     .line_bus_dest  (line_bus_dest),
@@ -472,6 +477,7 @@ module guadiana_esu
     .line_bus_line  (line_bus_line),
     .line_bus_data  (line_bus_data),
     .line_bus_bank  (line_bus_bank),
+    .evict_free     (evict_free),
     .evict_done     (evict_done),
     .miss           (miss),
     .evict          (evict),
