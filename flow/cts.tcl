@@ -29,6 +29,38 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $gate_count clock gates in SLVT"
 
+# ------------------------------------------------------------ gate places
+# The placer leaves a gate beside some of its registers, and the builder
+# hangs the others on one long net from the buffer it puts at the gate (the
+# latest register of run r13 hung 64.6 um from its gate, 384.6 ps against
+# 380 ps). Each gate moves to the centre of its registers before the tree,
+# so that its farthest register is about half the group's span away; that
+# gave 376.2 ps. The register clock's divider gate stays where it is.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[string match *clock_divider* [$inst getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr sinks
+    }
+    if {$sinks == 0} continue
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {round($sum_x / $sinks - $width / 2.0)}] [expr {round($sum_y / $sinks - $height / 2.0)}]
+    incr moved
+}
+detailed_placement
+puts "cts: $moved clock gates moved to the centre of their registers"
+
 # ------------------------------------------------------------ SRAM clock pins
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # far from their registers. Their clock pins are taken off before the tree
