@@ -151,3 +151,14 @@ flow's own reports unless the record says otherwise.
      - 0
      - 118,070 synthesized, 168,958 placed
      - 62,170 with macros (sign-off cell and macro area)
+   * - r13
+     - 4 and 8
+     - size report, synthesis trials, shared eviction buffer, clock gates at
+       the centre of their registers; layout trials to the routed repair
+     - +6.5 (sign-off slack, ``xp`` trial)
+     - 0
+     - +2.6 fast (sign-off slack, ``xp`` trial)
+     - none short of tracks (7,394 to 9,446 over the adjusted capacity)
+     - 0
+     - 115,903 / 210,359 synthesized
+     - 18,088 / 31,769 cells at synthesis
