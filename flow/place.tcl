@@ -37,6 +37,16 @@ buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_SL
 buffer_ports -outputs -buffer_cell BUFx6f_ASAP7_75t_SL
 buffer_lone_ports $block BUFx4_ASAP7_75t_SL
 
+# The nets between the ports and their buffers are kept out of every later
+# repair, which may otherwise take a port buffer out or hang a second load on
+# the port: the placement repair of run r14 left mem_awready driving a gate
+# and a new buffer.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] eq "clk" || $net eq "NULL" || [$net isSpecial]} continue
+    $net setDoNotTouch 1
+}
+
 # ------------------------------------------------------------ repair
 # A tenth of each slew limit is kept in hand for the routed wires, which
 # sign-off reads a little slower than the placement estimate.
