@@ -4,7 +4,7 @@ Run register
 
 Each run that decided something has a record beside this file, and the RTL
 freeze has one of its own (``rtl_freeze.rst``). ``signoff.csv`` holds the
-main figures of run r12, the release run of release 1.0, as the sign-off
+main figures of run r15, the release run of release 1.1, as the sign-off
 command wrote them with ``--record``; its record check compares later runs
 with it. The table
 gives the stage each reached and its figures at the slow corner, from the
@@ -162,3 +162,26 @@ flow's own reports unless the record says otherwise.
      - 0
      - 115,903 / 210,359 synthesized
      - 18,088 / 31,769 cells at synthesis
+   * - r14
+     - 4
+     - release run of commit 3abf688; SIGNOFF FAIL on one item, a port
+       (``mem_awready``) that the placement repair left without its buffer
+     - +9.7 (sign-off)
+     - 0
+     - +7.9 fast (sign-off)
+     - none short of tracks (8,561 over the adjusted capacity)
+     - 0
+     - 115,903 synthesized, 172,292 placed
+     - 60,342 with macros (sign-off cell and macro area)
+   * - r15
+     - 4
+     - release run of release 1.1: ``make signoff SIGNOFF_FLAGS=--record``
+       from a clean clone of commit 5586402; SIGNOFF PASS, own checks and
+       views pass
+     - +18.1 (sign-off)
+     - 0
+     - +7.9 fast (sign-off)
+     - none short of tracks (9,517 over the adjusted capacity)
+     - 0
+     - 115,903 synthesized, 174,924 placed
+     - 60,454 with macros (sign-off cell and macro area)
