@@ -222,7 +222,12 @@ wrappers                SRAM wrappers, ``esu_clock_gate``, ``esu_clock_divider``
 Run r01 found the registers dominant, led by the bank line queues, the bank
 request queues, the eviction buffers, the egress slots and the GPU response
 queue, with almost every register followed by an inverter because the only
-flops with a scan twin drive QN alone.
+flops with a scan twin drive QN alone. Run r13 measured where the cells go at
+four and eight banks. Synthesis now reads the complement output with the
+kit's small inverting cells, which halved the inverters behind registers, and
+one eviction buffer serves all banks (section 4.5). The banks hold 85% of
+the cells at eight banks, so the bank's own pipeline and buffers, not the
+shared units, decide the size of an eight-bank block.
 
 Every signal that crosses the die is registered at its sender, and the receiver
 registers what it takes, so nothing crosses the die and back in one cycle. Flow
@@ -758,9 +763,11 @@ for the waiter macros). Synthesis of the four-bank RTL gives 20,501 um2 of
 cells (run r04), so the core needs 54,687 / 0.63 = 86,805 um2. The flow
 rounds the height to whole rows of 0.27 um and the width to sites of
 0.054 um, which gives a core of 362.07 x 239.76 um at 63.0 %. The die adds
-2.7 um on each side, for 367.47 x 245.16 um (1.499). The outline is derived
-again by the same rule from the measured cell area at RTL freeze and is then
-fixed.
+2.7 um on each side, for 367.47 x 245.16 um (1.499). The outline was derived
+again by the same rule from the measured cell area at the RTL freeze of
+release 1.0 and is fixed since. Release 1.1 keeps it: its netlist fills
+60.22 % of the core at the floorplan (run r15), and a netlist that filled
+more than the 63 % that fixed the outline would need a new one.
 
 Macro rows and channels
 -----------------------

@@ -64,3 +64,27 @@ laid the change out in an outline derived again from the netlist, three
 sites wider than frozen, which the die-area goal rejected. Since commit
 a5651d3 the floorplan keeps the frozen outline, at 63.03% utilization
 (run r11).
+
+Release 1.1
+===========
+
+The RTL of release 1.1 is frozen at commit ed859c6, which shares one
+eviction buffer among the banks (run r13). It is the only RTL change since
+release 1.0. The outline of release 1.0 is kept, and the utilization is
+reported instead of held at 63%.
+
+The table below gives the synthesis of the frozen RTL with the script of
+release 1.1, which allows the ``xp`` cells (``make size-report`` and the
+floorplan log).
+
+==============================  ===============================================
+Item                            Figure
+==============================  ===============================================
+Cells                           115,903 and 16 SRAM macros; 37,373 registers,
+                                3,918 clock gates
+Standard-cell area              18,088.2 um2
+Utilization of the frozen core  60.22% at the floorplan
+Eight banks                     210,359 cells and 32 macros; 63,490 registers
+==============================  ===============================================
+
+No RTL change has been made after this freeze.
