@@ -31,7 +31,7 @@ key      = $(shell printf '%s' '$(1)' | sha256sum | cut -c1-16)
 
 SYNTH_KEY     := $(call key,$(call checksum,$(RTL) constraints/$(DESIGN).sdc $(SYNTH_TOOL_FILES)))
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY) $(call checksum,constraints/$(DESIGN).sdc flow/settings.tcl \
-                   flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl tools/tools.mk))
+                   flow/floorplan.tcl flow/pin_positions.tsv flow/pdn.tcl flow/scan.tcl tools/tools.mk))
 PLACE_KEY     := $(call key,$(FLOORPLAN_KEY) $(call checksum,flow/place.tcl flow/channels.tcl))
 CTS_KEY       := $(call key,$(PLACE_KEY) $(call checksum,flow/cts.tcl))
 ROUTE_KEY     := $(call key,$(CTS_KEY) $(call checksum,flow/route.tcl))
@@ -187,7 +187,7 @@ floorplan-check: | $(STAMP_DIR)/place.$(PLACE_KEY)
 SELFTEST_DIR := $(FLOW_DIR)/check
 floorplan-check-selftest: | $(STAMP_DIR)/place.$(PLACE_KEY)
 	@mkdir -p $(SELFTEST_DIR)
-	@for fault in rotated_macro moved_pin; do \
+	@for fault in rotated_macro moved_pin shifted_pin; do \
 	    FAULT=$$fault IN_DEF=$(FLOW_DIR)/place/3_place.def OUT_DEF=$(SELFTEST_DIR)/$$fault.def \
 	        $(OPENROAD) -exit -no_init -no_splash scripts/floorplan_fault.tcl > $(SELFTEST_DIR)/$$fault.log 2>&1 \
 	        || { echo "floorplan-check-selftest: could not make $$fault"; tail -5 $(SELFTEST_DIR)/$$fault.log; exit 1; }; \

@@ -46,6 +46,15 @@ set margin      2.7
 
 set core_width  362.07
 set core_height 239.76
+
+# FLOORPLAN_OUTLINE=derived sizes a new 3:2 core at 63% from this netlist
+# instead, for a trial at another bank count (run r16); the release keeps
+# the frozen outline.
+set derived [expr {[info exists ::env(FLOORPLAN_OUTLINE)] && $::env(FLOORPLAN_OUTLINE) eq "derived"}]
+if {$derived} {
+    set core_height [expr {ceil(sqrt(($cell_area + $macro_area) / $utilization / 1.5) / 0.27) * 0.27}]
+    set core_width  [expr {ceil(1.5 * $core_height / 0.054) * 0.054}]
+}
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 set filled      [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
@@ -55,8 +64,8 @@ puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die
 if {$filled > $utilization + 0.005} {
     error "floorplan: the netlist fills [format %.2f [expr {100 * $filled}]]% of the frozen core, above the 63% that fixed it"
 }
-puts [format "utilization: %.2f%% of the frozen core at the floorplan (the outline was fixed at 63%%)" \
-          [expr {100 * $filled}]]
+puts [format "utilization: %.2f%% of the %s core at the floorplan (the outline was fixed at 63%%)" \
+          [expr {100 * $filled}] [expr {$derived ? "derived" : "frozen"}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -152,6 +161,7 @@ set least_channel  70.0
 set waiter_channel 18.0
 set pair_gap        4.0
 set east_strip     20.0
+set macro_halo      2.0
 set row_banks [expr {$bank_count / 2}]
 
 # Pairs of one row from the west as {west east channel bank}; a bank
@@ -176,10 +186,16 @@ foreach pair $pairs {
 }
 set fixed [expr {$fixed + ([llength $pairs] - 1) * $pair_gap}]
 set bank_channel [expr {floor(($core_width - $east_strip - $fixed) / $row_banks)}]
-if {$bank_channel < $least_channel} {
+
+# A derived outline at eight banks leaves bank channels too narrow for the
+# tag macro. The tag macro then stands in the centre band against its row,
+# centred on its bank channel.
+set least_band_channel 12.0
+set tags_in_band [expr {$derived && $bank_channel < $least_channel}]
+if {$bank_channel < ($tags_in_band ? $least_band_channel : $least_channel)} {
     error "floorplan: bank channels of $bank_channel um in a core of $core_width um"
 }
-puts "floorplan: bank channels $bank_channel um"
+puts "floorplan: bank channels $bank_channel um[expr {$tags_in_band ? {, tag macros in the centre band} : {}}]"
 
 # The north row sits 0.1 um below the core's top edge and the rows 0.1 um
 # east of its west edge, so that place_macro's snap to the tracks keeps them
@@ -206,6 +222,14 @@ foreach {first y_middle} [list 0 $north_y $row_banks $south_y] {
         set tag [tag $bank]
         set tag_x [expr {$channel_x + ($bank_channel - [macro_width $tag]) / 2}]
         set tag_y [expr {$y_middle + $row_tall / 2 - [macro_height $tag]}]
+        if {$tags_in_band} {
+            set band_gap [expr {2 * $macro_halo + 1.0}]
+            if {$first == 0} {
+                set tag_y [expr {$y_middle - $row_tall / 2 - $band_gap - [macro_height $tag]}]
+            } else {
+                set tag_y [expr {$y_middle + $row_tall / 2 + $band_gap}]
+            }
+        }
         place_macro -macro_name $tag -location [list $tag_x $tag_y] \
             -orientation [expr {$waiter_east ? "MY" : "R0"}]
     }
@@ -219,7 +243,6 @@ foreach inst [$block getInsts] {
 
 # ------------------------------------------------------------ rows and taps
 # A 2 um keep-out round every macro; rows there are cut.
-set macro_halo 2.0
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
@@ -227,10 +250,14 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 source $repo_dir/flow/pdn.tcl
 
 # ------------------------------------------------------------ pins
-# Each interface sits on its own edge, in bit order. West pins use the band
-# between the macro rows, where the GPU port is. The east strip has no macros,
-# so the stash and wait pins take the whole east edge, wait to the north.
-# North and south pins cross the macro rows on M5 and M7.
+# In the frozen outline every signal pin stands exactly where release 1.1
+# put it, read from flow/pin_positions.tsv, so that no release moves a pin by
+# the pin placer's choice. Each interface sits on its own edge, in bit order:
+# the GPU and test pins on the west edge in the band between the macro rows,
+# the stash and wait pins on the east edge (wait to the north), the memory
+# pins on the south edge and the register pins at the mouth of the channel
+# between the north row's waiter macros. North and south pins cross the macro
+# rows on M5 and M7. A derived outline places the pins by these rules instead.
 proc port_names {patterns} {
     global block
     set names {}
@@ -246,34 +273,77 @@ proc port_names {patterns} {
     lsort -dictionary $names
 }
 
-set band_low   [expr {$margin + $row_tall + 1.0}]
-set band_high  [expr {$margin + $core_height - $row_tall - 1.0}]
-set test_high  [expr {$band_low + 10.0}]
-set east_low   [expr {$margin + 4.0}]
-set east_high  [expr {$die_height - $margin - 4.0}]
-set stash_high [expr {$east_low + 0.68 * ($east_high - $east_low)}]
-set middle     [expr {$die_width / 2}]
+proc place_pins_from_table {file} {
+    global block dbu
+    set placed {}
+    set table [open $file]
+    while {[gets $table line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        set fields [split $line "\t"]
+        if {[llength $fields] != 6} {
+            error "floorplan: unreadable pin row: $line"
+        }
+        lassign $fields name layer x_low y_low x_high y_high
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "floorplan: pin table names $name, which is no port"
+        }
+        place_pin -pin_name $name -layer $layer -placed_status \
+            -location [list [expr {($x_low + $x_high) / 2.0}] [expr {($y_low + $y_high) / 2.0}]] \
+            -pin_size [list [expr {$x_high - $x_low}] [expr {$y_high - $y_low}]]
 
-set_io_pin_constraint -group -order -region left:$band_low-$test_high \
-    -pin_names [port_names {test_mode scan_en scan_in* scan_out*}]
-set_io_pin_constraint -group -order -region left:[expr {$test_high + 1.0}]-$band_high \
-    -pin_names [port_names gpu_*]
-set_io_pin_constraint -group -order -region right:$east_low-$stash_high \
-    -pin_names [port_names stash_*]
-set_io_pin_constraint -group -order -region right:[expr {$stash_high + 1.0}]-$east_high \
-    -pin_names [port_names wait_*]
-set_io_pin_constraint -group -order -region bottom:[expr {$middle}]-[expr {$die_width - 8.0}] \
-    -pin_names [port_names mem_*]
-# The register port's pins stand at the mouth of the channel between the
-# north row's waiter macros, so that its port buffers and the gates of its
-# ready outputs can sit next to them. Over a data macro they had to stand
-# 25 um aside, and the ready paths missed setup.
-set_io_pin_constraint -group -order \
-    -region top:[expr {$csr_west + $macro_halo + 0.5}]-[expr {$csr_west + $waiter_channel - $macro_halo - 0.5}] \
-    -pin_names [port_names csr_*]
-set_io_pin_constraint -group -order -region bottom:[expr {$margin}]-[expr {$margin + 6.0}] \
-    -pin_names [port_names {clk rst_n reg_clk_phase}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 1.0
+        # A shape of an odd number of database units has no centre on the
+        # grid, so the shape is set to the table's corners afterwards.
+        set pin [lindex [[$block findBTerm $name] getBPins] 0]
+        set box [lindex [$pin getBoxes] 0]
+        set tech_layer [$box getTechLayer]
+        odb::dbBox_destroy $box
+        odb::dbBox_create $pin $tech_layer {*}[lmap value [list $x_low $y_low $x_high $y_high] {
+            expr {round($value * $dbu)}
+        }]
+        dict set placed $name 1
+    }
+    close $table
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {![dict exists $placed [$bterm getName]]} {
+            error "floorplan: port [$bterm getName] has no row in the pin table"
+        }
+    }
+    puts "floorplan: [dict size $placed] pins from the pin table"
+}
+
+if {!$derived} {
+    place_pins_from_table $repo_dir/flow/pin_positions.tsv
+} else {
+    set band_low   [expr {$margin + $row_tall + 1.0}]
+    set band_high  [expr {$margin + $core_height - $row_tall - 1.0}]
+    set test_high  [expr {$band_low + 10.0}]
+    set east_low   [expr {$margin + 4.0}]
+    set east_high  [expr {$die_height - $margin - 4.0}]
+    set stash_high [expr {$east_low + 0.68 * ($east_high - $east_low)}]
+    set middle     [expr {$die_width / 2}]
+
+    set_io_pin_constraint -group -order -region left:$band_low-$test_high \
+        -pin_names [port_names {test_mode scan_en scan_in* scan_out*}]
+    set_io_pin_constraint -group -order -region left:[expr {$test_high + 1.0}]-$band_high \
+        -pin_names [port_names gpu_*]
+    set_io_pin_constraint -group -order -region right:$east_low-$stash_high \
+        -pin_names [port_names stash_*]
+    set_io_pin_constraint -group -order -region right:[expr {$stash_high + 1.0}]-$east_high \
+        -pin_names [port_names wait_*]
+    set_io_pin_constraint -group -order -region bottom:[expr {$middle}]-[expr {$die_width - 8.0}] \
+        -pin_names [port_names mem_*]
+    # The register port's pins stand at the mouth of the channel between the
+    # north row's waiter macros, so that its port buffers and the gates of its
+    # ready outputs can sit next to them. Over a data macro they had to stand
+    # 25 um aside, and the ready paths missed setup.
+    set_io_pin_constraint -group -order \
+        -region top:[expr {$csr_west + $macro_halo + 0.5}]-[expr {$csr_west + $waiter_channel - $macro_halo - 0.5}] \
+        -pin_names [port_names csr_*]
+    set_io_pin_constraint -group -order -region bottom:[expr {$margin}]-[expr {$margin + 6.0}] \
+        -pin_names [port_names {clk rst_n reg_clk_phase}]
+    place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 1.0
+}
 
 save_stage floorplan 2_1_floorplan
 write_def $flow_dir/floorplan/2_1_floorplan.def
