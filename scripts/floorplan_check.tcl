@@ -203,6 +203,41 @@ result [expr {![llength $wrong_layer]}] pin_layers \
     [expr {[llength $wrong_layer] ? "[llength $wrong_layer] pins on other layers, e.g. [lrange $wrong_layer 0 4]" \
                                   : "M4/M6 on east and west, M5/M7 on north and south"}]
 
+# Every signal pin has exactly the shape that the committed pin table gives,
+# so the boundary of the frozen outline never moves between releases.
+set shifted {}
+set table [open $repo_dir/flow/pin_positions.tsv]
+set rows 0
+while {[gets $table line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lassign [split $line "\t"] name layer x_low y_low x_high y_high
+    incr rows
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+        lappend shifted "$name missing"
+        continue
+    }
+    set shape [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set want [lmap value [list $x_low $y_low $x_high $y_high] {expr {round($value * $dbu)}}]
+    set have [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    if {$have ne $want || [[$shape getTechLayer] getName] ne $layer} {
+        lappend shifted "$name at [lmap value $have {expr {$value / double($dbu)}}]"
+    }
+}
+close $table
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        incr signal_pins
+    }
+}
+if {$rows != $signal_pins} {
+    lappend shifted "table has $rows rows for $signal_pins signal pins"
+}
+result [expr {![llength $shifted]}] pin_positions \
+    [expr {[llength $shifted] ? "[llength $shifted] pins away from the pin table, e.g. [lrange $shifted 0 2]" \
+                              : "$rows pins exactly at the pin table's shapes"}]
+
 # ------------------------------------------------------------ scan chains
 proc is_buffer {inst} {
     regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]

@@ -2,8 +2,9 @@
 # floorplan_fault.tcl  Altered copy of a placed DEF for the check's self-test
 # ----------------------------------------------------------------------------
 
-# FAULT is rotated_macro (one data macro turned R180) or moved_pin (one GPU
-# pin moved to the east edge).
+# FAULT is rotated_macro (one data macro turned R180), moved_pin (one GPU
+# pin moved to the east edge) or shifted_pin (one stash pin moved along its
+# edge).
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -42,6 +43,15 @@ switch $::env(FAULT) {
         odb::dbBox_destroy $box
         odb::dbBox_create $pin $layer [expr {[$die xMax] - $width}] $low [$die xMax] $high
         puts "moved gpu_awvalid to the east edge"
+    }
+    shifted_pin {
+        set pin [lindex [[$block findBTerm stash_valid] getBPins] 0]
+        set box [lindex [$pin getBoxes] 0]
+        set layer [$box getTechLayer]
+        set shape [list [$box xMin] [expr {[$box yMin] + 144}] [$box xMax] [expr {[$box yMax] + 144}]]
+        odb::dbBox_destroy $box
+        odb::dbBox_create $pin $layer {*}$shape
+        puts "moved stash_valid 0.144 um north along the east edge"
     }
     default {
         error "unknown fault $::env(FAULT)"
