@@ -104,6 +104,12 @@ estimate_parasitics -placement
 # the feed that each of them got; each keeps its best round's feed.
 set sram_lead_target 8.0
 set sram_feed_reach 80.0
+
+# A trial outline far larger than the frozen one spreads the leaf buffers,
+# so its run may give a longer reach (SRAM_FEED_REACH, in um).
+if {[info exists ::env(SRAM_FEED_REACH)]} {
+    set sram_feed_reach $::env(SRAM_FEED_REACH)
+}
 set sram_lead_ceiling 15.0
 set sram_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 

@@ -47,12 +47,34 @@ set margin      2.7
 set core_width  362.07
 set core_height 239.76
 
-# FLOORPLAN_OUTLINE=derived sizes a new 3:2 core at 63% from this netlist
-# instead, for a trial at another bank count (run r16); the release keeps
-# the frozen outline.
+# macro rows (section below)
+set row_tall       84.0
+set least_channel  70.0
+set waiter_channel 18.0
+set pair_gap        4.0
+set east_strip     20.0
+set macro_halo      2.0
+
+# FLOORPLAN_OUTLINE=derived sizes a new 3:2 core from this netlist instead,
+# for a trial at another bank count (run r16): 63% utilization, or wider
+# where a macro row with bank channels of the least width needs it. The
+# release keeps the frozen outline.
 set derived [expr {[info exists ::env(FLOORPLAN_OUTLINE)] && $::env(FLOORPLAN_OUTLINE) eq "derived"}]
 if {$derived} {
     set core_height [expr {ceil(sqrt(($cell_area + $macro_area) / $utilization / 1.5) / 0.27) * 0.27}]
+    set banks {}
+    set widths {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || ![regexp {bank\D*?(\d+)} [$inst getName] -> bank]} continue
+        dict set banks $bank 1
+        dict set widths [$master getName] [expr {double([$master getWidth]) / $dbu}]
+    }
+    set banks_in_row [expr {[dict size $banks] / 2}]
+    set row_width [expr {$banks_in_row * (2 * [dict get $widths fakeram7_256x256] + $least_channel)
+                         + $banks_in_row / 2 * (2 * [dict get $widths fakeram_256x128] + $waiter_channel)
+                         + (3 * $banks_in_row / 2 - 1) * $pair_gap + $east_strip}]
+    set core_height [expr {max($core_height, ceil($row_width / 1.5 / 0.27) * 0.27)}]
     set core_width  [expr {ceil(1.5 * $core_height / 0.054) * 0.054}]
 }
 set die_width   [expr {$core_width + 2 * $margin}]
@@ -156,12 +178,6 @@ proc data {bank half} { global data_macros; lindex [dict get $data_macros $bank]
 # The rows start at the west core edge. A strip along the east edge stays
 # free for the stash and wait ports next to their pins, and the bank
 # channels take the rest of the width.
-set row_tall       84.0
-set least_channel  70.0
-set waiter_channel 18.0
-set pair_gap        4.0
-set east_strip     20.0
-set macro_halo      2.0
 set row_banks [expr {$bank_count / 2}]
 
 # Pairs of one row from the west as {west east channel bank}; a bank
@@ -186,16 +202,10 @@ foreach pair $pairs {
 }
 set fixed [expr {$fixed + ([llength $pairs] - 1) * $pair_gap}]
 set bank_channel [expr {floor(($core_width - $east_strip - $fixed) / $row_banks)}]
-
-# A derived outline at eight banks leaves bank channels too narrow for the
-# tag macro. The tag macro then stands in the centre band against its row,
-# centred on its bank channel.
-set least_band_channel 12.0
-set tags_in_band [expr {$derived && $bank_channel < $least_channel}]
-if {$bank_channel < ($tags_in_band ? $least_band_channel : $least_channel)} {
+if {$bank_channel < $least_channel} {
     error "floorplan: bank channels of $bank_channel um in a core of $core_width um"
 }
-puts "floorplan: bank channels $bank_channel um[expr {$tags_in_band ? {, tag macros in the centre band} : {}}]"
+puts "floorplan: bank channels $bank_channel um"
 
 # The north row sits 0.1 um below the core's top edge and the rows 0.1 um
 # east of its west edge, so that place_macro's snap to the tracks keeps them
@@ -222,14 +232,6 @@ foreach {first y_middle} [list 0 $north_y $row_banks $south_y] {
         set tag [tag $bank]
         set tag_x [expr {$channel_x + ($bank_channel - [macro_width $tag]) / 2}]
         set tag_y [expr {$y_middle + $row_tall / 2 - [macro_height $tag]}]
-        if {$tags_in_band} {
-            set band_gap [expr {2 * $macro_halo + 1.0}]
-            if {$first == 0} {
-                set tag_y [expr {$y_middle - $row_tall / 2 - $band_gap - [macro_height $tag]}]
-            } else {
-                set tag_y [expr {$y_middle + $row_tall / 2 + $band_gap}]
-            }
-        }
         place_macro -macro_name $tag -location [list $tag_x $tag_y] \
             -orientation [expr {$waiter_east ? "MY" : "R0"}]
     }
