@@ -256,6 +256,13 @@ line reads      ``esu_coalescer``  line address 42, core mask 16                
 A registration with condition 6 or 7 is sent as a probe, which reads the value
 and is answered but never stored.
 
+A queue place holds its request until the data stage of the operation popped
+from it, one cycle after the pop, so the operand is read there and not carried
+through the tag stage (section 5.4). The place cannot be written again sooner.
+The credit of the pop is a registered pulse and the port's valid is a
+register, so the next request into that place is written at the second edge
+after the pop at the earliest, the edge that ends the data stage.
+
 Responses and answers
 ---------------------
 
@@ -397,13 +404,16 @@ k+5    output registers    waiter check, response, answer, wake into the wake
 k+6    line state          dirty and waiter-present bits of the line applied
 =====  ==================  ========================================================
 
-The tag stage decides, a stage early, the one-hot word select and the source of
-the old word, so the data stage runs from the macro straight into the ALU. The
-source is, in this order of precedence, the result register of the operation
-one stage ahead on the same word, the half that operation writes, the write
-buffer and the macro. The waiter entry is taken likewise from the write-back
-stage, the waiter write buffer or the waiter macro. The data stage forwards a
-dirty or waiter-present update that is decided but not yet applied.
+The tag stage decides, a stage early, the word select and the forwarding
+sources of each half, so the data stage runs from the macro through one half
+select and one word select into the ALU. The half is taken, in this order of
+precedence, from the half that the operation one stage ahead writes, the write
+buffer and the macro, and the old word is the selected word of that half. The
+result register of an atomic one stage ahead on the same word feeds the ALU
+directly, which keeps the forwarding loop short. The waiter entry is taken
+likewise from the write-back stage, the waiter write buffer or the waiter
+macro. The data stage forwards a dirty or waiter-present update that is
+decided but not yet applied.
 
 Atomic schedule
 ---------------
@@ -458,6 +468,35 @@ when it is the oldest. An egress credit is taken at issue in cycle 7. Its line
 is valid at the port from cycle 13 and, with ``stash_ready`` high, leaves at
 edge 14. The credit returns and can be spent again in cycle 14. A credit is
 therefore out for seven cycles, and seven slots sustain one stash a cycle.
+
+Operation records
+-----------------
+
+An operation carries through the stages only what a later stage reads. Its
+operand (the data and byte enables of a GPU request, the threshold of a
+registration, the stash mask of a line read) stays in its input-queue place
+until the data stage, the only stage that reads it (section 4.2). An operation
+that fails or misses at tag compare has its operand copied in its data-stage
+cycle into the retry register, the line-read retry register or the miss
+register, and is later admitted from there with that register as its source.
+The registers that hold a request are listed below, with their width in bits
+at eight banks as synthesized (``make size-report``).
+
+=============================  =========================================================  ====
+Register                       Content                                                    Bits
+=============================  =========================================================  ====
+GPU queue place (4)            operation, address, response slot, operand (data 128,      197
+                               byte enables 16)
+registration queue place (2)   address, core, condition, answer slot, probe, threshold    121
+line-read queue place (2)      line, stash mask                                           58
+tag and data stages            kind, operation, line, word, operand source and place,     73
+                               slot, core, condition, probe, wake place, way, dirty
+write-back stage               kind, operation, line, word, way, slot, core, condition,   130
+                               probe, threshold 64
+retry register                 tag-stage record and operand (144)                         217
+miss register                  tag-stage record and operand (144)                         214
+line-read retry register       line, stash mask                                           58
+=============================  =========================================================  ====
 
 Ordering rules
 ==============
@@ -518,7 +557,8 @@ the victim's way until its fill is written. Otherwise it passes, so an
 operation that hits outside the miss set goes ahead under the miss. A failed
 GPU request or registration waits in the bank's retry register. It has already
 returned its credit, holds back both input queues and is admitted ahead of them
-once the miss register is free, so a registration in it goes ahead of GPU
+once the miss register is free, with the operand that it copied in the cycle
+after its failure, so a registration in it goes ahead of GPU
 requests waiting in their queue. A failed line read waits in a retry register
 of its own, which holds back the line-read queue until the miss register is
 free. Fill writes, forwards, eviction reads and the replay pass while the

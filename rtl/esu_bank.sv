@@ -70,9 +70,8 @@ module esu_bank
   localparam int TAG_W      = LINE_W - BANK_BITS - SET_BITS;
   localparam int WAKE_DEPTH = 3;
   localparam int LINE_DEPTH = 2;
-  localparam int GPU_W      = 197;
-  localparam int WAIT_W     = 121;
-  localparam int LREAD_W    = 58;
+  localparam int GPU_W      = 53;
+  localparam int WAIT_W     = 57;
   localparam int WAKE_W     = 58;
   localparam int ENTRY_W    = 571;
 
@@ -88,8 +87,18 @@ module esu_bank
     KIND_FORWARD = 3'd5
   } kind_e;
 
-  // data holds the GPU beat or operands, and the wait threshold in [63:0].
-  // strb holds the GPU byte enables, and the stash mask of a line read.
+  // Where the data stage finds the operand of an operation. A queue place
+  // stays readable until the data stage of the operation popped from it.
+  typedef enum logic [2:0] {
+    SOURCE_NONE        = 3'd0,
+    SOURCE_GPU         = 3'd1,
+    SOURCE_WAIT        = 3'd2,
+    SOURCE_LREAD       = 3'd3,
+    SOURCE_RETRY       = 3'd4,
+    SOURCE_LREAD_RETRY = 3'd5,
+    SOURCE_MISS        = 3'd6
+  } source_e;
+
   // reserved marks an operation that holds a place in the wake queue.
   typedef struct packed {
     kind_e             kind;
@@ -97,8 +106,8 @@ module esu_bank
     logic [3:0]        op;
     logic [LINE_W-1:0] line;
     logic [2:0]        word;
-    logic [127:0]      data;
-    logic [15:0]       strb;
+    source_e           source;
+    logic [1:0]        slot;
     logic [3:0]        tag;
     logic [3:0]        core;
     logic [2:0]        cond;
@@ -107,6 +116,13 @@ module esu_bank
     logic [1:0]        way;
     logic              dirty;
   } op_t;
+
+  // data holds the GPU beat or operands, and the wait threshold in [63:0].
+  // strb holds the GPU byte enables, and the stash mask of a line read.
+  typedef struct packed {
+    logic [127:0] data;
+    logic [15:0]  strb;
+  } operand_t;
 
   typedef enum logic [2:0] {
     MISS_IDLE         = 3'd0,
@@ -194,6 +210,7 @@ module esu_bank
   logic               w_same_half;
   logic [255:0]       w_half_old;
   logic [63:0]        w_result;
+  logic [63:0]        w_threshold;
   logic [86:0]        w_entry;
   logic               w_present;
   logic               w_reserve_kept;
@@ -217,6 +234,7 @@ module esu_bank
   // miss register
   miss_e              miss_state;
   op_t                miss_op;
+  operand_t           miss_operand;
   logic [3:0]         miss_ways_valid;
   logic [TAG_W-1:0]   miss_ways_tag [4];
   logic [1:0]         miss_pointer;
@@ -253,49 +271,69 @@ module esu_bank
   logic [WAIT_W-1:0]  wait_entry;
   logic               wait_pop;
   logic               lread_available;
-  logic [LREAD_W-1:0] lread_entry;
+  logic [LINE_W-1:0]  lread_entry;
   logic               lread_pop;
+  logic [1:0]         gpu_head;
+  logic               wait_head;
+  logic               lread_head;
+  logic [143:0]       gpu_late;
+  logic [63:0]        wait_late;
+  logic [15:0]        lread_late;
   // The line read queue has no admission flags.
   /* verilator lint_off UNUSEDSIGNAL */
   logic               lread_flag;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  esu_request_queue #(.WIDTH(GPU_W), .DEPTH(4)) gpu_queue (
+  // Operands wait in their queue place until the data stage, so the tag
+  // stage carries none.
+  esu_request_queue #(.WIDTH(GPU_W), .LATE_W(144), .DEPTH(4)) gpu_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (req_valid),
-    .push_data  ({req_op, req_addr[47:3], req_data, req_strb, req_tag}),
+    .push_data  ({req_op, req_addr[47:3], req_tag}),
+    .push_late  ({req_data, req_strb}),
     .push_flags ({req_op != OP_READ, req_addr[5]}),
     .pop        (gpu_pop),
     .available  (gpu_available),
     .read_data  (gpu_entry),
     .head_flags ({gpu_update, gpu_half}),
+    .head_index (gpu_head),
+    .late_index (d_op.slot),
+    .late_data  (gpu_late),
     .credit     (req_credit)
   );
 
-  esu_request_queue #(.WIDTH(WAIT_W), .DEPTH(2)) wait_queue (
+  esu_request_queue #(.WIDTH(WAIT_W), .LATE_W(64), .DEPTH(2)) wait_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (wreq_valid),
-    .push_data  ({wreq_addr[47:3], wreq_core, wreq_cond, wreq_threshold, wreq_tag, wreq_probe}),
+    .push_data  ({wreq_addr[47:3], wreq_core, wreq_cond, wreq_tag, wreq_probe}),
+    .push_late  (wreq_threshold),
     .push_flags ({!wreq_probe, wreq_addr[5]}),
     .pop        (wait_pop),
     .available  (wait_available),
     .read_data  (wait_entry),
     .head_flags ({wait_store, wait_half}),
+    .head_index (wait_head),
+    .late_index (d_op.slot[0]),
+    .late_data  (wait_late),
     .credit     (wreq_credit)
   );
 
-  esu_request_queue #(.WIDTH(LREAD_W), .FLAG_W(1), .DEPTH(2)) lread_queue (
+  esu_request_queue #(.WIDTH(LINE_W), .LATE_W(16), .FLAG_W(1), .DEPTH(2)) lread_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (lread_valid),
-    .push_data  ({lread_line, lread_mask}),
+    .push_data  (lread_line),
+    .push_late  (lread_mask),
     .push_flags (1'b0),
     .pop        (lread_pop),
     .available  (lread_available),
     .read_data  (lread_entry),
     .head_flags (lread_flag),
+    .head_index (lread_head),
+    .late_index (d_op.slot[0]),
+    .late_data  (lread_late),
     .credit     (lread_credit)
   );
 
@@ -312,6 +350,7 @@ module esu_bank
   logic              lread_retry_valid;
   logic [LINE_W-1:0] lread_retry_line;
   logic [15:0]       lread_retry_mask;
+  operand_t          retry_operand;
   logic              t_request;
   logic              t_lread;
 
@@ -327,24 +366,25 @@ module esu_bank
   always_comb begin
     gpu_candidate          = '0;
     gpu_candidate.kind     = KIND_GPU;
-    gpu_candidate.op       = gpu_entry[196:193];
-    gpu_candidate.line     = gpu_entry[192:151];
-    gpu_candidate.word     = gpu_entry[150:148];
-    gpu_candidate.data     = gpu_entry[147:20];
-    gpu_candidate.strb     = gpu_entry[19:4];
+    gpu_candidate.op       = gpu_entry[52:49];
+    gpu_candidate.line     = gpu_entry[48:7];
+    gpu_candidate.word     = gpu_entry[6:4];
+    gpu_candidate.source   = SOURCE_GPU;
+    gpu_candidate.slot     = gpu_head;
     gpu_candidate.tag      = gpu_entry[3:0];
-    gpu_candidate.reserved = gpu_entry[196:193] != OP_READ;
+    gpu_candidate.reserved = gpu_entry[52:49] != OP_READ;
   end
 
   always_comb begin
     wait_candidate           = '0;
     wait_candidate.kind      = KIND_WAIT;
     wait_candidate.op        = OP_READ;
-    wait_candidate.line      = wait_entry[120:79];
-    wait_candidate.word      = wait_entry[78:76];
-    wait_candidate.core      = wait_entry[75:72];
-    wait_candidate.cond      = wait_entry[71:69];
-    wait_candidate.data      = {64'd0, wait_entry[68:5]};
+    wait_candidate.line      = wait_entry[56:15];
+    wait_candidate.word      = wait_entry[14:12];
+    wait_candidate.source    = SOURCE_WAIT;
+    wait_candidate.slot      = {1'b0, wait_head};
+    wait_candidate.core      = wait_entry[11:8];
+    wait_candidate.cond      = wait_entry[7:5];
     wait_candidate.tag       = wait_entry[4:1];
     wait_candidate.probe     = wait_entry[0];
   end
@@ -352,12 +392,13 @@ module esu_bank
   always_comb begin
     lread_candidate      = '0;
     lread_candidate.kind = KIND_LREAD;
+    lread_candidate.slot = {1'b0, lread_head};
     if (lread_retry_valid) begin
-      lread_candidate.line = lread_retry_line;
-      lread_candidate.strb = lread_retry_mask;
+      lread_candidate.line   = lread_retry_line;
+      lread_candidate.source = SOURCE_LREAD_RETRY;
     end else begin
-      lread_candidate.line = lread_entry[57:16];
-      lread_candidate.strb = lread_entry[15:0];
+      lread_candidate.line   = lread_entry;
+      lread_candidate.source = SOURCE_LREAD;
     end
   end
 
@@ -376,14 +417,15 @@ module esu_bank
   always_comb begin
     fill_candidate      = '0;
     fill_candidate.kind = (miss_state == MISS_FORWARD) ? KIND_FORWARD : KIND_FILL;
-    fill_candidate.line = miss_op.line;
-    fill_candidate.strb = miss_op.strb;
-    fill_candidate.way  = miss_way;
+    fill_candidate.line   = miss_op.line;
+    fill_candidate.source = SOURCE_MISS;
+    fill_candidate.way    = miss_way;
   end
 
   always_comb begin
     replay_candidate          = miss_op;
     replay_candidate.replay   = 1'b1;
+    replay_candidate.source   = SOURCE_MISS;
     replay_candidate.reserved = miss_op.reserved && !miss_spurious;
   end
 
@@ -673,12 +715,12 @@ module esu_bank
   // not wait for the tag compare.
   always_ff @(posedge clk) begin
     if (t_request) begin
-      retry_op     <= t_op;
-      retry_access <= accesses(t_op);
+      retry_op        <= t_op;
+      retry_op.source <= SOURCE_RETRY;
+      retry_access    <= accesses(t_op);
     end
     if (t_lread) begin
       lread_retry_line <= t_op.line;
-      lread_retry_mask <= t_op.strb;
     end
   end
 
@@ -861,19 +903,17 @@ module esu_bank
   end
 
   // ------------------------------------------------------------ tag stage to data stage
-  // The word select and the source of the old word are decided here, a stage
-  // early, so the data stage runs from the macro straight into the ALU. The
-  // operation now in the data stage is the one in write-back next cycle.
-  logic [7:0] t_word_select;
+  // The word select and the forwarding sources are decided here, a stage
+  // early, so the data stage runs from the macro through one half select and
+  // one word select into the ALU. The operation now in the data stage is the
+  // one in write-back next cycle.
+  logic [3:0] t_word_select;
   logic       t_forward_write;
   logic       t_forward_result;
   logic [1:0] t_forward_buffer;
-  logic [3:0] t_old_source;
   logic       t_entry_from_buffer;
   logic [1:0] d_forward_buffer;
-  logic [7:0] d_sram_select;
-  logic [7:0] d_buffer_select;
-  logic [3:0] d_written_select;
+  logic [3:0] d_word_select;
   logic       d_result_select;
   logic       d_entry_from_buffer;
   logic       d_match_write;
@@ -881,22 +921,10 @@ module esu_bank
   logic       d_match_update;
   logic [3:0] d_set_present;
 
-  assign t_word_select    = 8'd1 << t_op.word;
+  assign t_word_select    = 4'd1 << t_op.word[1:0];
   assign t_forward_write  = d_valid && writes_half(d_op, t_op.word[2])
                          && t_matches(d_set_way, t_set, t_lookup, hit_vector, t_op.way);
   assign t_forward_result = t_forward_write && is_atomic(d_op) && (d_op.word[1:0] == t_op.word[1:0]);
-
-  // old word source, one-hot: result register, write-back half, write buffer, macro
-  always_comb begin
-    t_old_source = 4'b1000;
-    if (t_forward_result) begin
-      t_old_source = 4'b0001;
-    end else if (t_forward_write) begin
-      t_old_source = 4'b0010;
-    end else if (t_forward_buffer[t_op.word[2]]) begin
-      t_old_source = 4'b0100;
-    end
-  end
 
   // Match against the waiter buffer as it will be after this edge. An
   // operation that uses the entry reads the waiter table in this cycle, so the
@@ -930,10 +958,8 @@ module esu_bank
     d_op                <= t_op;
     d_op.way            <= t_way;
     d_forward_buffer    <= t_forward_buffer;
-    d_sram_select       <= t_word_select & {8{t_old_source[3]}};
-    d_buffer_select     <= t_word_select & {8{t_old_source[2]}};
-    d_written_select    <= (t_word_select[3:0] | t_word_select[7:4]) & {4{t_old_source[1]}};
-    d_result_select     <= t_old_source[0];
+    d_word_select       <= t_word_select;
+    d_result_select     <= t_forward_result;
     d_entry_from_buffer <= t_entry_from_buffer;
     d_match_write       <= t_matches(d_set_way, t_set, t_lookup, hit_vector, t_op.way);
     d_match_update      <= t_matches(w_set_way, t_set, t_lookup, hit_vector, t_op.way);
@@ -956,17 +982,57 @@ module esu_bank
   logic [255:0] merged_half [2];
   logic         d_half;
   logic [1:0]   d_word;
-  logic [63:0]  sram_word;
-  logic [63:0]  buffer_word;
-  logic [63:0]  written_word;
+  logic [63:0]  half_word;
   logic [63:0]  old_word;
-  logic [63:0]  early_word;
   logic [63:0]  d_result;
+  operand_t     d_operand;
+  logic         d_retry_load;
+  logic         d_lread_retry_load;
+  logic         d_miss_load;
   logic [255:0] half_merged;
   logic [255:0] write_half;
   logic [255:0] d_half_old;
 
   assign d_half = d_op.word[2];
+
+  // operand from its queue place, or from the register that kept it
+  always_comb begin
+    case (d_op.source)
+      SOURCE_GPU:         d_operand = gpu_late;
+      SOURCE_WAIT:        d_operand = {64'd0, wait_late, 16'd0};
+      SOURCE_LREAD:       d_operand = {128'd0, lread_late};
+      SOURCE_RETRY:       d_operand = retry_operand;
+      SOURCE_LREAD_RETRY: d_operand = {128'd0, lread_retry_mask};
+      SOURCE_MISS:        d_operand = miss_operand;
+      default:            d_operand = '0;
+    endcase
+  end
+
+  // A request that failed or missed in the tag stage keeps its operand from
+  // here, the last cycle in which its queue place is sure to hold it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d_retry_load       <= 1'b0;
+      d_lread_retry_load <= 1'b0;
+      d_miss_load        <= 1'b0;
+    end else begin
+      d_retry_load       <= t_request && t_fail;
+      d_lread_retry_load <= t_lread && t_fail;
+      d_miss_load        <= t_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d_retry_load) begin
+      retry_operand <= d_operand;
+    end
+    if (d_lread_retry_load) begin
+      lread_retry_mask <= d_operand.strb;
+    end
+    if (d_miss_load) begin
+      miss_operand <= d_operand;
+    end
+  end
   assign d_word = d_op.word[1:0];
 
   always_comb begin
@@ -978,24 +1044,18 @@ module esu_bank
     end
   end
 
-  // old word: result register, write-back half, write buffer or macro, one
-  // select register for each word of each source
+  // The merged half already holds the newest copy of every word, so the old
+  // word is taken from it. The result register keeps a short path of its own
+  // for the forwarding loop.
   always_comb begin
-    sram_word    = '0;
-    buffer_word  = '0;
-    written_word = '0;
-    for (int i = 0; i < 8; i++) begin
-      sram_word   = sram_word   | ({64{d_sram_select[i]}} & data_read_data[i/4][64*(i%4) +: 64]);
-      buffer_word = buffer_word | ({64{d_buffer_select[i]}} & buffer_data[i/4][64*(i%4) +: 64]);
-    end
+    half_word = '0;
     for (int i = 0; i < 4; i++) begin
-      written_word = written_word | ({64{d_written_select[i]}} & w_half_old[64*i +: 64]);
+      half_word = half_word | ({64{d_word_select[i]}} & half_merged[64*i +: 64]);
     end
   end
 
-  assign early_word = ({64{d_result_select}} & w_result) | written_word | buffer_word;
-  assign old_word   = early_word | sram_word;
   assign half_merged = merged_half[d_half];
+  assign old_word    = d_result_select ? w_result : half_word;
 
   // The registration is checked against the old word here, beside the ALU,
   // so the write-back stage knows early whether it stores an entry.
@@ -1004,7 +1064,7 @@ module esu_bank
   esu_waiter_check registration_check (
     .condition (d_op.cond),
     .value     (old_word),
-    .threshold (d_op.data[63:0]),
+    .threshold (d_operand.data[63:0]),
     .met       (registration_met)
   );
 
@@ -1013,8 +1073,8 @@ module esu_bank
   esu_atomic_alu alu (
     .op        (d_op.op),
     .old_value (old_word),
-    .operand   (d_op.data[63:0]),
-    .compare   (d_op.data[127:64]),
+    .operand   (d_operand.data[63:0]),
+    .compare   (d_operand.data[127:64]),
     .new_value (d_result)
   );
 
@@ -1024,8 +1084,8 @@ module esu_bank
   always_comb begin
     write_half = half_merged;
     for (int i = 0; i < 32; i++) begin
-      if (d_op.strb[i%16] && (d_word[1] == 1'(i/16))) begin
-        write_half[8*i +: 8] = d_op.data[8*(i%16) +: 8];
+      if (d_operand.strb[i%16] && (d_word[1] == 1'(i/16))) begin
+        write_half[8*i +: 8] = d_operand.data[8*(i%16) +: 8];
       end
     end
   end
@@ -1079,6 +1139,7 @@ module esu_bank
     w_op                <= d_op;
     w_half_old          <= d_half_old;
     w_result            <= d_result;
+    w_threshold         <= d_operand.data[63:0];
     w_entry             <= d_entry;
     w_present           <= d_present;
     w_reserve_kept      <= d_op.reserved && d_present_early;
@@ -1146,7 +1207,7 @@ module esu_bank
   assign w_met    = w_op.probe || w_registration_met;
   assign core_bit = 16'd1 << w_op.core;
 
-  assign entry_same = (entry_word == w_op.word) && (entry_cond == w_op.cond) && (entry_threshold == w_op.data[63:0]);
+  assign entry_same = (entry_word == w_op.word) && (entry_cond == w_op.cond) && (entry_threshold == w_threshold);
 
   always_comb begin
     w_new_entry = '0;
@@ -1157,7 +1218,7 @@ module esu_bank
       w_new_entry[85:83] = entry_word;
       w_new_entry[86]    = entry_any || !entry_same;
     end else begin
-      w_new_entry[63:0]  = w_op.data[63:0];
+      w_new_entry[63:0]  = w_threshold;
       w_new_entry[79:64] = core_bit;
       w_new_entry[82:80] = w_op.cond;
       w_new_entry[85:83] = w_op.word;
@@ -1330,7 +1391,7 @@ module esu_bank
   always_comb begin
     line_push_data[570]     = d_op.kind == KIND_EVICT;
     line_push_data[569:528] = d_op.line;
-    line_push_data[527:512] = (d_op.kind == KIND_EVICT) ? 16'd0 : d_op.strb;
+    line_push_data[527:512] = (d_op.kind == KIND_EVICT) ? 16'd0 : d_operand.strb;
     if (d_op.kind == KIND_FORWARD) begin
       line_push_data[511:0] = {fill_buffer[1], fill_buffer[0]};
     end else begin
@@ -1539,6 +1600,7 @@ module esu_bank
   always_ff @(posedge clk) begin
     if ((miss_state == MISS_IDLE) && t_valid && t_lookup) begin
       miss_op          <= t_op;
+      miss_op.source   <= SOURCE_MISS;
       miss_op.reserved <= t_op.reserved || !t_lread;
       replay_access <= accesses(t_op);
       miss_pointer  <= tag_read_data[62:61];

@@ -80,8 +80,8 @@ package esu_meeting_pkg;
     logic [3:0]   op;
     logic [41:0]  line;
     logic [2:0]   word;
-    logic [127:0] data;
-    logic [15:0]  strb;
+    logic [2:0]   source;
+    logic [1:0]   slot;
     logic [3:0]   tag;
     logic [3:0]   core;
     logic [2:0]   cond;
@@ -153,6 +153,11 @@ module esu_meeting_bank_checks
   input logic                req_valid,
   input logic [47:0]         req_addr,
   input logic [3:0]          req_tag,
+  input logic [127:0]        req_data,
+  input logic [15:0]         req_strb,
+  input logic                wreq_valid,
+  input logic [3:0]          wreq_tag,
+  input logic [63:0]         wreq_threshold,
 
   // arbiter
   input logic                run,
@@ -252,6 +257,10 @@ module esu_meeting_bank_checks
   int            stored_edge [logic [41:0]];
   bit            woken_since [logic [41:0]];
   dispatched_t   dispatched [$];
+  // Operands as the ports sent them, by response and answer slot
+  logic [127:0]  request_data [16];
+  logic [15:0]   request_strb [16];
+  logic [63:0]   request_threshold [16];
   update_t       recent [$];
 
   bit            line_seen;
@@ -361,13 +370,14 @@ module esu_meeting_bank_checks
           expect_half = old_data[256*w_op.word[2] +: 256];
           if (w_op.op == OP_WRITE)
             for (int i = 0; i < 32; i++)
-              if (w_op.strb[i % 16] && w_op.word[1] == 1'(i / 16))
-                expect_half[8*i +: 8] = w_op.data[8*(i % 16) +: 8];
+              if (request_strb[w_op.tag][i % 16] && w_op.word[1] == 1'(i / 16))
+                expect_half[8*i +: 8] = request_data[w_op.tag][8*(i % 16) +: 8];
           update_in_line_order: assert (w_half_old == expect_half)
             else $error("meeting check update_in_line_order: bank %0d request %0d on line %h half %0d saw %h, expected %h",
                         BANK_INDEX, w_op.tag, line, w_op.word[2], w_half_old, expect_half);
           if (w_op.op >= OP_ADD) begin
-            value = atomic_result(w_op.op, expect_half[64*w_op.word[1:0] +: 64], w_op.data[63:0], w_op.data[127:64]);
+            value = atomic_result(w_op.op, expect_half[64*w_op.word[1:0] +: 64], request_data[w_op.tag][63:0],
+                                  request_data[w_op.tag][127:64]);
             expect_half[64*w_op.word[1:0] +: 64] = value;
           end
           update_result_in_line_order: assert (w_op.op == OP_READ || w_new_half == expect_half)
@@ -426,7 +436,7 @@ module esu_meeting_bank_checks
                         BANK_INDEX, line);
         end else begin
           value = word_of(shadow[line], w_op.word);
-          met = w_op.probe || condition_met(w_op.cond, value, w_op.data[63:0]);
+          met = w_op.probe || condition_met(w_op.cond, value, request_threshold[w_op.tag]);
           registration_in_line_order: assert (w_old_word == value && (w_op.probe || w_registration_met == met)
                                               && w_store == !met)
             else $error("meeting check registration_in_line_order: bank %0d core %0d line %h answered %h met %0d stored %0d, expected %h met %0d",
@@ -438,7 +448,7 @@ module esu_meeting_bank_checks
             if (recent[i].line == line && edge_index - recent[i].edge_index <= 3) begin
               nearby = 1;
               if (recent[i].word == w_op.word && met && !w_op.probe
-                  && !condition_met(w_op.cond, word_of(recent[i].old_data, w_op.word), w_op.data[63:0]))
+                  && !condition_met(w_op.cond, word_of(recent[i].old_data, w_op.word), request_threshold[w_op.tag]))
                 note(CASE_WAIT_VS_DECREMENT);
             end
           if (nearby)
@@ -451,14 +461,14 @@ module esu_meeting_bank_checks
               merged = entry;
               merged.mask = entry.mask | (16'd1 << w_op.core);
               merged.any = entry.any || entry.word != w_op.word || entry.cond != w_op.cond
-                        || entry.threshold != w_op.data[63:0];
+                        || entry.threshold != request_threshold[w_op.tag];
               note(CASE_TWO_REGISTRATIONS_ONE_LINE);
             end else begin
               merged.any = 1'b0;
               merged.word = w_op.word;
               merged.cond = w_op.cond;
               merged.mask = 16'd1 << w_op.core;
-              merged.threshold = w_op.data[63:0];
+              merged.threshold = request_threshold[w_op.tag];
             end
             registration_merge: assert (w_present == exists && w_new_entry[86:0] == 87'(merged))
               else $error("meeting check registration_merge: bank %0d line %h entry %h present %0d, expected %h present %0d",
@@ -587,8 +597,13 @@ module esu_meeting_bank_checks
       end
       if (w_clears && w_op.kind == KIND_GPU)
         woken_since[w_op.line] = 0;
-      if (req_valid)
+      if (req_valid) begin
         dispatched.push_back('{req_addr[47:6], req_tag});
+        request_data[req_tag] = req_data;
+        request_strb[req_tag] = req_strb;
+      end
+      if (wreq_valid)
+        request_threshold[wreq_tag] = wreq_threshold;
     end
   end
 
