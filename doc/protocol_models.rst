@@ -24,11 +24,13 @@ Message model
 
 The bank executes each operation in one step, in the arbiter's priority order:
 fill write or no-allocate forward, eviction read, stash line read, replay,
-GPU update, registration. A miss takes the miss register and sends the fill
-request in the same step. The victim choice is a step of its own, in which a
-victim with waiters takes the miss's wake place for its spurious wake, and
-until it is made every line of the set is held. The fill write waits until the eviction read has passed,
-and a forward waits for a free place in the line queue. No GPU request or
+GPU update, registration. A miss takes the miss register in one step. The
+victim choice is a step of its own, in which a victim with waiters takes the
+miss's wake place for its spurious wake, and until it is made every line of
+the set is held. The fill request is sent with the victim choice when the
+victim needs no eviction read, and otherwise with the eviction read, and a
+line read that misses sends it at once. A forward waits for a free place in
+the line queue. No GPU request or
 registration is executed while the miss register is taken. A line read is
 executed then when it hits a line other than the victim, the missing line
 once its fill is written included.
@@ -130,8 +132,14 @@ the fill is admitted, or misses with the register taken. A failed atomic or
 registration goes to the retry register and a failed line read to its own,
 and both wait until the miss register is free.
 
-A miss sends the fill request at once, and the fill data can return from the
-next cycle. The victim is chosen from the second cycle of the miss, from the
+A miss sends its fill request once the victim has been chosen and, where it
+needs one, its eviction read admitted, no write to a data half is pending in
+a stage or a write buffer, and no registration or eviction read is in a
+stage. The fill data can return from the next cycle. It lands in both write
+buffers at once, as pending writes of the victim's way, or held for a
+forward, which takes it in its data stage. The fill write then writes only
+the tag. The model thus leaves out the passage of each beat through the
+write-back stage and the arrival of the two beats in different cycles. The victim is chosen from the second cycle of the miss, from the
 waiter-present bits and the exclusions registered in the cycle before, as
 section 6.3 describes. A missing update keeps its wake place, a registration
 that misses takes a free one at tag compare or fails, and an update is
@@ -212,18 +220,19 @@ Results
 
 All three runs are made by ``make -C model THREADS=3``, which fails when a
 model reports an error or runs past 300 s. The figures below are from that
-command in run r13, with the build folder ``build/model``. The times vary with the load
-of the machine, and the pipeline run took 213 s in an earlier run of the same
-model.
+command on the models with the fill data in the write buffers (section 6.3),
+with the build folder ``build/model``. The times vary with the load of the
+machine. Before that change the runs of r13 gave 11,705,460, 3,508,946 and
+666,112 states in 121 s, 209 s and 43 s.
 
 .. table:: Results of ``make -C model THREADS=3``
 
    ==================  ==========  =============  ========  ========
    Model               States      Rules fired    Time      Verdict
    ==================  ==========  =============  ========  ========
-   messages            11,705,460  43,099,352     121 s     no error
-   pipeline            3,508,946    8,654,444     209 s     no error
-   pipeline, one way     666,112    1,635,926     43 s      no error
+   messages            11,043,748  40,337,964     107 s     no error
+   pipeline            2,979,743    6,772,275     160 s     no error
+   pipeline, one way     542,976    1,244,130     31 s      no error
    ==================  ==========  =============  ========  ========
 
 Each model keeps the broken forms of its rules behind constants that default
@@ -241,10 +250,11 @@ after the start state, and for the pipeline model the clock cycles among them.
    messages ``BUG_FREE_BEFORE_B``        cached line is newest                                15
    messages ``BUG_EARLY_FILL``           memory is newest when nothing newer is held          9
    messages ``BUG_REPLAY_KEEPS_PLACE``   wake places not over-committed                       12
-   pipeline ``BUG_NO_DRAIN``             write buffer overwritten before it drained           19 (15 cycles)
-   pipeline ``BUG_LATE_BUFFER_LOAD``     write buffer overwritten before it drained           20 (16 cycles)
-   pipeline ``BUG_NO_VICTIM_EXCLUSION``  registration kept                                    23 (19 cycles)
+   pipeline ``BUG_NO_DRAIN``             write buffer overwritten before it drained           21 (17 cycles)
+   pipeline ``BUG_LATE_BUFFER_LOAD``     write buffer overwritten before it drained           22 (18 cycles)
+   pipeline ``BUG_NO_VICTIM_EXCLUSION``  registration kept                                    29 (25 cycles)
    pipeline ``BUG_NO_CANCEL``            second miss while the miss register is taken         5 (3 cycles)
+   pipeline ``BUG_UNDRAINED_FILL``       fill data over a pending write                       13 (10 cycles)
    ====================================  ===================================================  ==============
 
 Counterexamples
@@ -282,9 +292,9 @@ the bits the choice reads. Without the exclusion way 0 is taken as a victim
 without waiters, the registration is stored on the line being replaced, and
 the fill clears its entry without a wake. Bench run: ``+test=race``.
 
-Fill before the eviction read (``BUG_EARLY_FILL``). The fill request goes out
-when the miss is found, and in this variant the fill write does not wait for
-the eviction read. Line 0 is dirty, a registration to line 1 misses, memory
+Fill before the eviction read (``BUG_EARLY_FILL``). In this variant the fill
+request goes out when the miss is found, as in an earlier form of the bank,
+and the fill write does not wait for the eviction read. Line 0 is dirty, a registration to line 1 misses, memory
 answers at once, and the fill write, which has the highest priority,
 overwrites the victim before the eviction read has passed the arbiter. Bench
 run: ``+test=evict``.
@@ -294,7 +304,7 @@ misses, is replayed and stored, a GPU update meets its condition and the
 stash reaches the core before the wait answer (12 steps, found by a probe
 invariant in a copy of the message model). Bench run: ``+test=race``.
 
-The two remaining variants remove rules that were written correctly and show
+The other variants remove rules that were written correctly and show
 that the checks catch their loss. Without the victim's spurious wake
 (``BUG_NO_VICTIM_WAKE``) a registration on line 1 is dropped when a
 registration on line 0 evicts it. When the miss register frees at the fill
@@ -305,6 +315,17 @@ When the spurious wake leaves the miss's place with the replay
 (``BUG_REPLAY_KEEPS_PLACE``), the wake queue holds more wakes and places than
 it has places. Bench run: ``+test=evict``, with the meeting assertion
 ``wake_places_never_overcommitted``.
+
+Fill data over a pending write (``BUG_UNDRAINED_FILL``). In this variant the
+fill request does not wait for the write buffers. An atomic to line 1 misses,
+fills way 0 and is replayed. A second atomic to line 1 is admitted in the
+cycle in which a stash line read of line 0 misses. The fill request of the
+line read goes out while the atomic is in the data stage, memory answers at
+once, and the fill data lands in the half-0 write buffer over the atomic's
+update, which is lost after its response. No bench run drives this case. It
+needs a directed run in which a stash line read misses while an atomic to a
+cached line of the same bank is in flight and memory answers in the cycle
+after the request.
 
 Rules for the specification
 ---------------------------
@@ -345,17 +366,19 @@ are not reached, and the bench run ``test=backpressure`` drives them.
 * From the choice until the fill is admitted, lookups that hit the victim's
   way fail. Requests to the missing line wait until the miss register frees,
   line reads excepted.
-* The fill request is sent when the miss is found. The fill write is admitted
-  after the eviction read of a dirty or waited victim, once both beats have
-  arrived.
+* The fill request is sent after the victim choice and the eviction read of a
+  dirty or waited victim, once no write to a data half is pending and no
+  registration or eviction read is past the arbiter. The fill data lands in
+  the write buffers, and the fill write, admitted once both beats have
+  arrived, writes the tag.
 * The miss register frees at the admission of the replay, which waits for the
   write response of a dirty victim. The pending write response is noted when
   the eviction read is admitted, because a fill can reach tag compare in the
   cycle in which the eviction read is in write-back.
 * A stash line read that misses takes the miss register, allocates nothing,
   and returns its line place. When both beats have arrived and the line queue
-  has a place, the forward reserves one and sends the memory data to the line
-  queue. The register frees when the forward is in the data stage.
+  has a place, the forward reserves one and sends the fill data, held in the
+  write buffers, to the line queue. The register frees when the forward is in the data stage.
 * An update reserves a wake place at admission and returns it in the data
   stage when its line has no waiter entry. A failed operation returns its
   place one cycle after tag compare. A registration reserves none at

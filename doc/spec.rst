@@ -130,8 +130,9 @@ memory port (``esu_mem_port``) carries a fill as one AR with two 256-bit R
 beats and a writeback as one AW with two W beats, with the bank number as ID.
 A GPU request or registration that misses picks a victim in its set
 (section 6.3). A dirty victim is read through the write buffers and written
-back. The fill then writes the line and its tag, and the missing operation is
-replayed as an ordinary request. A stash line read that misses does not
+back. The fill data then passes into the data macros through the write
+buffers, the fill writes the tag, and the missing operation is replayed as an
+ordinary request. A stash line read that misses does not
 allocate. Its line is fetched from memory and passed to the stash port
 directly.
 
@@ -352,7 +353,8 @@ address, and has at most one outstanding. The memory port sends the ARs
 round-robin with the bank number as ID. Every R beat is registered and
 broadcast to all banks with the bank number, the beat number (taken from
 ``mem_rlast``, 0 for bytes 0 to 31) and its 256 bits. The addressed bank
-collects both beats in its fill buffer. An eviction line is loaded from the
+passes each beat through its write-back stage as a write of one half
+(section 6.3), so it holds no fill buffer of its own. An eviction line is loaded from the
 line bus into the eviction buffer (line address 42 bits, line 512, bank number
 3) and sent as an AW with the bank number as ID and two W beats. The buffer is
 free again once the AW and both beats have been taken, before the B response.
@@ -547,8 +549,7 @@ Misses, victims and line reads
 ------------------------------
 
 A GPU request, registration or stash line read that misses at tag compare while
-the miss register is free takes it, and the fill request goes to the memory
-port at the next edge. A GPU read or registration takes it only together with a
+the miss register is free takes it. A GPU read or registration takes it only together with a
 free wake place (section 6.4), and without one it fails. GPU requests and
 registrations are not admitted while the miss register is taken. One admitted
 in the cycle in which the miss is found fails at tag compare when it misses,
@@ -594,24 +595,47 @@ A victim that is dirty or has waiters is read by an eviction read, which reads
 both halves through the write buffers when the line is dirty and the waiter
 table when it has waiters. A dirty line goes to the memory port on the line
 bus, and the miss notes the pending write response when the eviction read is
-admitted. The fill request has gone out when the miss was found, before the
-victim is chosen, and the fill write is admitted only after the eviction read,
-when both fill beats have arrived. It writes both halves and the tag word,
-moves the set's pointer past the filled way, clears the way's dirty and
-waiter-present bits and discards any write-buffer entry for that set and way.
-The replay is admitted once the fill is written and the eviction's B has
-arrived, and the miss register frees at its admission, so a later miss to the
-evicted line cannot read stale memory. The replay then passes as an ordinary
-request. Both models settle this order of fill request, eviction read and
-fill write.
+admitted.
+
+The fill data goes through the write buffers, so the fill request waits
+until the buffers can take it. It is sent at the edge after a cycle in which
+the victim has been chosen and needs no eviction read or has had it admitted,
+no write to a data half is pending (section 6.2), and no GPU request,
+registration or eviction read is in the tag, data or write-back stage. None is
+admitted again before the replay. Each fill beat then passes the write-back
+stage in the cycle after it arrives, as a write of its half to the victim's
+set and way, and goes into the macro when the macro is free and otherwise
+into that half's write buffer, which is empty. The beat is a pending write
+like any other, so a write to another line of its half admitted later gets a
+drain slot. The fill write is admitted once both beats have arrived. It writes
+the tag word, moves the set's pointer past the filled way and clears the
+way's dirty and waiter-present bits. A lookup that hits the victim's way fails
+until then, so no operation sees the victim's way while it holds part of the
+new line. A read of the filled line after the fill write takes the beats
+from the write buffers where they have not drained. The replay is admitted
+once the fill is written and the eviction's B has arrived, and the miss
+register frees at its admission, so a later miss to the evicted line cannot
+read stale memory. The replay then passes as an ordinary request. Both models
+settle this order of eviction read, fill request and fill write, and the
+pipeline model the wait for empty buffers.
+
+The write buffers serve the fill without a place of their own. At the fill
+request they are empty and no write is in flight, and until the replay
+nothing writes a data half, so each beat finds the buffer of its own half
+empty. The fill request is sent later than when the miss is found, by the
+victim choice (from the second cycle of the miss), the eviction read and the
+drain of the buffers, a few cycles in all, which lengthens a miss but no
+stated latency.
 
 A stash line read that misses does not allocate. It takes the miss register
-and returns its line place one cycle after tag compare, and its line is read
-from memory. When both beats have arrived and the line queue has a place, the
-forward passes the arbiter, reserving a new place, and puts the fill buffer
-into the line queue without a write to the macros. The miss register frees
-when the forward is in the data stage. No victim is chosen and no wake can
-result. Both models settle this rule.
+and returns its line place one cycle after tag compare. Its fill request
+follows the same rule, and its beats are loaded into the write buffers
+without becoming pending writes, so they neither drain nor are read by
+another operation. When both beats have arrived and the line queue has a
+place, the forward passes the arbiter, reserving a new place, and takes both
+buffers into the line queue in its data stage, without access to the macros.
+The miss register frees when the forward is in the data stage. No victim is
+chosen and no wake can result. Both models settle this rule.
 
 Reservations
 ------------
@@ -1067,7 +1091,7 @@ them. Results are recorded in runs/.
      - r12
    * - ``make -C model bugs``
      - every broken variant of section 7.3 must fail
-     - on the clone of run r12, after that run (8 of 8 variants fail)
+     - after the fill change of section 6.3 (9 of 9 variants fail)
    * - scan shift simulation
      - the stitched netlist in mode ``shift``, a pattern through every chain
        checked at ``scan_out``

@@ -18,7 +18,8 @@ BUGS        := messages-BUG_NO_VICTIM_WAKE \
                pipeline-BUG_NO_DRAIN \
                pipeline-BUG_LATE_BUFFER_LOAD \
                pipeline-BUG_NO_VICTIM_EXCLUSION \
-               pipeline-BUG_NO_CANCEL
+               pipeline-BUG_NO_CANCEL \
+               pipeline-BUG_UNDRAINED_FILL
 
 .PHONY: all bugs clean
 .SECONDARY:

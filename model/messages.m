@@ -350,8 +350,17 @@ begin
   endif;
 end;
 
--- A miss takes the register and asks for the fill. A victim with waiters is
--- chosen in a later step.
+-- The fill data lands in the bank's write buffers, so the fill is asked for
+-- only once the victim needs no eviction read or has had it.
+procedure askFill();
+begin
+  readAddress.valid := true;
+  readAddress.line := miss.line;
+  miss.fillAsked := true;
+end;
+
+-- A miss takes the register. A victim with waiters is chosen in a later
+-- step. A line read that misses asks for its fill at once.
 procedure startMiss(l: Line; allocate: boolean);
 begin
   if miss.busy then error "second miss in one bank"; endif;
@@ -366,9 +375,7 @@ begin
   miss.filled := false;
   miss.waitB := false;
   if !(allocate & way.valid & waiter.valid) then chooseVictim(); endif;
-  readAddress.valid := true;
-  readAddress.line := l;
-  miss.fillAsked := true;
+  if BUG_EARLY_FILL | !allocate | (miss.chosen & !miss.evictRead) then askFill(); endif;
 end;
 
 -- ------------------------------------------------------------ arbiter eligibility
@@ -459,6 +466,7 @@ begin
   miss.evictRead := false;
   miss.waitB := true;
   pushLine(o);
+  if !BUG_EARLY_FILL then askFill(); endif;
 end;
 
 rule "stash line read"
@@ -532,6 +540,7 @@ rule "victim choice"
 ==>
 begin
   chooseVictim();
+  if !BUG_EARLY_FILL & !miss.evictRead then askFill(); endif;
 end;
 
 -- ------------------------------------------------------------ line bus

@@ -17,6 +17,7 @@ const
   BUG_NO_VICTIM_EXCLUSION : false;
   BUG_NO_CANCEL           : false;
   BUG_CHOICE_WAITS        : false;
+  BUG_UNDRAINED_FILL      : false;
 
 -- ------------------------------------------------------------ types
 type
@@ -51,8 +52,11 @@ type
     new       : Value;
   end;
 
+  -- held marks the fill data of a forward, which neither drains nor is read
+  -- by another operation.
   Buffer : record
     valid : boolean;
+    held  : boolean;
     way   : Way;
     line  : Line;
     value : Value;
@@ -101,8 +105,8 @@ var
     victimLine : Line;
     spurious   : boolean;
     waitB      : boolean;
+    asked      : boolean;
     arrived    : boolean;
-    fill       : LineData;
   end;
   replay : Op;
 
@@ -156,7 +160,7 @@ begin
   case Register:  return m = halfMacro(o.half) | m = Waiters;
   case StashRead: return m != Waiters;
   case EvictRead: return m = Waiters ? o.holdsWake : o.holdsLine;
-  case Fill:      return m != Waiters;
+  case Fill:      return false;
   case Forward:   return false;
   endswitch;
   return false;
@@ -248,6 +252,7 @@ begin
   return !gpuIn.valid & !regIn.valid & !lreadIn.valid & !inFlight()
        & !retry.valid & !lreadRetry.valid & !lateWake & !lateLine
        & !dataBuf[0].valid & !dataBuf[1].valid & !waiterBuf.valid
+       & !dataBuf[0].held & !dataBuf[1].held
        & !miss.busy & !replay.valid & wakeCount = 0 & lineCount = 0
        & !writeBuffer.valid
        & (forall m: Macro do !drainSoon[m] endforall);
@@ -319,22 +324,20 @@ begin
   claim := !BUG_CHOICE_WAITS & stT.valid & stT.kind = Register & !stT.replay;
   wakeRoom := wakeReserved() + (claim ? 1 : 0) < WAKEQ_DEPTH;
 
-  -- fill write, or the forward of a fill that allocates nothing
+  -- fill write of the tag, or the forward of a fill that allocates nothing;
+  -- the fill data is in the write buffers
   if miss.busy & miss.arrived & miss.state = Filling then
     o.kind := Fill;
     o.line := miss.line;
-    o.read := miss.fill;
     o.way := miss.victim;
-    if fitsBubbles(o) then return true; endif;
+    return true;
   endif;
   if miss.busy & miss.arrived & miss.state = Forwarding & lineReserved() < LINEQ_DEPTH then
     o.kind := Forward;
     o.line := miss.line;
-    o.read := miss.fill;
     o.holdsLine := true;
     return true;
   endif;
-  undefine o.read;
   undefine o.way;
   o.holdsLine := false;
 
@@ -440,6 +443,13 @@ begin
   return o.valid & o.kind = EvictRead & o.holdsWake & o.way = v;
 end;
 
+-- An operation other than an atomic that passes the write-back stage, where
+-- the fill data also passes on its way to the write buffers.
+function usesWriteBack(o: Op): boolean;
+begin
+  return o.valid & (o.kind = Register | o.kind = EvictRead);
+end;
+
 procedure cycle(readReturns: boolean; writeReturns: boolean; lineGrant: boolean; wakeTaken: boolean);
 var
   admitted  : boolean;
@@ -516,6 +526,14 @@ begin
       if d.holdsWake & !presentEarly(d.way) then d.holdsWake := false; endif;
     case StashRead:
       for h: Half do d.read[h] := forwardHalf(h, d.way, d.read[h]); endfor;
+    case Forward:
+      for h: Half do
+        if !dataBuf[h].held then error "forward without its fill data"; endif;
+        d.read[h] := dataBuf[h].value;
+        undefine dataBuf[h];
+        dataBuf[h].valid := false;
+        dataBuf[h].held := false;
+      endfor;
     case EvictRead:
       if d.holdsLine then
         for h: Half do d.read[h] := forwardHalf(h, d.way, d.read[h]); endfor;
@@ -579,13 +597,15 @@ begin
         endif;
       else
         if t.replay then error "replay missed"; endif;
-        -- The fill request leaves at this edge, before any victim is chosen.
+        -- The fill request waits until the victim has been read and the
+        -- write buffers are empty.
         undefine miss;
         miss.busy := true;
         miss.line := t.line;
         miss.loaded := false;
         miss.spurious := false;
         miss.waitB := false;
+        miss.asked := false;
         miss.arrived := false;
         if t.kind = StashRead then
           miss.state := Forwarding;
@@ -608,13 +628,6 @@ begin
       endif;
       if t.holdsWake then t.entry := waiters[t.way]; endif;
     elsif t.kind = Fill then
-      for h: Half do
-        data[h][t.way] := t.read[h];
-        if dataBuf[h].valid & dataBuf[h].way = t.way then
-          undefine dataBuf[h];
-          dataBuf[h].valid := false;
-        endif;
-      endfor;
       if waiterBuf.valid & waiterBuf.way = t.way then
         undefine waiterBuf;
         waiterBuf.valid := false;
@@ -706,11 +719,13 @@ begin
       touch(halfMacro(h));
       undefine dataBuf[h];
       dataBuf[h].valid := false;
+      dataBuf[h].held := false;
     endif;
     if loader.valid & loader.kind = Atomic & loader.half = h then
       if dataBuf[h].valid & dataBuf[h].way != loader.way then
         error "write buffer overwritten before it drained";
       endif;
+      if dataBuf[h].held then error "write over the fill data of a forward"; endif;
       dataBuf[h].valid := true;
       dataBuf[h].way := loader.way;
       dataBuf[h].line := loader.line;
@@ -802,10 +817,8 @@ begin
       tag[next.way].line := next.line;
       undefine miss.victim;
       undefine miss.victimLine;
-      undefine miss.fill;
     case Forward:
       miss.state := Forwarded;
-      undefine miss.fill;
     endswitch;
     if next.replay then
       undefine replay;
@@ -835,9 +848,36 @@ begin
     if !(miss.busy & miss.waitB) then error "write response without an eviction"; endif;
     miss.waitB := false;
   endif;
-  if readReturns & miss.busy & !miss.arrived then
-    miss.fill := memory[miss.line];
+  -- Both beats land in the write buffers: a fill's as pending writes of the
+  -- victim's way, a forward's held for its line.
+  if readReturns & miss.busy & miss.asked & !miss.arrived then
+    for h: Half do
+      if dataBuf[h].valid | dataBuf[h].held then error "fill data over a pending write"; endif;
+      if miss.state = Forwarding then
+        dataBuf[h].held := true;
+      elsif miss.state = Filling then
+        dataBuf[h].valid := true;
+        dataBuf[h].way := miss.victim;
+        dataBuf[h].line := miss.line;
+      else
+        error "fill data before the victim was read";
+      endif;
+      dataBuf[h].value := memory[miss.line][h];
+    endfor;
     miss.arrived := true;
+  endif;
+
+  -- The request leaves once no write to a data half is pending and no
+  -- atomic, registration or eviction read is past the arbiter, judged from
+  -- the registers of the next cycle as the bank does. None is admitted again
+  -- before the replay, which follows the fill.
+  if miss.busy & !miss.asked & (miss.state = Filling | miss.state = Forwarding)
+     & (BUG_UNDRAINED_FILL
+        | (!dataBuf[0].valid & !dataBuf[1].valid
+           & !(stT.valid & stT.kind = Atomic) & !(stD.valid & stD.kind = Atomic)
+           & !(stW.valid & stW.kind = Atomic)))
+     & !usesWriteBack(stT) & !usesWriteBack(stD) & !usesWriteBack(stW) then
+    miss.asked := true;
   endif;
 end;
 
@@ -845,7 +885,7 @@ end;
 ruleset readReturns: boolean; writeReturns: boolean; lineGrant: boolean; wakeTaken: boolean do
   rule "clock"
     !quiet()
-    & (readReturns -> (miss.busy & !miss.arrived))
+    & (readReturns -> (miss.busy & miss.asked & !miss.arrived))
     & (writeReturns -> writeBuffer.valid)
     & (lineGrant -> lineCount > 0)
     & (wakeTaken -> wakeCount > 0)
@@ -935,6 +975,7 @@ begin
   for h: Half do
     undefine dataBuf[h];
     dataBuf[h].valid := false;
+    dataBuf[h].held := false;
   endfor;
   undefine waiterBuf;
   waiterBuf.valid := false;
@@ -1013,9 +1054,12 @@ invariant "registration kept"
           tag[w].valid & tag[w].line = regLine & present[w] & entryMatches(w)
         endexists));
 
+-- The victim's way may hold fill data before its tag is written. Lookups
+-- that hit the victim fail until then.
 invariant "no lost update in the cache"
   forall w: Way do
-    (tag[w].valid & !(stT.valid & stT.kind = Fill & stT.way = w))
+    (tag[w].valid & !(stT.valid & stT.kind = Fill & stT.way = w)
+     & !(miss.busy & miss.state = Filling & miss.asked & miss.victim = w))
     -> (forall h: Half do valueOf(h, w) = expected(h, w) endforall)
   endforall;
 

@@ -155,7 +155,6 @@ module esu_bank
       KIND_GPU:   result = r.word[2] == half;
       KIND_WAIT:  result = r.word[2] == half;
       KIND_LREAD: result = 1'b1;
-      KIND_FILL:  result = 1'b1;
       KIND_EVICT: result = r.dirty;
       default:    result = 1'b0;
     endcase
@@ -234,6 +233,7 @@ module esu_bank
   // miss register
   miss_e              miss_state;
   op_t                miss_op;
+  logic [5:0]         miss_set;
   operand_t           miss_operand;
   logic [3:0]         miss_ways_valid;
   logic [TAG_W-1:0]   miss_ways_tag [4];
@@ -244,7 +244,12 @@ module esu_bank
   logic [3:0]         set_present;
   logic [3:0]         set_dirty;
   logic [1:0]         fill_beats;
-  logic [255:0]       fill_buffer [2];
+  logic               fill_asked;
+  logic               fill_request;
+  logic               beat_arrives;
+  logic               w_fill;
+  logic               w_fill_half;
+  logic [1:0]         w_writes_half;
   logic               evict_pending;
   logic               miss_idle;
 
@@ -456,7 +461,6 @@ module esu_bank
   logic       admitted;
   logic       miss_busy;
   logic [2:0] blocks;
-  logic [2:0] fill_access;
   logic [2:0] evict_access;
   logic [2:0] gpu_access;
   logic [2:0] wait_access;
@@ -464,7 +468,6 @@ module esu_bank
   logic [2:0] retry_access;
 
   assign blocks        = {block_waiter, block_half};
-  assign fill_access   = (miss_state == MISS_FILL) ? 3'b011 : 3'b000;
   assign evict_access  = {miss_spurious, miss_dirty, miss_dirty};
   assign gpu_access    = {gpu_update, gpu_half, !gpu_half};
   assign wait_access   = {wait_store, wait_half, !wait_half};
@@ -477,9 +480,9 @@ module esu_bank
   assign run       = arbiter_run;
   assign miss_busy = !miss_idle;
 
+  // The fill data is in the write buffers, so the fill writes only the tag.
   assign fill_go   = run && (fill_beats == 2'b11)
-                         && ((miss_state == MISS_FILL) || ((miss_state == MISS_FORWARD) && line_place))
-                         && !(|(fill_access & blocks));
+                         && ((miss_state == MISS_FILL) || ((miss_state == MISS_FORWARD) && line_place));
   assign evict_go  = run && (miss_state == MISS_EVICT)
                          && (!miss_dirty || line_place)
                          && !(|(evict_access & blocks));
@@ -544,7 +547,7 @@ module esu_bank
       pending_half[h] = buffer_valid[h]
                      || (t_valid && writes_half(t_op, h[0]))
                      || (d_valid && writes_half(d_op, h[0]))
-                     || (w_valid && writes_half(w_op, h[0]));
+                     || w_writes_half[h];
     end
   end
 
@@ -589,6 +592,8 @@ module esu_bank
     for (int h = 0; h < 2; h++) begin
       if (arb_valid && writes_half(arb_op, h[0])) begin
         last_half_line[h] <= arb_op.line;
+      end else if (beat_arrives && (fill_beat == h[0])) begin
+        last_half_line[h] <= miss_op.line;
       end
     end
     if (arb_valid && writes_waiter(arb_op)) begin
@@ -744,8 +749,7 @@ module esu_bank
       t_request       <= take_retry || take_gpu || take_wait;
       t_lread         <= take_lread;
       t_fill          <= take_fill && (miss_state == MISS_FILL);
-      {t_access_waiter, t_access_half} <= ({3{take_fill}}   & fill_access)
-                                        | ({3{take_evict}}  & evict_access)
+      {t_access_waiter, t_access_half} <= ({3{take_evict}}  & evict_access)
                                         | ({3{take_lread}}  & 3'b011)
                                         | ({3{take_replay}} & replay_access)
                                         | ({3{take_retry}}  & retry_access)
@@ -764,7 +768,6 @@ module esu_bank
   logic [7:0]   w_set_way;
   logic [7:0]   d_set_way;
   logic [255:0] w_new_half;
-  logic [1:0]   w_writes_half;
   logic [1:0]   write_direct;
   logic [1:0]   direct_half;
   logic [1:0]   drain_half;
@@ -776,18 +779,18 @@ module esu_bank
 
   assign t_set_way    = {t_set, t_way};
   assign fill_set_way = {t_set, t_op.way};
-  assign w_set_way    = set_way(w_op);
+  assign w_set_way    = w_fill ? {miss_set, miss_way} : set_way(w_op);
   assign d_set_way    = set_way(d_op);
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      w_writes_half[h] = w_valid && writes_half(w_op, h[0]);
+      w_writes_half[h] = (w_valid && writes_half(w_op, h[0])) || (w_fill && (w_fill_half == h[0]));
       write_direct[h]  = w_writes_half[h] && (!buffer_valid[h] || (buffer_set_way[h] == w_set_way));
       direct_half[h]   = !t_access_half[h] && write_direct[h];
       drain_half[h]    = !t_access_half[h] && buffer_valid[h]
                       && !(w_writes_half[h] && (buffer_set_way[h] == w_set_way));
       data_enable[h]   = t_access_half[h] || direct_half[h] || drain_half[h];
-      data_write[h]    = t_access_half[h] ? t_fill : 1'b1;
+      data_write[h]    = !t_access_half[h];
       if (t_access_half[h]) begin
         data_address[h] = t_set_way;
       end else if (direct_half[h]) begin
@@ -796,13 +799,7 @@ module esu_bank
         data_address[h] = buffer_set_way[h];
       end
       // The write data of a read cycle is unused, so the select leaves the read out.
-      if (t_fill) begin
-        data_write_data[h] = fill_buffer[h];
-      end else if (write_direct[h]) begin
-        data_write_data[h] = w_new_half;
-      end else begin
-        data_write_data[h] = buffer_data[h];
-      end
+      data_write_data[h] = write_direct[h] ? w_new_half : buffer_data[h];
     end
   end
 
@@ -835,8 +832,6 @@ module esu_bank
         if (w_writes_half[h] && !direct_half[h]) begin
           buffer_valid[h] <= 1'b1;
         end else if (direct_half[h] || drain_half[h]) begin
-          buffer_valid[h] <= 1'b0;
-        end else if (t_fill && (buffer_set_way[h] == fill_set_way)) begin
           buffer_valid[h] <= 1'b0;
         end
       end
@@ -939,9 +934,11 @@ module esu_bank
   // neither drains nor is written directly now.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      t_forward_buffer[h] = w_writes_half[h] ? t_matches(w_set_way, t_set, t_lookup, hit_vector, t_op.way)
-                                             : (buffer_valid[h]
-                                                && t_matches(buffer_set_way[h], t_set, t_lookup, hit_vector, t_op.way));
+      t_forward_buffer[h] = (t_op.kind == KIND_FORWARD)
+                         || (w_writes_half[h] ? t_matches(w_set_way, t_set, t_lookup, hit_vector, t_op.way)
+                                              : (buffer_valid[h]
+                                                 && t_matches(buffer_set_way[h], t_set, t_lookup, hit_vector,
+                                                              t_op.way)));
     end
   end
 
@@ -1122,13 +1119,16 @@ module esu_bank
       w_store_data       <= 1'b0;
       w_waiter_load      <= 1'b0;
       w_buffer_load      <= 2'b00;
+      w_fill             <= 1'b0;
       d_entry_from_write <= 1'b0;
     end else begin
       w_valid            <= d_valid && ((d_op.kind == KIND_GPU) || (d_op.kind == KIND_WAIT) || (d_op.kind == KIND_EVICT));
       w_store            <= d_store;
       w_store_data       <= d_store;
       w_waiter_load      <= d_store;
-      w_buffer_load      <= {d_valid && writes_half(d_op, 1'b1), d_valid && writes_half(d_op, 1'b0)};
+      w_buffer_load      <= {(d_valid && writes_half(d_op, 1'b1)) || (beat_arrives && fill_beat),
+                             (d_valid && writes_half(d_op, 1'b0)) || (beat_arrives && !fill_beat)};
+      w_fill             <= beat_arrives && (miss_state == MISS_FILL);
       d_entry_from_write <= d_store && t_matches(d_set_way, t_set, t_lookup, hit_vector, t_op.way);
     end
   end
@@ -1137,13 +1137,14 @@ module esu_bank
   // by w_valid or by a flag that it qualifies.
   always_ff @(posedge clk) begin
     w_op                <= d_op;
-    w_half_old          <= d_half_old;
+    w_half_old          <= beat_arrives ? fill_data : d_half_old;
+    w_fill_half         <= fill_beat;
     w_result            <= d_result;
     w_threshold         <= d_operand.data[63:0];
     w_entry             <= d_entry;
     w_present           <= d_present;
     w_reserve_kept      <= d_op.reserved && d_present_early;
-    w_atomic            <= is_atomic(d_op);
+    w_atomic            <= is_atomic(d_op) && !beat_arrives;
     w_registration_met  <= registration_met;
     w_value_from_result <= is_atomic(d_op) && (entry_from_write ? (w_new_entry[84:83] == d_op.word[1:0])
                                              : entry_from_buffer ? (waiter_buffer_data[84:83] == d_op.word[1:0])
@@ -1392,11 +1393,7 @@ module esu_bank
     line_push_data[570]     = d_op.kind == KIND_EVICT;
     line_push_data[569:528] = d_op.line;
     line_push_data[527:512] = (d_op.kind == KIND_EVICT) ? 16'd0 : d_operand.strb;
-    if (d_op.kind == KIND_FORWARD) begin
-      line_push_data[511:0] = {fill_buffer[1], fill_buffer[0]};
-    end else begin
-      line_push_data[511:0] = {merged_half[1], merged_half[0]};
-    end
+    line_push_data[511:0]   = {merged_half[1], merged_half[0]};
   end
 
   esu_line_queue #(.WIDTH(ENTRY_W)) line_queue (
@@ -1463,10 +1460,21 @@ module esu_bank
   // ------------------------------------------------------------ miss register
   logic [3:0] victim_excluded;
   logic [3:0] victim_waiters;
-  logic [5:0] miss_set;
 
   assign miss_set      = line_set(miss_op.line, NUM_BANKS);
   assign fill_req_line = miss_op.line;
+
+  // A fill beat passes the write-back stage as a write of its half to the
+  // victim's way, or into the write buffer only, held for the forward of a
+  // line read that missed. The request therefore waits until the victim has
+  // been read, no write to a data half is pending and the data and write-back
+  // stages hold nothing that uses the write-back stage. Until the replay,
+  // which follows the fill, nothing that does is admitted.
+  assign beat_arrives = fill_valid && (fill_bank == BANK_ID);
+  assign fill_request = !fill_asked && ((miss_state == MISS_FILL) || (miss_state == MISS_FORWARD))
+                     && !pending_half[0] && !pending_half[1] && !w_valid
+                     && !(t_valid && ((t_op.kind == KIND_GPU) || (t_op.kind == KIND_WAIT) || (t_op.kind == KIND_EVICT)))
+                     && !(d_valid && ((d_op.kind == KIND_GPU) || (d_op.kind == KIND_WAIT) || (d_op.kind == KIND_EVICT)));
 
   // The waiter and dirty bits of the miss set are copied every cycle with the
   // update of this edge applied, so the victim choice reads four registers
@@ -1536,9 +1544,11 @@ module esu_bank
       miss_idle      <= 1'b1;
       evict_pending  <= 1'b0;
       fill_beats     <= 2'b00;
+      fill_asked     <= 1'b0;
       fill_req_valid <= 1'b0;
     end else begin
-      fill_req_valid <= t_take;
+      fill_req_valid <= fill_request;
+      fill_asked     <= (miss_state != MISS_IDLE) && (fill_asked || fill_request);
       if (miss_state == MISS_IDLE) begin
         fill_beats <= 2'b00;
       end else if (fill_valid && (fill_bank == BANK_ID)) begin
@@ -1613,9 +1623,6 @@ module esu_bank
       miss_way      <= victim_way;
       miss_dirty    <= set_dirty[victim_way];
       miss_spurious <= victim_spurious;
-    end
-    if (fill_valid && (fill_bank == BANK_ID)) begin
-      fill_buffer[fill_beat] <= fill_data;
     end
   end
 

@@ -229,7 +229,10 @@ module esu_meeting_bank_checks
   input logic                take_evict,
   input logic                tag_write,
   input logic                sweep_busy,
-  input logic [255:0]        fill_buffer [2]
+  input logic                fill_valid,
+  input logic [2:0]          fill_bank,
+  input logic                fill_beat,
+  input logic [255:0]        fill_data
 );
 
   typedef struct {
@@ -270,6 +273,8 @@ module esu_meeting_bank_checks
   line_t         lines_queued [$];
   bit            lread_miss;
   int            edge_index;
+  // The fill beats of this bank as the memory port sent them
+  logic [255:0]  fill_seen [2];
 
   function automatic logic [5:0] set_of(logic [41:0] line);
     return line_set(line, NUM_BANKS);
@@ -495,7 +500,7 @@ module esu_meeting_bank_checks
       // ---------------------------------------------------------- fills
       if (t_fill) begin
         line = miss_op.line;
-        data = {fill_buffer[1], fill_buffer[0]};
+        data = {fill_seen[1], fill_seen[0]};
         if (miss_ways_valid[miss_way]) begin
           victim_entry_woken_at_fill: assert (!waiters.exists(victim_line))
             else $error("meeting check victim_entry_woken: bank %0d victim %h replaced with its entry unsent",
@@ -593,10 +598,12 @@ module esu_meeting_bank_checks
         line_seen = 1;
         line_seen_kind = d_op.kind;
         line_seen_line = d_op.line;
-        line_seen_data = {fill_buffer[1], fill_buffer[0]};
+        line_seen_data = {fill_seen[1], fill_seen[0]};
       end
       if (w_clears && w_op.kind == KIND_GPU)
         woken_since[w_op.line] = 0;
+      if (fill_valid && fill_bank == 3'(BANK_INDEX))
+        fill_seen[fill_beat] = fill_data;
       if (req_valid) begin
         dispatched.push_back('{req_addr[47:6], req_tag});
         request_data[req_tag] = req_data;
@@ -848,6 +855,11 @@ module esu_meeting_checks
   bit            aw_open [8];
   bit            writeback_open [8];
   logic [41:0]   writeback_line [8];
+  // The writeback and the fill of one miss may come in either order. A
+  // writeback that starts while no fill of its bank is outstanding can be
+  // that of the bank's next miss, whose fill may follow it.
+  bit            fill_outstanding [8];
+  bit            writeback_of_next_miss [8];
   bit            r_beat_open [8];
 
   int            reset_low_edges;
@@ -898,6 +910,8 @@ module esu_meeting_checks
         aw_open[b] = 0;
         writeback_open[b] = 0;
         r_beat_open[b] = 0;
+        fill_outstanding[b] = 0;
+        writeback_of_next_miss[b] = 0;
       end
       high_edges = 0;
     end else begin
@@ -1050,10 +1064,13 @@ module esu_meeting_checks
                       mem_rvalid, mem_rready, mem_bvalid, mem_bready);
       end
       for (int b = 0; b < NUM_BANKS; b++)
-        if (fill_req_valid[b])
-          writeback_before_next_fill: assert (!writeback_open[b])
+        if (fill_req_valid[b]) begin
+          writeback_before_next_fill: assert (!writeback_open[b] || writeback_of_next_miss[b])
             else $error("meeting check writeback_before_next_fill: bank %0d asks for a fill with writeback of %h unanswered",
                         b, writeback_line[b]);
+          writeback_of_next_miss[b] = 0;
+          fill_outstanding[b] = 1;
+        end
       if (mem_arvalid && mem_arready) begin
         one_fill_one_writeback_per_bank: assert (!ar_open[mem_arid])
           else $error("meeting check one_fill_one_writeback_per_bank: second fill of bank %0d", mem_arid);
@@ -1076,8 +1093,10 @@ module esu_meeting_checks
           if (r_beat_open[b] && 3'(b) != mem_rid)
             note(CASE_FILLS_OF_DIFFERENT_BANKS);
         r_beat_open[mem_rid] = !mem_rlast;
-        if (mem_rlast)
+        if (mem_rlast) begin
           ar_open[mem_rid] = 0;
+          fill_outstanding[mem_rid] = 0;
+        end
       end
       if (mem_bvalid && mem_bready) begin
         aw_open[mem_bid] = 0;
@@ -1088,6 +1107,7 @@ module esu_meeting_checks
       if (line_bus_valid && line_bus_dest) begin
         writeback_open[line_bus_bank] = 1;
         writeback_line[line_bus_bank] = line_bus_line;
+        writeback_of_next_miss[line_bus_bank] = !fill_outstanding[line_bus_bank];
       end
       if (line_bus_valid && !line_bus_dest) begin
         stash_queue.push_back('{line_bus_line, line_bus_mask, line_bus_data});
