@@ -316,6 +316,23 @@ When the spurious wake leaves the miss's place with the replay
 it has places. Bench run: ``+test=evict``, with the meeting assertion
 ``wake_places_never_overcommitted``.
 
+Two requests for one retry register (found by a simulation probe of one bank,
+not by the models). While no wake place is free, registration A misses and
+fails into the retry register. Registration B, admitted in the cycle of A's
+tag compare, misses one cycle later, and a stash line read wins the arbiter in
+that cycle, so A is not admitted again from the retry register. B's failure
+overwrites A, which is never answered. The register is loaded from every
+request in tag compare, so a B that hits overwrites A as well and executes
+twice. Without the line read, B fails into the register in the same cycle in
+which A leaves it, and the two then alternate. The models do not reach the
+case, because the pipeline model has one registration in flight and no GPU
+reads, and the message model has no retry register. The bank therefore holds
+back GPU requests and registrations behind a GPU read or registration in tag
+compare while no place is free. No bench run drives this case. It needs a
+directed run with three wakes queued and no credit from the coalescer, two
+registrations to lines that are not cached back to back, and a stash line read
+that reaches the bank in the cycle of the first one's tag compare.
+
 Fill data over a pending write (``BUG_UNDRAINED_FILL``). In this variant the
 fill request does not wait for the write buffers. An atomic to line 1 misses,
 fills way 0 and is replayed. A second atomic to line 1 is admitted in the
@@ -355,7 +372,8 @@ are not reached, and the bench run ``test=backpressure`` drives them.
   writes, forwards, eviction reads and the replay pass.
 * A failed GPU request or registration waits in the retry register, which has
   returned its credit, holds back both input queues and is admitted ahead of
-  them once the miss register is free. A failed line read waits in a retry
+  them once the miss register is free. While no wake place is free, no GPU
+  request or registration is admitted behind a registration in tag compare. A failed line read waits in a retry
   register of its own, which holds back the line-read queue until the miss
   register is free.
 * The victim is the first way without waiters and not excluded, counted from

@@ -549,8 +549,12 @@ Misses, victims and line reads
 ------------------------------
 
 A GPU request, registration or stash line read that misses at tag compare while
-the miss register is free takes it. A GPU read or registration takes it only together with a
-free wake place (section 6.4), and without one it fails. GPU requests and
+the miss register is free takes it. A GPU read or registration takes it only
+together with a free wake place (section 6.4), and without one it fails. While
+no wake place is free, no GPU request or registration is admitted in the cycle
+in which a GPU read or registration is in the tag stage. The retry register has one place,
+and a second request admitted behind the first could otherwise fail in the
+next cycle and overwrite it, or pass it when it hits. GPU requests and
 registrations are not admitted while the miss register is taken. One admitted
 in the cycle in which the miss is found fails at tag compare when it misses,
 and any lookup fails when it meets the miss set while the victim is chosen or

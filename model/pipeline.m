@@ -398,8 +398,9 @@ begin
   undefine o.half;
   o.holdsWake := false;
 
-  -- wait registration
-  if regIn.valid & !miss.busy then
+  -- wait registration, held behind a registration in tag compare that fails
+  -- if it misses, because no wake place is free
+  if regIn.valid & !miss.busy & !(claim & wakeReserved() >= WAKEQ_DEPTH) then
     o.kind := Register;
     o.line := regIn.line;
     o.half := regIn.half;

@@ -440,6 +440,7 @@ module esu_bank
   logic [3:0] wake_free;
   logic       t_claims;
   logic       wake_room;
+  logic       request_hold;
   logic       run;
   logic       fill_go;
   logic       evict_go;
@@ -477,6 +478,11 @@ module esu_bank
   // misses, so an update admitted in the same cycle leaves that place to it.
   assign t_claims   = t_request && !t_op.reserved;
   assign wake_room  = (wake_free != 4'd0) && !(t_claims && (wake_free == 4'd1));
+  // With no place free, that GPU read or registration fails if it misses and
+  // takes the retry register, which has one place. No request is admitted
+  // behind it, so a second one cannot fail in the next cycle and overwrite
+  // it, nor pass it.
+  assign request_hold = t_claims && (wake_free == 4'd0);
   assign run       = arbiter_run;
   assign miss_busy = !miss_idle;
 
@@ -494,10 +500,10 @@ module esu_bank
   assign retry_go  = run && retry_valid && !miss_busy
                          && (!retry_op.reserved || wake_room)
                          && !(|(retry_access & blocks));
-  assign gpu_go    = run && !retry_valid && gpu_available && !miss_busy
+  assign gpu_go    = run && !retry_valid && gpu_available && !miss_busy && !request_hold
                          && (!gpu_update || wake_room)
                          && !(|(gpu_access & blocks));
-  assign wait_go   = run && !retry_valid && wait_available && !miss_busy
+  assign wait_go   = run && !retry_valid && wait_available && !miss_busy && !request_hold
                          && !(|(wait_access & blocks));
 
   // Priority: fill, eviction, line read, replay, retry, GPU, registration.

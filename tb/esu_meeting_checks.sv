@@ -183,6 +183,7 @@ module esu_meeting_bank_checks
   input logic [3:0]          wake_free,
   input logic [3:0]          wake_count,
   input logic [2:0]          wake_reserved,
+  input logic                request_hold,
 
   // tag stage
   input logic                t_valid,
@@ -557,8 +558,10 @@ module esu_meeting_bank_checks
                                             || !((take_gpu && gpu_update) || (take_retry && retry_op.reserved)))
         else $error("meeting check no_update_without_wake_place: bank %0d takes an update with no wake place", BANK_INDEX);
 
+      // A registration waits one cycle behind a GPU read or registration in
+      // the tag stage, which can fail for want of the place.
       if (wake_free == 4'd0 && run && wait_available && !retry_valid && !miss_busy && !lread_go && !gpu_go
-          && !(wait_store && block_waiter) && !block_half[wait_half]) begin
+          && !(wait_store && block_waiter) && !block_half[wait_half] && !request_hold) begin
         note(CASE_STASH_BACKPRESSURE);
         registration_passes_full_wake_queue: assert (take_wait)
           else $error("meeting check registration_passes_full_wake_queue: bank %0d holds a registration for a wake place",
