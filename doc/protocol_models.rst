@@ -133,23 +133,23 @@ registration goes to the retry register and a failed line read to its own,
 and both wait until the miss register is free.
 
 A miss sends its fill request once the victim has been chosen and, where it
-needs one, its eviction read admitted, no write to a data half is pending in
-a stage or a write buffer, and no registration or eviction read is in a
-stage. The fill data can return from the next cycle. It lands in both write
-buffers at once, as pending writes of the victim's way, or held for a
-forward, which takes it in its data stage. The fill write then writes only
-the tag. The model thus leaves out the passage of each beat through the
-write-back stage and the arrival of the two beats in different cycles. The victim is chosen from the second cycle of the miss, from the
-waiter-present bits and the exclusions registered in the cycle before, as
-section 6.3 describes. A missing update keeps its wake place, a registration
-that misses takes a free one at tag compare or fails, and an update is
-admitted only while a place remains for a registration in tag compare. A
-victim with waiters takes the miss's place, and the replay then holds none.
-The miss register frees at the replay's admission. A line read that misses takes
-the register and returns its line place a cycle later, and its forward
-reserves a new place when admitted. The register frees when the forward is in
-the data stage. Wake and line places are counted as section 6.4 gives, with
-the places of a failed lookup returned one cycle late.
+needs one, its eviction read admitted, no write to a data half is pending in a
+stage or a write buffer, and no registration or eviction read is in a stage.
+The fill data can return from the next cycle. It lands in both write buffers
+at once, as pending writes of the victim's way, or held for a forward, which
+takes it in its data stage. The fill write then writes only the tag. The model
+thus leaves out the arrival of the two beats in different cycles. The victim
+is chosen from the second cycle of the miss, from the waiter-present bits and
+the exclusions registered in the cycle before, as section 6.3 describes. A
+missing update keeps its wake place, a registration that misses takes a free
+one at tag compare or fails, and an update is admitted only while a place
+remains for a registration in tag compare. A victim with waiters takes the
+miss's place, and the replay then holds none. The miss register frees at the
+replay's admission. A line read that misses takes the register and returns its
+line place a cycle later, and its forward reserves a new place when admitted.
+The register frees when the forward is in the data stage. Wake and line places
+are counted as section 6.4 gives, with the places of a failed lookup returned
+one cycle late.
 
 The sizes are listed below. The second run has one way, so that the only
 registration gives every way of the set a waiter and the victim takes the

@@ -352,17 +352,17 @@ A bank asks for a fill with a registered one-cycle request carrying the line
 address, and has at most one outstanding. The memory port sends the ARs
 round-robin with the bank number as ID. Every R beat is registered and
 broadcast to all banks with the bank number, the beat number (taken from
-``mem_rlast``, 0 for bytes 0 to 31) and its 256 bits. The addressed bank
-passes each beat through its write-back stage as a write of one half
-(section 6.3), so it holds no fill buffer of its own. An eviction line is loaded from the
-line bus into the eviction buffer (line address 42 bits, line 512, bank number
-3) and sent as an AW with the bank number as ID and two W beats. The buffer is
-free again once the AW and both beats have been taken, before the B response.
-One buffer serves any number of banks, because the arbiter holds back evictions
-while it is taken (section 4.5). The line of each bank's outstanding write is
-kept in a 42-bit register per bank for the error report of its B response. The
-B response of bank b returns to it as a one-cycle ``evict_done`` pulse. The
-memory port sinks every R and B beat in the cycle it is offered.
+``mem_rlast``, 0 for bytes 0 to 31) and its 256 bits. The addressed bank loads
+each beat into the write buffer of its half (section 6.3), so it holds no fill
+buffer of its own. An eviction line is loaded from the line bus into the
+eviction buffer (line address 42 bits, line 512, bank number 3) and sent as an
+AW with the bank number as ID and two W beats. The buffer is free again once
+the AW and both beats have been taken, before the B response. One buffer serves
+any number of banks, because the arbiter holds back evictions while it is taken
+(section 4.5). The line of each bank's outstanding write is kept in a 42-bit
+register per bank for the error report of its B response. The B response of
+bank b returns to it as a one-cycle ``evict_done`` pulse. The memory port sinks
+every R and B beat in the cycle it is offered.
 
 With the memory ready, an eviction on the bus in cycle a starts its
 writeback at a+1, and AW and beat 0 are taken at a+2 and beat 1 at a+4. The
@@ -399,18 +399,20 @@ k+3    data stage          tag compare, hit and way, miss or retry, data and wai
                            macro addresses, word select, forwarding source and
                            waiter-entry source decided
 k+4    write-back stage    macro output, forwarded word, ALU, registration check,
-                           merged half, waiter entry, line into the line queue
+                           merged half, new half into the write buffer, waiter
+                           entry, line into the line queue
 k+5    output registers    waiter check, response, answer, wake into the wake
-                           queue, write into the macro or the write buffer,
-                           dirty and waiter-present decision
+                           queue, write buffer into the macro when the macro is
+                           free, dirty and waiter-present decision
 k+6    line state          dirty and waiter-present bits of the line applied
 =====  ==================  ========================================================
 
 The tag stage decides, a stage early, the word select and the forwarding
 sources of each half, so the data stage runs from the macro through one half
-select and one word select into the ALU. The half is taken, in this order of
-precedence, from the half that the operation one stage ahead writes, the write
-buffer and the macro, and the old word is the selected word of that half. The
+select and one word select into the ALU. The half is taken from the write
+buffer as it will be after the edge, which holds the new half of the
+operation one stage ahead when that operation writes, or else from the macro,
+and the old word is the selected word of that half. The
 result register of an atomic one stage ahead on the same word feeds the ALU
 directly, which keeps the forwarding loop short. The waiter entry is taken
 likewise from the write-back stage, the waiter write buffer or the waiter
@@ -519,19 +521,24 @@ Write buffers and the drain rule
 
 Each data half and the waiter table has a one-entry write buffer. The update
 of an atomic or a plain write, and the entry of a stored registration, are
-pending from the end of the data stage. In the write-back cycle the update is
-written into its macro when no operation addresses that macro and the buffer
-is empty or holds the same set and way, and otherwise it is loaded into the
-buffer. The write-back register thus acts as the buffer's first place, which
-is the timing of the protocol models with the buffer loaded at the end of the
-data stage. The buffer drains into its macro in any cycle in which no
-operation addresses that macro. A read of the buffered set and way takes the
-buffer's data.
+pending from the end of the data stage. The new half of an atomic or a plain
+write is loaded into the write buffer of its half at the end of the data
+stage, the timing of the protocol models, and the entry of a registration
+into the waiter buffer at the end of the write-back stage, or into the waiter
+macro then when that is free. A buffer drains into its macro in any cycle in
+which no operation addresses that macro, which is usually the write-back
+cycle. A read of the buffered set and way takes the buffer's data.
+
+The data write buffer also stands in for the write-back stage of the new
+half. The write-back stage keeps only the 128-bit beat of the half as read,
+for the response and the answer, and the waiter check reads the new value of
+the entry's word from the buffer. One register of 256 bits a half thus serves
+as both.
 
 The drain rule is this. When the arbiter admits an operation that will write a
 macro, and the latest pending write to that macro is for another line, the next
 arbiter slot admits no operation that accesses that macro. A pending write is
-one held in the buffer or in the tag, data or write-back stage. The empty slot
+one held in the buffer or in the tag or data stage. The empty slot
 leaves the macro unaddressed for one cycle, in which the older write drains
 before the new one reaches the buffer. Counting writes in flight matters. Two
 atomics to different lines of one half admitted in consecutive cycles find the
@@ -601,27 +608,26 @@ table when it has waiters. A dirty line goes to the memory port on the line
 bus, and the miss notes the pending write response when the eviction read is
 admitted.
 
-The fill data goes through the write buffers, so the fill request waits
-until the buffers can take it. It is sent at the edge after a cycle in which
-the victim has been chosen and needs no eviction read or has had it admitted,
-no write to a data half is pending (section 6.2), and no GPU request,
-registration or eviction read is in the tag, data or write-back stage. None is
-admitted again before the replay. Each fill beat then passes the write-back
-stage in the cycle after it arrives, as a write of its half to the victim's
-set and way, and goes into the macro when the macro is free and otherwise
-into that half's write buffer, which is empty. The beat is a pending write
-like any other, so a write to another line of its half admitted later gets a
-drain slot. The fill write is admitted once both beats have arrived. It writes
-the tag word, moves the set's pointer past the filled way and clears the
-way's dirty and waiter-present bits. A lookup that hits the victim's way fails
-until then, so no operation sees the victim's way while it holds part of the
-new line. A read of the filled line after the fill write takes the beats
-from the write buffers where they have not drained. The replay is admitted
-once the fill is written and the eviction's B has arrived, and the miss
-register frees at its admission, so a later miss to the evicted line cannot
-read stale memory. The replay then passes as an ordinary request. Both models
-settle this order of eviction read, fill request and fill write, and the
-pipeline model the wait for empty buffers.
+The fill data goes through the write buffers, so the fill request waits until
+the buffers can take it. It is sent at the edge after a cycle in which the
+victim has been chosen and needs no eviction read or has had it admitted, no
+write to a data half is pending (section 6.2), and no GPU request, registration
+or eviction read is in the tag, data or write-back stage. None is admitted
+again before the replay. Each fill beat is then loaded into the write buffer of
+its half, which is empty, at the end of the cycle in which it arrives, as a
+write of the victim's set and way, and drains into the macro in the next cycle
+in which the macro is free. The beat is a pending write like any other, so a
+write to another line of its half admitted later gets a drain slot. The fill
+write is admitted once both beats have arrived. It writes the tag word, moves
+the set's pointer past the filled way and clears the way's dirty and
+waiter-present bits. A lookup that hits the victim's way fails until then, so
+no operation sees the victim's way while it holds part of the new line. A read
+of the filled line after the fill write takes the beats from the write buffers
+where they have not drained. The replay is admitted once the fill is written
+and the eviction's B has arrived, and the miss register frees at its admission,
+so a later miss to the evicted line cannot read stale memory. The replay then
+passes as an ordinary request. Both models settle this order of eviction read,
+fill request and fill write, and the pipeline model the wait for empty buffers.
 
 The write buffers serve the fill without a place of their own. At the fill
 request they are empty and no write is in flight, and until the replay
@@ -958,6 +964,10 @@ choice, 64-bit ALU, result register    of a typical-only view, estimate), 80 ps
                                        770 ps in all. After 25 ps uncertainty,
                                        27 ps derate on the logic and the register
                                        setup, about 60 ps remain for wire.
+SRAM read to the write buffer,         the row above with one word select of
+through the ALU and the merge of the   the result (about 15 ps) after the ALU,
+result into the half                   taken from the margin for wire. This is
+                                       an estimate, not yet timed in a layout.
 forwarding loop, result register to    one cycle, about 450 ps of logic
 ALU to result register
 line bus, west bank channel to the     one cycle, about 250 um of buffered M6

@@ -202,12 +202,9 @@ module esu_bank
   logic               w_store;
   logic               w_store_data;
   logic               w_waiter_load;
-  logic [1:0]         w_buffer_load;
-  logic               w_atomic;
   logic               w_registration_met;
-  logic               w_value_from_result;
   logic               w_same_half;
-  logic [255:0]       w_half_old;
+  logic [127:0]       w_beat;
   logic [63:0]        w_result;
   logic [63:0]        w_threshold;
   logic [86:0]        w_entry;
@@ -247,9 +244,8 @@ module esu_bank
   logic               fill_asked;
   logic               fill_request;
   logic               beat_arrives;
-  logic               w_fill;
-  logic               w_fill_half;
-  logic [1:0]         w_writes_half;
+  logic [1:0]         buffer_load;
+  logic [1:0]         d_writes_half;
   logic               evict_pending;
   logic               miss_idle;
 
@@ -552,8 +548,7 @@ module esu_bank
     for (int h = 0; h < 2; h++) begin
       pending_half[h] = buffer_valid[h]
                      || (t_valid && writes_half(t_op, h[0]))
-                     || (d_valid && writes_half(d_op, h[0]))
-                     || w_writes_half[h];
+                     || d_writes_half[h];
     end
   end
 
@@ -773,9 +768,8 @@ module esu_bank
   logic [7:0]   fill_set_way;
   logic [7:0]   w_set_way;
   logic [7:0]   d_set_way;
-  logic [255:0] w_new_half;
-  logic [1:0]   write_direct;
-  logic [1:0]   direct_half;
+  logic [255:0] d_new_half;
+  logic [7:0]   load_set_way;
   logic [1:0]   drain_half;
   logic [1:0]   data_enable;
   logic [1:0]   data_write;
@@ -785,27 +779,17 @@ module esu_bank
 
   assign t_set_way    = {t_set, t_way};
   assign fill_set_way = {t_set, t_op.way};
-  assign w_set_way    = w_fill ? {miss_set, miss_way} : set_way(w_op);
+  assign w_set_way    = set_way(w_op);
   assign d_set_way    = set_way(d_op);
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      w_writes_half[h] = (w_valid && writes_half(w_op, h[0])) || (w_fill && (w_fill_half == h[0]));
-      write_direct[h]  = w_writes_half[h] && (!buffer_valid[h] || (buffer_set_way[h] == w_set_way));
-      direct_half[h]   = !t_access_half[h] && write_direct[h];
-      drain_half[h]    = !t_access_half[h] && buffer_valid[h]
-                      && !(w_writes_half[h] && (buffer_set_way[h] == w_set_way));
-      data_enable[h]   = t_access_half[h] || direct_half[h] || drain_half[h];
-      data_write[h]    = !t_access_half[h];
-      if (t_access_half[h]) begin
-        data_address[h] = t_set_way;
-      end else if (direct_half[h]) begin
-        data_address[h] = w_set_way;
-      end else begin
-        data_address[h] = buffer_set_way[h];
-      end
-      // The write data of a read cycle is unused, so the select leaves the read out.
-      data_write_data[h] = write_direct[h] ? w_new_half : buffer_data[h];
+      d_writes_half[h]   = d_valid && writes_half(d_op, h[0]);
+      drain_half[h]      = !t_access_half[h] && buffer_valid[h];
+      data_enable[h]     = t_access_half[h] || drain_half[h];
+      data_write[h]      = !t_access_half[h];
+      data_address[h]    = t_access_half[h] ? t_set_way : buffer_set_way[h];
+      data_write_data[h] = buffer_data[h];
     end
   end
 
@@ -830,28 +814,40 @@ module esu_bank
   );
 
   // write buffers
+  // The new half of a write enters its buffer at the end of the data stage,
+  // and the buffer drains in the next cycle in which its macro is free, so it
+  // also serves as the write-back register of the half. The drain rule keeps
+  // the buffer free, or holding the same set and way, when a write arrives.
+  // A fill beat enters the same way, as a write of the victim's way, or is
+  // only held there for the forward of a line read that missed. No write is
+  // in the data stage then, because the fill request waits for the buffers.
+  assign load_set_way = beat_arrives ? {miss_set, miss_way} : d_set_way;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      buffer_load[h] = d_writes_half[h] || (beat_arrives && (fill_beat == h[0]));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_valid <= 2'b00;
     end else begin
       for (int h = 0; h < 2; h++) begin
-        if (w_writes_half[h] && !direct_half[h]) begin
+        if (d_writes_half[h] || (beat_arrives && (fill_beat == h[0]) && (miss_state == MISS_FILL))) begin
           buffer_valid[h] <= 1'b1;
-        end else if (direct_half[h] || drain_half[h]) begin
+        end else if (drain_half[h]) begin
           buffer_valid[h] <= 1'b0;
         end
       end
     end
   end
 
-  // Loaded on every write. A write that goes straight to the macro leaves
-  // the buffer invalid, so the copy is harmless and the direct decision stays
-  // out of the wide enable, which has a register of its own.
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
-      if (w_buffer_load[h]) begin
-        buffer_set_way[h] <= w_set_way;
-        buffer_data[h]    <= w_new_half;
+      if (buffer_load[h]) begin
+        buffer_set_way[h] <= load_set_way;
+        buffer_data[h]    <= d_new_half;
       end
     end
   end
@@ -906,8 +902,8 @@ module esu_bank
   // ------------------------------------------------------------ tag stage to data stage
   // The word select and the forwarding sources are decided here, a stage
   // early, so the data stage runs from the macro through one half select and
-  // one word select into the ALU. The operation now in the data stage is the
-  // one in write-back next cycle.
+  // one word select into the ALU. The operation now in the data stage loads
+  // its write buffer at this edge.
   logic [3:0] t_word_select;
   logic       t_forward_write;
   logic       t_forward_result;
@@ -936,12 +932,13 @@ module esu_bank
                                           && t_matches(waiter_buffer_set_way, t_set, t_lookup, hit_vector, t_op.way));
 
   // Match against the write buffer as it will be after this edge. Only a
-  // half that the operation reads in this cycle matters, and that half
-  // neither drains nor is written directly now.
+  // half that the operation reads in this cycle matters, and that half does
+  // not drain now. A fill beat that lands at this edge is for the victim's
+  // way, which no lookup passes.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       t_forward_buffer[h] = (t_op.kind == KIND_FORWARD)
-                         || (w_writes_half[h] ? t_matches(w_set_way, t_set, t_lookup, hit_vector, t_op.way)
+                         || (d_writes_half[h] ? t_matches(d_set_way, t_set, t_lookup, hit_vector, t_op.way)
                                               : (buffer_valid[h]
                                                  && t_matches(buffer_set_way[h], t_set, t_lookup, hit_vector,
                                                               t_op.way)));
@@ -979,9 +976,6 @@ module esu_bank
   end
 
   // ------------------------------------------------------------ data stage
-  logic [1:0]   forward_write;
-  logic [1:0]   forward_buffer;
-  logic [255:0] early_half [2];
   logic [255:0] merged_half [2];
   logic         d_half;
   logic [1:0]   d_word;
@@ -1036,14 +1030,12 @@ module esu_bank
       miss_operand <= d_operand;
     end
   end
+
   assign d_word = d_op.word[1:0];
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      forward_write[h]  = w_writes_half[h] && (w_set_way == d_set_way);
-      forward_buffer[h] = d_forward_buffer[h];
-      early_half[h]     = forward_write[h] ? w_new_half : buffer_data[h];
-      merged_half[h]    = (forward_write[h] || forward_buffer[h]) ? early_half[h] : data_read_data[h];
+      merged_half[h] = d_forward_buffer[h] ? buffer_data[h] : data_read_data[h];
     end
   end
 
@@ -1093,7 +1085,27 @@ module esu_bank
     end
   end
 
-  assign d_half_old = (d_op.op == OP_WRITE) ? write_half : half_merged;
+  // A fill beat takes the place of the half, so that only the word select of
+  // the result follows the ALU on the way into the write buffer.
+  always_comb begin
+    if (beat_arrives) begin
+      d_half_old = fill_data;
+    end else if (d_op.op == OP_WRITE) begin
+      d_half_old = write_half;
+    end else begin
+      d_half_old = half_merged;
+    end
+  end
+
+  // Decoded per word for the same reason as write_half.
+  always_comb begin
+    d_new_half = d_half_old;
+    for (int i = 0; i < 4; i++) begin
+      if (is_atomic(d_op) && !beat_arrives && (d_word == 2'(i))) begin
+        d_new_half[64*i +: 64] = d_result;
+      end
+    end
+  end
 
   // waiter entry through the write-back stage and the waiter buffer
   logic         w_clears;
@@ -1124,17 +1136,12 @@ module esu_bank
       w_store            <= 1'b0;
       w_store_data       <= 1'b0;
       w_waiter_load      <= 1'b0;
-      w_buffer_load      <= 2'b00;
-      w_fill             <= 1'b0;
       d_entry_from_write <= 1'b0;
     end else begin
       w_valid            <= d_valid && ((d_op.kind == KIND_GPU) || (d_op.kind == KIND_WAIT) || (d_op.kind == KIND_EVICT));
       w_store            <= d_store;
       w_store_data       <= d_store;
       w_waiter_load      <= d_store;
-      w_buffer_load      <= {(d_valid && writes_half(d_op, 1'b1)) || (beat_arrives && fill_beat),
-                             (d_valid && writes_half(d_op, 1'b0)) || (beat_arrives && !fill_beat)};
-      w_fill             <= beat_arrives && (miss_state == MISS_FILL);
       d_entry_from_write <= d_store && t_matches(d_set_way, t_set, t_lookup, hit_vector, t_op.way);
     end
   end
@@ -1143,18 +1150,13 @@ module esu_bank
   // by w_valid or by a flag that it qualifies.
   always_ff @(posedge clk) begin
     w_op                <= d_op;
-    w_half_old          <= beat_arrives ? fill_data : d_half_old;
-    w_fill_half         <= fill_beat;
+    w_beat              <= half_merged[128*d_word[1] +: 128];
     w_result            <= d_result;
     w_threshold         <= d_operand.data[63:0];
     w_entry             <= d_entry;
     w_present           <= d_present;
     w_reserve_kept      <= d_op.reserved && d_present_early;
-    w_atomic            <= is_atomic(d_op) && !beat_arrives;
     w_registration_met  <= registration_met;
-    w_value_from_result <= is_atomic(d_op) && (entry_from_write ? (w_new_entry[84:83] == d_op.word[1:0])
-                                             : entry_from_buffer ? (waiter_buffer_data[84:83] == d_op.word[1:0])
-                                             : (waiter_read_data[84:83] == d_op.word[1:0]));
     w_same_half         <= entry_from_write ? (w_new_entry[85] == d_op.word[2])
                          : entry_from_buffer ? (waiter_buffer_data[85] == d_op.word[2])
                          : (waiter_read_data[85] == d_op.word[2]);
@@ -1182,21 +1184,11 @@ module esu_bank
   assign entry_word      = w_entry[85:83];
   assign entry_any       = w_entry[86];
 
-  // Decoded per word for the same reason as write_half.
-  always_comb begin
-    w_new_half = w_half_old;
-    for (int i = 0; i < 4; i++) begin
-      if (w_atomic && (w_op.word[1:0] == 2'(i))) begin
-        w_new_half[64*i +: 64] = w_result;
-      end
-    end
-  end
-
-  // The old word and the entry's word are taken from the registered half, not
-  // from w_new_half, to keep the wake decision short. Only an atomic on the
-  // same word sees its result, which the data stage flags.
-  assign w_old_word  = w_half_old[64*w_op.word[1:0] +: 64];
-  assign entry_value = w_value_from_result ? w_result : w_half_old[64*entry_word[1:0] +: 64];
+  // The old word comes from the beat kept for the response. The entry's word
+  // is read from the new half, which is in the write buffer of its half in
+  // this cycle.
+  assign w_old_word  = w_op.word[0] ? w_beat[127:64] : w_beat[63:0];
+  assign entry_value = buffer_data[w_op.word[2]][64*entry_word[1:0] +: 64];
 
   esu_waiter_check wake_check (
     .condition (entry_cond),
@@ -1250,7 +1242,7 @@ module esu_bank
       wans_value <= w_old_word;
       wans_met   <= w_met;
       if (w_op.op == OP_READ) begin
-        rsp_data <= w_half_old[128*w_op.word[1] +: 128];
+        rsp_data <= w_beat;
       end else if (w_op.op == OP_WRITE) begin
         rsp_data <= 128'd0;
       end else begin
@@ -1470,12 +1462,12 @@ module esu_bank
   assign miss_set      = line_set(miss_op.line, NUM_BANKS);
   assign fill_req_line = miss_op.line;
 
-  // A fill beat passes the write-back stage as a write of its half to the
-  // victim's way, or into the write buffer only, held for the forward of a
-  // line read that missed. The request therefore waits until the victim has
-  // been read, no write to a data half is pending and the data and write-back
-  // stages hold nothing that uses the write-back stage. Until the replay,
-  // which follows the fill, nothing that does is admitted.
+  // A fill beat enters the write buffer of its half through the half select
+  // of the data stage, as a write of the victim's way, or held for the
+  // forward of a line read that missed. The request therefore waits until the
+  // victim has been read, no write to a data half is pending and no request
+  // or eviction read is past the arbiter. None is admitted before the
+  // replay, which follows the fill.
   assign beat_arrives = fill_valid && (fill_bank == BANK_ID);
   assign fill_request = !fill_asked && ((miss_state == MISS_FILL) || (miss_state == MISS_FORWARD))
                      && !pending_half[0] && !pending_half[1] && !w_valid

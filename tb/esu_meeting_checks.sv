@@ -205,8 +205,8 @@ module esu_meeting_bank_checks
   input logic [511:0]        line_bus_data,
   input logic                w_valid,
   input meeting_op_t         w_op,
-  input logic [255:0]        w_half_old,
-  input logic [255:0]        w_new_half,
+  input logic [127:0]        w_beat,
+  input logic [255:0]        buffer_data [2],
   input logic [63:0]         w_old_word,
   input logic                w_registration_met,
   input logic                w_store,
@@ -374,21 +374,23 @@ module esu_meeting_bank_checks
         end else begin
           old_data = shadow[line];
           expect_half = old_data[256*w_op.word[2] +: 256];
+          // The beat of the half as read, before the write
+          update_in_line_order: assert (w_beat == expect_half[128*w_op.word[1] +: 128])
+            else $error("meeting check update_in_line_order: bank %0d request %0d on line %h half %0d saw %h, expected %h",
+                        BANK_INDEX, w_op.tag, line, w_op.word[2], w_beat, expect_half[128*w_op.word[1] +: 128]);
           if (w_op.op == OP_WRITE)
             for (int i = 0; i < 32; i++)
               if (request_strb[w_op.tag][i % 16] && w_op.word[1] == 1'(i / 16))
                 expect_half[8*i +: 8] = request_data[w_op.tag][8*(i % 16) +: 8];
-          update_in_line_order: assert (w_half_old == expect_half)
-            else $error("meeting check update_in_line_order: bank %0d request %0d on line %h half %0d saw %h, expected %h",
-                        BANK_INDEX, w_op.tag, line, w_op.word[2], w_half_old, expect_half);
           if (w_op.op >= OP_ADD) begin
             value = atomic_result(w_op.op, expect_half[64*w_op.word[1:0] +: 64], request_data[w_op.tag][63:0],
                                   request_data[w_op.tag][127:64]);
             expect_half[64*w_op.word[1:0] +: 64] = value;
           end
-          update_result_in_line_order: assert (w_op.op == OP_READ || w_new_half == expect_half)
+          // The new half is in the write buffer of its half in write-back.
+          update_result_in_line_order: assert (w_op.op == OP_READ || buffer_data[w_op.word[2]] == expect_half)
             else $error("meeting check update_in_line_order: bank %0d request %0d on line %h half %0d wrote %h, expected %h",
-                        BANK_INDEX, w_op.tag, line, w_op.word[2], w_new_half, expect_half);
+                        BANK_INDEX, w_op.tag, line, w_op.word[2], buffer_data[w_op.word[2]], expect_half);
 
           if (w_op.op != OP_READ) begin
             nearby = 0;
@@ -399,7 +401,7 @@ module esu_meeting_bank_checks
               note(CASE_TWO_GPU_WRITES_ONE_LINE);
 
             data = old_data;
-            data[256*w_op.word[2] +: 256] = w_new_half;
+            data[256*w_op.word[2] +: 256] = buffer_data[w_op.word[2]];
             shadow[line] = data;
             recent.push_back('{line, w_op.word, old_data, data, edge_index});
             if (recent.size() > 4)
@@ -585,10 +587,11 @@ module esu_meeting_bank_checks
       // ---------------------------------------------------------- write buffers
       if (|block_half_next || block_waiter_next)
         note(CASE_WRITES_OTHER_LINE_ONE_MACRO);
+      // A write enters its buffer at the end of the data stage.
       for (int h = 0; h < 2; h++)
-        drain_slot_keeps_buffer: assert (!(buffer_valid[h] && w_valid && w_op.kind == KIND_GPU && w_op.op != OP_READ
-                                           && w_op.word[2] == 1'(h) && t_access_half[h]
-                                           && buffer_set_way[h] != {set_of(w_op.line), w_op.way}))
+        drain_slot_keeps_buffer: assert (!(buffer_valid[h] && d_valid && d_op.kind == KIND_GPU && d_op.op != OP_READ
+                                           && d_op.word[2] == 1'(h) && t_access_half[h]
+                                           && buffer_set_way[h] != {set_of(d_op.line), d_op.way}))
           else $error("meeting check drain_slot_keeps_buffer: bank %0d half %0d buffer of set-way %h overwritten",
                       BANK_INDEX, h, buffer_set_way[h]);
       drain_slot_keeps_waiter_buffer: assert (!(waiter_buffer_valid && w_store && t_access_waiter
