@@ -177,13 +177,14 @@ waiter table             ``fakeram_256x128``    256 x 128  1         4      16.7
 Half 0 of a line holds bytes 0 to 31 and half 1 bytes 32 to 63. A tag word
 holds four 64-bit fields, one per way, with the tag and a valid bit, and the
 set's round-robin replacement pointer. It is written by a fill and by the
-invalidation sweep after a core reset. The dirty bit and the waiter-present
-bit of every line change on ordinary traffic, so they are held in registers in
-the bank (256 of each) and cleared by the core reset and by the fill of their
-way. A waiter word holds the entry of one line, with the core mask (16 bits),
+invalidation sweep after a core reset. The dirty bit and the waiter-present bit
+of every line change on ordinary traffic, so they are held in registers in the
+bank (256 of each) and cleared by the core reset and by the fill of their way.
+A waiter word holds the entry of one line, with the core mask (16 bits),
 condition (3 bits), word index (3 bits), threshold (64 bits) and the any flag,
-87 of its 128 bits. The waiter-present bit is the entry's valid bit, so a wake
-or a victim clears an entry by clearing that bit, without a write to the
+87 of its 128 bits. The waiter write buffer holds those 87 bits, and the other
+41 are written as zeros. The waiter-present bit is the entry's valid bit, so a
+wake or a victim clears an entry by clearing that bit, without a write to the
 macro.
 
 The macros have one port and no write mask. Every write is therefore a whole

@@ -217,7 +217,7 @@ module esu_bank
   logic [255:0]       buffer_data [2];
   logic               waiter_buffer_valid;
   logic [7:0]         waiter_buffer_set_way;
-  logic [127:0]       waiter_buffer_data;
+  logic [86:0]        waiter_buffer_data;
 
   // per-line state, updated one cycle after write-back (u_)
   logic [255:0]       dirty;
@@ -869,8 +869,9 @@ module esu_bank
   assign waiter_enable   = t_access_waiter || direct_waiter || drain_waiter;
   assign waiter_address  = t_access_waiter ? t_set_way : (direct_waiter ? w_set_way : waiter_buffer_set_way);
   // w_store_data is a copy of w_store for this 128-bit select.
+  // An entry takes 87 bits of the word, and the rest is written as zeros.
   assign waiter_write_data = (w_store_data && (!waiter_buffer_valid || (waiter_buffer_set_way == w_set_way)))
-                           ? w_new_entry : waiter_buffer_data;
+                           ? w_new_entry : {41'd0, waiter_buffer_data};
 
   esu_sram_waiter waiter_ram (
     .clk        (clk),
@@ -895,7 +896,7 @@ module esu_bank
   always_ff @(posedge clk) begin
     if (w_waiter_load) begin
       waiter_buffer_set_way <= w_set_way;
-      waiter_buffer_data    <= w_new_entry;
+      waiter_buffer_data    <= w_new_entry[86:0];
     end
   end
 
@@ -1120,7 +1121,7 @@ module esu_bank
   assign entry_cleared     = w_clears && d_match_write;
   assign entry_from_buffer = d_entry_from_buffer;
   assign d_entry           = entry_from_write ? w_new_entry[86:0]
-                           : (entry_from_buffer ? waiter_buffer_data[86:0] : waiter_read_data[86:0]);
+                           : (entry_from_buffer ? waiter_buffer_data : waiter_read_data[86:0]);
   // The same without the clear by the write-back stage, which is late.
   assign d_present_early   = entry_from_write
                           || (u_present_set && d_match_update)
