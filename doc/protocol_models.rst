@@ -398,7 +398,8 @@ are not reached, and the bench run ``test=backpressure`` drives them.
   has a place, the forward reserves one and sends the fill data, held in the
   write buffers, to the line queue. The register frees when the forward is in the data stage.
 * An update reserves a wake place at admission and returns it in the data
-  stage when its line has no waiter entry. A failed operation returns its
+  stage when its line has no waiter entry, at the end of its write-back cycle
+  when its entry does not fire, and through the wake queue when it fires. A failed operation returns its
   place one cycle after tag compare. A registration reserves none at
   admission. One that misses takes a free place with the miss register, or
   fails at tag compare without one, and an update is admitted only while a

@@ -526,7 +526,10 @@ pending from the end of the data stage. The new half of an atomic or a plain
 write is loaded into the write buffer of its half at the end of the data
 stage, the timing of the protocol models, and the entry of a registration
 into the waiter buffer at the end of the write-back stage, or into the waiter
-macro then when that is free. A buffer drains into its macro in any cycle in
+macro then when that is free. The entry goes straight into the macro only when
+the waiter buffer is empty or holds the same set and way, and such a write
+empties the buffer and takes the place of its drain, so the macro never sees
+two writes in one cycle and an older entry never lands over a newer one. A buffer drains into its macro in any cycle in
 which no operation addresses that macro, which is usually the write-back
 cycle. A read of the buffered set and way takes the buffer's data.
 
@@ -625,9 +628,14 @@ waiter-present bits. A lookup that hits the victim's way fails until then, so
 no operation sees the victim's way while it holds part of the new line. A read
 of the filled line after the fill write takes the beats from the write buffers
 where they have not drained. The replay is admitted once the fill is written
-and the eviction's B has arrived, and the miss register frees at its admission,
-so a later miss to the evicted line cannot read stale memory. The replay then
-passes as an ordinary request. Both models settle this order of eviction read,
+and the eviction's B has arrived, and the miss register frees at the edge
+that ends the replay's admission cycle, so a later miss to the evicted line
+cannot read stale memory. A lookup in tag compare in that cycle finds the
+register taken. The replay reads its operand from the miss register in its
+data stage, two cycles after admission, and a new miss loads its operand at
+the end of its own data stage, at least three cycles after the replay's
+admission, so the operand cannot be overwritten first. The replay then passes
+as an ordinary request. Both models settle this order of eviction read,
 fill request and fill write, and the pipeline model the wait for empty buffers.
 
 The write buffers serve the fill without a place of their own. At the fill
@@ -659,8 +667,10 @@ line places as given below.
 
 - An update (an atomic or a plain write) reserves a place in the wake queue at
   admission. An update whose line has no waiter entry returns it in the data
-  stage, and an operation that fails at tag compare returns it one cycle
-  later.
+  stage, one whose entry does not fire returns it at the end of its
+  write-back cycle, and one whose entry fires hands it to its wake, which
+  holds it until the coalescer takes the wake from the queue. An operation
+  that fails at tag compare returns its place one cycle later.
 - GPU reads and registrations fire no entry and reserve no wake place at
   admission. One that misses takes a free place at tag compare with the miss
   register, and one that finds no place free fails. An update is admitted
