@@ -24,3 +24,7 @@ export MEETING_RUN := $(POPPY) sim --threads 1 --build-threads 2 --top tb_guadia
 
 # ------------------------------------------------------------ clock check
 export CLOCK_CHECK_TIMER := $(CHECK_TIMER) -exit -no_init -no_splash -threads 4
+
+# ------------------------------------------------------------ bank cases
+# The file list follows the command, then the +case= of one run.
+export BANK_CASE_RUN := $(POPPY) sim --threads 1 --build-threads 2 --top esu_bank_cases_tb --seed 1 -f
