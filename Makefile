@@ -256,6 +256,7 @@ include tools/equiv.mk
 include scripts/clock_report.mk
 include flow/views.mk
 include scripts/meeting_check.mk
+include scripts/bank_cases.mk
 include scripts/open_case.mk
 
 # One timing session a corner and mode, one after another.

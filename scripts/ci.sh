@@ -29,6 +29,7 @@ step() {
 
 # ------------------------------------------------------------ sources
 step docs
+step bank-cases
 
 # The function checks need only the sources and run beside the flow.
 make --no-print-directory function-check > build/ci/function-check.log 2>&1 &

@@ -1,0 +1,10 @@
+# ----------------------------------------------------------------------------
+# bank_cases.mk  Directed cases on one bank
+# ----------------------------------------------------------------------------
+
+BANK_CASES ?= retry_overwrite undrained_fill replay_operand atomic_rate_with_waiter
+
+.PHONY: bank-cases
+
+bank-cases:
+	scripts/bank_cases.sh $(BANK_CASES)
