@@ -75,7 +75,7 @@ egress fill, and a victim with waiters takes the miss's wake place.
    ==========================  =======  ===============
 
 The wake queue has two places, the least that holds both the place kept for
-a replayed update and the victim's spurious wake. With the three places of
+a replayed update and the victim's spurious wake. With the five places of
 the bank the choice never waits in this model. A copy of the model with
 three places was also run (5,942,600 states in 139 s on one thread, no error),
 and a reachability probe in it reached no state in which the choice waits for
@@ -406,7 +406,9 @@ are not reached, and the bench run ``test=backpressure`` drives them.
   place remains for a registration in tag compare. A victim with waiters
   takes the miss's place for its spurious wake, so the choice never waits,
   and the replay then holds none. Otherwise the replay keeps the place. The
-  wake queue has three places.
+  model's wake queue has three places and the bank's five. The two more
+  serve the rate of atomics to a waited signal, which the model does not
+  measure.
 * A wake clears the entry's waiter-present bit and does not write the waiter
   macro. The waiter macro is written only by registrations, through the
   waiter write buffer, so atomics cause no waiter-table bubbles.

@@ -279,7 +279,7 @@ order. The wait port does the same with its 16 answer slots.
 Wake path
 ---------
 
-A wake leaves the write-back stage into the bank's wake queue of three places.
+A wake leaves the write-back stage into the bank's wake queue of five places.
 The registered head of the queue (valid, line address, core mask) goes to the
 coalescer, which has a two-entry wake FIFO for each bank and returns a credit
 for each place it frees. The bank starts with two credits. When all 16
@@ -683,6 +683,16 @@ line places as given below.
   place in the line queue at admission. A line read that fails or misses
   returns its place one cycle after tag compare, and its forward reserves one
   again.
+
+The wake queue has five places, the least that lets atomics to a signal with a
+stored wait run at one a cycle. Such an update holds its place from admission
+to the end of its write-back cycle. When the next update is admitted, the
+updates in the tag, data and write-back stages hold three places, and a wake
+that fired holds a fourth until the coalescer takes it, so the new update
+needs a fifth. A GPU read or registration in the tag stage takes the place of
+one of the three updates and keeps one for itself, which again makes five.
+With three places the fourth of a run of such atomics waited a cycle (bank
+case ``atomic_rate_with_waiter``).
 
 When the wake queue has no place left to reserve, the bank admits no update.
 Fill writes, forwards, eviction reads, line reads, the replay, GPU reads and

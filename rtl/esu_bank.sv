@@ -68,7 +68,7 @@ module esu_bank
   // ------------------------------------------------------------ sizes
   localparam int BANK_BITS  = $clog2(NUM_BANKS);
   localparam int TAG_W      = LINE_W - BANK_BITS - SET_BITS;
-  localparam int WAKE_DEPTH = 3;
+  localparam int WAKE_DEPTH = 5;
   localparam int LINE_DEPTH = 2;
   localparam int GPU_W      = 53;
   localparam int WAIT_W     = 57;
@@ -1334,13 +1334,13 @@ module esu_bank
     .rst_n     (rst_n),
     .push      (w_clears),
     .push_data ({w_op.line, entry_mask}),
-    .count     (wake_count[1:0]),
+    .count     (wake_count[2:0]),
     .credit    (wake_credit),
     .out_valid (wake_valid),
     .out_data  (wake_out)
   );
 
-  assign wake_count[3:2] = 2'b00;
+  assign wake_count[3] = 1'b0;
   assign wake_line     = wake_out[57:16];
   assign wake_mask     = wake_out[15:0];
 

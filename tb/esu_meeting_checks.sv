@@ -572,7 +572,7 @@ module esu_meeting_bank_checks
 
       // Every miss that can choose a victim holds a place, and the replay of
       // an update whose place went to a spurious victim wakes nobody.
-      wake_places_never_overcommitted: assert (wake_count + 4'(wake_reserved) <= 4'd3)
+      wake_places_never_overcommitted: assert (wake_count + 4'(wake_reserved) <= 4'd5)
         else $error("meeting check wake_places_never_overcommitted: bank %0d has %0d wakes and %0d places reserved",
                     BANK_INDEX, wake_count, wake_reserved);
 
@@ -580,7 +580,7 @@ module esu_meeting_bank_checks
         else $error("meeting check wake_only_with_place: bank %0d line %h wakes without a place (replay %0d)",
                     BANK_INDEX, w_op.line, w_op.replay);
 
-      wake_queue_never_overflows: assert (!(w_clears && wake_count == 4'd3))
+      wake_queue_never_overflows: assert (!(w_clears && wake_count == 4'd5))
         else $error("meeting check wake_queue_never_overflows: bank %0d wake %h pushed into a full queue",
                     BANK_INDEX, w_op.line);
 
