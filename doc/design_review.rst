@@ -10,7 +10,11 @@ same way in the ordering rules and the floorplan. Rows M1 to M4 are
 counterexamples of the protocol models that needed a rule, and row F1 is the
 size finding of the first synthesis. Rows P1 to P6 are the points in which
 the bank departed from the rules that the protocol models were written to,
-each run again on models changed to the rule as built. The Fix column gives
+each run again on models changed to the rule as built. Rows B1 to B6 belong
+to the rebuilt bank of run r17, which was reviewed the same way from the
+requirements and the changed specification alone. B5 and B6 were found while
+the bank was rebuilt, by reasoning with a one-bank probe and by the pipeline
+model. The Fix column gives
 the design as built, and its section numbers refer to Guadiana-ESU
 Specification.
 
@@ -314,3 +318,62 @@ freeze, with its directed bench case as the reason for the change.
        (section 6.3).
      - ``make -C model THREADS=3``, messages.m 5,745,264 states, 59 s,
        pipeline.m 3,508,946 states, 202 s
+   * - B1
+     - Decrements one a cycle to a signal with a stored wait. Each holds its
+       wake place until the end of its write-back cycle, so with three places
+       the fourth is admitted two cycles after the third, and a fired wake
+       waiting for the coalescer costs another cycle. One atomic a cycle is
+       missed on the block's main use.
+     - medium
+     - Five wake places: three updates in flight, a fired wake and the new
+       update (section 6.4).
+     - ``make bank-cases`` (``atomic_rate_with_waiter``, largest gap 2
+       cycles with three places, 1 with five)
+   * - B2
+     - A registration's entry written straight into the waiter macro in a
+       free cycle while the waiter buffer holds an older entry of the same
+       set and way, which drains in the same cycle. The text allowed two
+       writes to the macro, and the older entry could land over the newer one
+       and lose a wake.
+     - minor
+     - Text only: the direct write happens only with the buffer empty or
+       holding the same set and way, empties it and replaces its drain, as
+       the RTL does (section 6.2). The data halves no longer write directly.
+     - RTL read; bench and meeting checks (``drain_slot_keeps_buffer``)
+   * - B3
+     - An update whose line has a waiter entry that does not fire. The text
+       gave no rule for returning its wake place, which read literally stops
+       all updates after three.
+     - minor
+     - Text only: the place returns at the end of the write-back cycle, as in
+       the RTL and the pipeline model (section 6.4).
+     - RTL and pipeline model read; ``test=race``, ``test=workload``
+   * - B4
+     - A stash line read that misses in the cycle in which the replay is
+       admitted. Were the miss register free in that cycle, the line read's
+       mask would reach the miss register before the replay's data stage
+       read its operand from it.
+     - minor
+     - Text only: the register frees at the edge that ends the replay's
+       admission cycle, and a new miss loads its operand three cycles after
+       that admission at the earliest (section 6.3).
+     - ``make bank-cases`` (``replay_operand``, seen failing on a bank that
+       loads the operand early)
+   * - B5
+     - With no wake place free, a registration that misses fails into the
+       retry register, and a second one admitted in the cycle of its tag
+       compare overwrites it: the first is never answered, and a second that
+       hits runs twice. Present in release 1.1.
+     - serious
+     - GPU requests and registrations are not admitted while a GPU read or
+       registration is in the tag stage with no wake place free (section 6.3).
+     - ``make bank-cases`` (``retry_overwrite``, 14 of 18 attempts fail on
+       the bank of commit 153ba6a, none now)
+   * - B6
+     - Pipeline model, broken variant ``BUG_UNDRAINED_FILL``: the fill request
+       sent while a write to another line is pending in a write buffer, so a
+       fill beat lands over an acknowledged update.
+     - serious
+     - The fill request waits for empty write buffers and an empty pipeline
+       (section 6.3).
+     - ``make -C model bugs``; ``make bank-cases`` (``undrained_fill``)
