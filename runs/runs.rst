@@ -185,3 +185,26 @@ flow's own reports unless the record says otherwise.
      - 0
      - 115,903 synthesized, 174,924 placed
      - 60,454 with macros (sign-off cell and macro area)
+   * - r16
+     - 8
+     - layout of release 1.1's RTL at eight banks through routing and GDS in
+       a derived outline (694.3 x 464.7 um, 31.7%), for the sign-off
+       capacity; a first outline at 63% overflowed global routing (165,254)
+     - -113.7 (flow, final)
+     - -3.5 (flow, routed repair)
+     - +4.1 fast (flow, final)
+     - none short of tracks (2,902 over the adjusted capacity)
+     - 0
+     - 210,391 synthesized, 348,010 final
+     - 98,946 with macros (synthesis)
+   * - r17
+     - 4 and 8
+     - bank rebuilt in steps, size report at both sizes; layout trial of
+       the fourth step through the routed repair in the frozen outline
+     - -11.8 (flow, routed repair)
+     - -0.02
+     - +0.9 fast (flow, routed repair)
+     - none short of tracks (9,003 over the adjusted capacity)
+     - 0
+     - 109,538 / 191,708 synthesized (final RTL)
+     - 16,667 / 28,681 cells at synthesis (final RTL)
