@@ -672,8 +672,9 @@ The items below are open on the current layout.
 - The block has 16 SRAM macros at four banks, where the requirements ask for
   32 at eight.
 - The pins of four interfaces lie shifted along their edges against release
-  1.0 (section 4). A floorplan that holds every pin at its position of
-  release 1.0 has not been built.
+  1.0 (section 4). From release 1.1 on, the floorplan places every pin from
+  a committed table of release 1.1's shapes, so later releases keep these
+  positions exactly.
 
 Changes from release 1.0
 ========================
@@ -702,3 +703,23 @@ Power                   170.7 mW at the workload, against 173.6 mW
 Views                   LEF, Liberty, netlist, SPEF and GDS rebuilt by
                         ``make views`` from the layout of run r15
 ======================  ========================================================
+
+Known faults of release 1.1
+===========================
+
+Two faults of the bank of release 1.1 were found after its release
+(Guadiana-ESU Design Review, rows B1 and B5). Both are fixed in the RTL that
+follows it, which is not yet released, and both are listed here for an SoC
+that integrates release 1.1.
+
+- A lost answer. While a bank's wake queue is full, because all 16
+  coalescer entries are taken and no wake can leave, two GPU reads or
+  registrations to uncached lines of that bank in consecutive cycles can
+  leave the first without its response or answer, and a second that hits
+  can be carried out twice. The GPU or wait port then waits for that
+  transaction for good. It needs a coalescer that the stash port's
+  back-pressure has filled.
+- A lower atomic rate. Atomics to a signal with a stored wait are not
+  admitted one a cycle. In the directed bank case a burst of eight lost one
+  cycle, and a long burst loses about one cycle in four by reasoning from
+  the reservation rule. Results and wakes are correct.
