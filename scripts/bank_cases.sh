@@ -19,7 +19,7 @@ if [ "${1:-}" = "--rtl" ]; then
     run_name=$(basename "$rtl")
     shift 2
 fi
-cases=("${@:-retry_overwrite undrained_fill replay_operand atomic_rate_with_waiter}")
+cases=("${@:-retry_overwrite undrained_fill replay_operand atomic_rate_with_waiter reset_with_queued_requests}")
 read -r -a cases <<< "${cases[*]}"
 
 build=build/bank_cases/$run_name

@@ -229,6 +229,7 @@ module esu_bank_cases_tb;
 
   gpu_item_t    gpu_fifo [$];
   bit           gpu_busy     [16];
+  bit           gpu_dropped  [16];
   logic [127:0] gpu_expect   [16];
   string        gpu_name     [16];
   int           gpu_sent_at  [16];
@@ -265,7 +266,9 @@ module esu_bank_cases_tb;
 
   always @(posedge clk) begin
     if (rst_n && rsp_valid) begin
-      if (!gpu_busy[rsp_tag]) begin
+      if (gpu_dropped[rsp_tag]) begin
+        fail($sformatf("%s: answered on slot %0d after the core reset that dropped it", gpu_name[rsp_tag], rsp_tag));
+      end else if (!gpu_busy[rsp_tag]) begin
         fail($sformatf("GPU response on slot %0d, which has no request outstanding", rsp_tag));
       end else begin
         gpu_busy[rsp_tag]    = 1'b0;
@@ -279,7 +282,7 @@ module esu_bank_cases_tb;
 
   function automatic int free_gpu_slot();
     for (int slot = 0; slot < 16; slot++) begin
-      if (!gpu_busy[slot]) begin
+      if (!gpu_busy[slot] && !gpu_dropped[slot]) begin
         return slot;
       end
     end
@@ -335,6 +338,7 @@ module esu_bank_cases_tb;
 
   wait_item_t  wait_fifo [$];
   bit          wait_busy   [16];
+  bit          wait_dropped [16];
   logic [63:0] wait_value  [16];
   bit          wait_met    [16];
   string       wait_name   [16];
@@ -365,7 +369,9 @@ module esu_bank_cases_tb;
 
   always @(posedge clk) begin
     if (rst_n && wans_valid) begin
-      if (!wait_busy[wans_tag]) begin
+      if (wait_dropped[wans_tag]) begin
+        fail($sformatf("%s: answered on slot %0d after the core reset that dropped it", wait_name[wans_tag], wans_tag));
+      end else if (!wait_busy[wans_tag]) begin
         fail($sformatf("answer on slot %0d, which has no registration outstanding", wans_tag));
       end else begin
         wait_busy[wans_tag]    = 1'b0;
@@ -382,7 +388,7 @@ module esu_bank_cases_tb;
                                        logic [2:0] cond, logic [63:0] threshold, int send_at);
     int slot = -1;
     for (int free = 0; free < 16 && slot < 0; free++) begin
-      if (!wait_busy[free]) begin
+      if (!wait_busy[free] && !wait_dropped[free]) begin
         slot = free;
       end
     end
@@ -494,7 +500,9 @@ module esu_bank_cases_tb;
 
   // ------------------------------------------------------------ line bus and eviction buffer
   // The grant follows the rule of the line-bus arbiter for this one bank. An
-  // eviction keeps the buffer for seven cycles from its grant.
+  // eviction keeps the buffer for seven cycles from its grant. While
+  // line_hold is set no grant is given, as when the stash port is stopped.
+  bit line_hold = 0;
   int evict_buffer_busy = 0;
   int evict_b_delay = 10;
   int evict_done_due [$];
@@ -508,7 +516,7 @@ module esu_bank_cases_tb;
       evict_buffer_busy = 0;
     end else begin
       next_is_eviction = line_evict[line_grant];
-      available = (line_count > 2'(line_grant)) && (evict_buffer_busy == 0 || !next_is_eviction);
+      available = !line_hold && (line_count > 2'(line_grant)) && (evict_buffer_busy == 0 || !next_is_eviction);
       line_grant <= available;
       if (evict_buffer_busy > 0) begin
         evict_buffer_busy--;
@@ -623,9 +631,12 @@ module esu_bank_cases_tb;
     newest.delete();
     memory.delete();
     for (int slot = 0; slot < 16; slot++) begin
-      gpu_busy[slot]  = 1'b0;
-      wait_busy[slot] = 1'b0;
+      gpu_busy[slot]     = 1'b0;
+      gpu_dropped[slot]  = 1'b0;
+      wait_busy[slot]    = 1'b0;
+      wait_dropped[slot] = 1'b0;
     end
+    line_hold     = 1'b0;
     wake_take     = 1'b1;
     wakes_seen    = 0;
     evictions     = 0;
@@ -947,6 +958,175 @@ module esu_bank_cases_tb;
     end
   endtask
 
+  // ------------------------------------------------------------ reset_with_queued_requests
+  // A GPU read of M that waits 60 cycles for its fill keeps the miss register
+  // busy, which holds back GPU requests and registrations. Line reads are
+  // held by withholding the line-bus grant once two stashes fill the line
+  // queue. The held count is read from the credits the bank has not returned.
+  localparam int RESET_CYCLES = 8;
+
+  task automatic hold_on_miss(logic [41:0] line, string where);
+    int requests = fill_requests;
+    int start = cycle;
+    fill_latency = 60;
+    void'(gpu_read("read of M", line, 0, soon()));
+    while (fill_requests == requests && cycle - start < 100) begin
+      @(posedge clk);
+    end
+    if (fill_requests == requests) begin
+      fail($sformatf("%s: no fill request for M", where));
+    end
+    repeat (2) @(posedge clk);
+  endtask
+
+  task automatic settle_sends(string where);
+    int start = cycle;
+    while (gpu_fifo.size() + wait_fifo.size() + lread_fifo.size() != 0 && cycle - start < 100) begin
+      @(posedge clk);
+    end
+    if (gpu_fifo.size() + wait_fifo.size() + lread_fifo.size() != 0) begin
+      fail($sformatf("%s: requests not sent before the reset", where));
+    end
+    repeat (6) @(posedge clk);
+  endtask
+
+  // Requests still outstanding when the reset is sampled are dropped, so any
+  // later answer or stash of theirs is an error.
+  task automatic core_reset(string where);
+    int start;
+    rst_n <= 1'b0;
+    @(posedge clk);
+    for (int slot = 0; slot < 16; slot++) begin
+      gpu_dropped[slot]  = gpu_busy[slot];
+      gpu_busy[slot]     = 1'b0;
+      wait_dropped[slot] = wait_busy[slot];
+      wait_busy[slot]    = 1'b0;
+    end
+    stashes.delete();
+    wakes.delete();
+    lread_sent_at.delete();
+    wakes_seen   = 0;
+    newest       = memory;
+    fill_latency = 0;
+    line_hold    = 1'b0;
+    repeat (RESET_CYCLES - 1) @(posedge clk);
+    rst_n <= 1'b1;
+
+    start = cycle;
+    repeat (2) @(posedge clk);
+    while (sweep_busy && cycle - start < 200) begin
+      @(posedge clk);
+    end
+    if (sweep_busy) begin
+      fail($sformatf("%s: tag sweep still busy 200 cycles after the reset", where));
+    end
+  endtask
+
+  task automatic case_reset_with_queued_requests();
+    string kinds [3] = '{"GPU requests", "registrations", "line reads"};
+    int    places [3] = '{GPU_CREDITS, WAIT_CREDITS, LREAD_CREDITS};
+    int    attempt = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int full = 0; full < 2; full++) begin
+        logic [41:0] line_p, line_q, line_m;
+        logic [41:0] read_lines [4];
+        int          held, credits_left, errors_before, evictions_after;
+        string       where;
+        errors_before = failures;
+        held  = full ? places[kind] : 1;
+        where = $sformatf("%0d %s held", held, kinds[kind]);
+        start_attempt();
+        attempt++;
+        line_p = line_of(attempt * 16 + 1, 3);
+        line_q = line_of(attempt * 16 + 2, 4);
+        line_m = line_of(attempt * 16 + 3, 5);
+        for (int index = 0; index < 4; index++) begin
+          read_lines[index] = line_of(attempt * 16 + 4 + index, 6 + index);
+        end
+
+        // queue filled behind a stalled bank
+        case (kind)
+          0: begin
+            void'(register_wait("wait on P", line_p, 1, 3, COND_EQ, newest_word(line_p, 1) + 64'h5, soon()));
+            drain(200, {where, ", wait on P"});
+            hold_on_miss(line_m, where);
+            void'(gpu_add("queued add 5 on P", line_p, 1, 64'h5, soon()));
+            if (held > 1) begin
+              void'(gpu_read("queued read of P", line_p, 0, soon()));
+              void'(gpu_add("queued add 7 on Q", line_q, 2, 64'h7, soon() + 1));
+              void'(gpu_add("queued add 9 on P", line_p, 1, 64'h9, soon() + 2));
+            end
+          end
+          1: begin
+            hold_on_miss(line_m, where);
+            void'(register_wait("queued registration on P", line_p, 1, 4, COND_UGE, 64'd0, soon()));
+            if (held > 1) begin
+              void'(register_wait("queued registration on Q", line_q, 2, 5, COND_EQ,
+                                  newest_word(line_q, 2) + 64'd1, soon()));
+            end
+          end
+          default: begin
+            for (int index = 0; index < 4; index++) begin
+              void'(gpu_read($sformatf("read of R%0d", index), read_lines[index], 0, soon()));
+            end
+            drain(400, {where, ", reads of R"});
+            line_hold = 1'b1;
+            line_read("stash of R0", read_lines[0], 16'h0100, soon());
+            line_read("stash of R1", read_lines[1], 16'h0200, soon());
+            settle_sends(where);
+            if (line_count != 2'd2) begin
+              fail($sformatf("%s: line queue holds %0d lines, expected 2", where, line_count));
+            end
+            line_read("queued line read of R2", read_lines[2], 16'h0400, soon());
+            if (held > 1) begin
+              line_read("queued line read of R3", read_lines[3], 16'h0800, soon());
+            end
+          end
+        endcase
+        settle_sends(where);
+        credits_left = kind == 0 ? gpu_credits : kind == 1 ? wait_credits : lread_credits;
+        if (places[kind] - credits_left != held) begin
+          fail($sformatf("%s: %0d places of the input queue in use at the reset", where, places[kind] - credits_left));
+        end
+        if (evictions != 0) begin
+          fail($sformatf("%s: %0d evictions before the reset", where, evictions));
+        end
+
+        // reset at its minimum length
+        core_reset(where);
+        repeat (20) @(posedge clk);
+
+        // traffic after the sweep
+        void'(gpu_add("add 1 on P after the reset", line_p, 1, 64'd1, soon()));
+        void'(gpu_add("add 1 on Q after the reset", line_q, 2, 64'd1, soon()));
+        void'(gpu_read("read of P after the reset", line_p, 0, soon()));
+        void'(gpu_read("read of Q after the reset", line_q, 1, soon()));
+        void'(register_wait("registration on P after the reset", line_p, 1, 6, COND_UGE, 64'd0, soon()));
+        line_read("stash of R0 after the reset", read_lines[0], 16'h0001, soon());
+        drain(1000, {where, ", after the reset"});
+
+        // every way of the sets in use refilled, so dirty lines leave
+        evictions_after = evictions;
+        for (int set = 3; set < 10; set++) begin
+          for (int way = 0; way < 4; way++) begin
+            void'(gpu_read($sformatf("refill %0d of set %0d", way, set), line_of(attempt * 16 + 10 + way, set),
+                           way % 4, soon()));
+          end
+          drain(1000, $sformatf("%s, refill of set %0d", where, set));
+        end
+        if (evictions - evictions_after != 2) begin
+          fail($sformatf("%s: %0d evictions after the reset, expected 2 (P and Q)",
+                         where, evictions - evictions_after));
+        end
+        if (wakes_seen != 0) begin
+          fail($sformatf("%s: %0d wakes after the reset", where, wakes_seen));
+        end
+        repeat (100) @(posedge clk);
+        $display("  attempt %0d, %s: %s", attempt, where, failures == errors_before ? "passed" : "failed");
+      end
+    end
+  endtask
+
   // ------------------------------------------------------------ case choice
   initial begin
     if (!$value$plusargs("case=%s", case_name)) begin
@@ -958,6 +1138,7 @@ module esu_bank_cases_tb;
       "undrained_fill":          case_undrained_fill();
       "replay_operand":          case_replay_operand();
       "atomic_rate_with_waiter": case_atomic_rate_with_waiter();
+      "reset_with_queued_requests": case_reset_with_queued_requests();
       default:                   fail($sformatf("no case named %s", case_name));
     endcase
     finish_case();
