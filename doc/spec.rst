@@ -22,10 +22,12 @@ The block is built flat as one level, ``guadiana_esu``, on ASAP7 with a 900 ps
 core clock. Its sizing parameter ``NUM_BANKS`` is 4, which gives 1,024 lines in
 16 SRAM macros. Eight banks stay legal in the RTL, because the bank is selected
 by address bits. The first synthesis (run r01) gave 217,594 cells and 68,817
-registers at eight banks, twice what a whole sign-off run on this machine can
-hold, against 120,954 cells at four. The bank revision of run r02 brought four
-banks to 114,178 cells. The eight banks and 32 macros of the requirements are
-therefore not met and stay listed as unmet. Figures in this document are for
+registers at eight banks, against 120,954 cells at four. The rebuilt bank of
+run r17 gives 191,708 cells at eight banks and 109,538 at four. A whole
+sign-off run on this machine was measured to hold a flat level of about
+145,000 to 165,000 synthesized cells, depending on the cores given it
+(run r16). The eight banks and 32 macros of the requirements are therefore
+not met and stay listed as unmet. Figures in this document are for
 four banks unless a figure for eight is given beside them.
 
 The block diagram below shows the units and the internal buses of section 4.
