@@ -103,7 +103,14 @@ listed.
   the fill request is registered and line reads pass one at a time under a
   miss, but this is not proved.
 
-Coverage and mutants were run by CI's function check on the final RTL (see
-``runs.rst``); equivalence and the flow through detailed routing by CI's
-flow; timing at sign-off, power and the rest of the sign-off were not run on
-the rebuilt bank.
+CI on commit 90597fd ran the function check on the final RTL: the locked
+bench passes (15 of 15), coverage is 99.42% of lines and 99.0% of branches,
+and the mutants are 30 of 30 and 18 of 20 in control logic. Survivor 96
+changes only operations that always carry the read code, and survivor 103,
+the GPU queue of a bank without its reset, is caught by the bank case
+``reset_with_queued_requests``, which the sign-off's mutation run does not
+use. The same CI run proved the routed netlist equal to the RTL and routed
+the block with 0 violations, with setup at -12.2 ps at the flow's estimate
+on the GPU port's ready rule (listed in ``signoff/pending``) and global
+routing 13,920 tracks over the adjusted capacity. Timing at sign-off, power
+and the rest of the sign-off were not run on the rebuilt bank.
