@@ -1114,6 +1114,7 @@ module esu_bank
   logic         entry_cleared;
   logic         entry_from_buffer;
   logic [86:0]  d_entry;
+  logic [7:0]   w_value_select;
   logic         d_present;
   logic         d_present_early;
 
@@ -1155,6 +1156,7 @@ module esu_bank
     w_result            <= d_result;
     w_threshold         <= d_operand.data[63:0];
     w_entry             <= d_entry;
+    w_value_select      <= 8'd1 << {d_op.word[2], d_entry[84:83]};
     w_present           <= d_present;
     w_reserve_kept      <= d_op.reserved && d_present_early;
     w_registration_met  <= registration_met;
@@ -1189,7 +1191,14 @@ module esu_bank
   // is read from the new half, which is in the write buffer of its half in
   // this cycle.
   assign w_old_word  = w_op.word[0] ? w_beat[127:64] : w_beat[63:0];
-  assign entry_value = buffer_data[w_op.word[2]][64*entry_word[1:0] +: 64];
+  // The word is chosen by a one-hot select decoded a stage earlier, since the
+  // waiter check behind it decides the wake in this cycle.
+  always_comb begin
+    entry_value = '0;
+    for (int k = 0; k < 8; k++) begin
+      entry_value = entry_value | ({64{w_value_select[k]}} & buffer_data[k / 4][64*(k % 4) +: 64]);
+    end
+  end
 
   esu_waiter_check wake_check (
     .condition (entry_cond),

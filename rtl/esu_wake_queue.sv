@@ -24,18 +24,28 @@ module esu_wake_queue #(
   logic [POINTER_W-1:0] tail;
   logic [1:0]           credits;
   logic                 send;
-  logic                 bypass;
-  logic                 store;
   logic [COUNT_W-1:0]   count_next;
   logic                 empty;
   logic                 full;
+  logic                 room;
+  logic [COUNT_W-1:0]   count_push;
+  logic [COUNT_W-1:0]   count_idle;
+  logic [1:0]           credits_push;
+  logic [1:0]           credits_idle;
 
   // A wake that finds the queue empty goes straight to the output register, so
   // it leaves at the edge that decides it.
-  assign send       = !empty && (credits != 2'd0);
-  assign bypass     = push && empty && (credits != 2'd0);
-  assign store      = push && !bypass;
-  assign count_next = count + COUNT_W'(store) - COUNT_W'(send);
+  //
+  // push is decided late in the write-back stage, by the waiter check, so
+  // every next value is formed for both cases from registers alone and push
+  // only selects between them at the end.
+  assign room         = credits != 2'd0;
+  assign send         = !empty && room;
+  assign count_idle   = count - COUNT_W'(send);
+  assign count_push   = count + COUNT_W'(!(empty && room)) - COUNT_W'(send);
+  assign count_next   = push ? count_push : count_idle;
+  assign credits_idle = credits + 2'(credit) - 2'(send);
+  assign credits_push = credits + 2'(credit) - 2'(send | (empty && room));
 
   // ------------------------------------------------------------ pointers and credits
   always_ff @(posedge clk) begin
@@ -48,17 +58,17 @@ module esu_wake_queue #(
       credits   <= 2'd2;
       out_valid <= 1'b0;
     end else begin
-      if (store) begin
+      if (push && !(empty && room)) begin
         tail <= (tail == POINTER_W'(DEPTH - 1)) ? '0 : tail + POINTER_W'(1);
       end
       if (send) begin
         head <= (head == POINTER_W'(DEPTH - 1)) ? '0 : head + POINTER_W'(1);
       end
       count     <= count_next;
-      empty     <= count_next == '0;
-      full      <= count_next == COUNT_W'(DEPTH);
-      credits   <= credits + 2'(credit) - 2'(send | bypass);
-      out_valid <= send | bypass;
+      empty     <= push ? (count_push == '0) : (count_idle == '0);
+      full      <= push ? (count_push == COUNT_W'(DEPTH)) : (count_idle == COUNT_W'(DEPTH));
+      credits   <= push ? credits_push : credits_idle;
+      out_valid <= send | (push && empty && room);
     end
   end
 
