@@ -5,24 +5,34 @@
 # register port's inputs count from the mean arrival of clk rather than of
 # reg_clk, so their hold is a few picoseconds tighter there, and sign-off
 # times both modes. This pass loads the shift constraints on the repaired
-# database and mends hold at the fast corner with the same margin, routing
-# the changed nets again. Setup in shift mode has 5 ns and is not at risk.
+# database and mends hold at the fast corner, loaded alone, between
+# registers and macros with the margin of eco_hold.tcl, routing the changed
+# nets again. Setup in shift mode has 5 ns and is not at risk.
 
 set ::env(SIGNOFF_MODE) shift
 source [file normalize [file dirname [info script]]/../flow/settings.tcl]
 
-read_libraries {slow fast}
+read_libraries fast
 read_db $flow_dir/eco/5_eco.odb
 set ::clock_tree_built 1
+set_wire_parasitics
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-set_wire_parasitics
+# Register and macro paths only, as in eco_hold.tcl and for its reason.
+set_false_path -hold -from [all_inputs]
+set_false_path -hold -to [all_outputs]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $barred_cells
+# The hold cells HB1xp67 to HB4xp67 give more delay for their area than
+# buffers, and they are barred elsewhere only because they landed on the
+# port feedthroughs (run r13), which this repair leaves out. Allowed here,
+# they keep the hold buffers within the specification's 7% of cell area.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set reports $flow_dir/eco
 
 # ------------------------------------------------------------ repair
-repair_routed_timing -rounds 1 -setup_margin 3 -hold_margin 3 \
+repair_routed_timing -rounds 1 -setup_margin 0 -hold_margin 8.7 \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 global_connect
