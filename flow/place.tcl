@@ -37,15 +37,6 @@ buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_SL
 buffer_ports -outputs -buffer_cell BUFx6f_ASAP7_75t_SL
 buffer_lone_ports $block BUFx4_ASAP7_75t_SL
 
-# test_mode is held by case analysis in every session of the flow, so no
-# repair sees the slew on its net, and the routed repair once took its
-# buffer down to a BUFx2 that drove the 160 um net at 0.40 ns at the slow
-# corner, over the 0.32 ns limit that sign-off holds in both modes (run
-# r18). The buffer is kept as placed.
-foreach iterm [[[$block findBTerm test_mode] getNet] getITerms] {
-    [$iterm getInst] setDoNotTouch 1
-}
-
 # The nets between the ports and their buffers are kept out of every later
 # repair, which may otherwise take a port buffer out or hang a second load on
 # the port: the placement repair of run r14 left mem_awready driving a gate
