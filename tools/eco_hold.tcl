@@ -4,11 +4,13 @@
 # eco.tcl repairs with both corners loaded and a hold margin of 3 ps. This
 # pass loads the fast corner alone, as the sign-off command times it, and
 # mends hold between registers and macros in the functional mode with a
-# margin of 10 ps, routing the changed nets again. The margin keeps the
-# release's hold margin at the fast corner (7.9 ps in release 1.1) with
-# sign-off's reading up to 2 ps below the flow's (run r18). Setup at the
-# fast corner has over 50 ps in hand and is not at risk. The routed repair
-# is a command of the layout tool's own, so this stage stands in tools/.
+# margin of 8 ps, routing the changed nets again. The least hold slack there
+# is 8.5 ps after the earlier repairs. A margin of 8.5 to 10 ps made the
+# repair add about 6,100 buffers for one endpoint, which took the hold
+# buffers to 7.3% of the cell area against the specification's 7% (run
+# r18). Setup at the fast corner has over 50 ps in hand and is not at risk.
+# The routed repair is a command of the layout tool's own, so this stage
+# stands in tools/.
 
 source [file normalize [file dirname [info script]]/../flow/settings.tcl]
 
@@ -37,7 +39,7 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set reports $flow_dir/eco
 
 # ------------------------------------------------------------ repair
-repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin 8.7 \
+repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin 8 \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 global_connect

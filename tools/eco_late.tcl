@@ -32,6 +32,14 @@ set_propagated_clock [all_clocks]
 # scopes this repair and is no constraint of the design: sign-off times
 # every port path.
 set_false_path -setup -from [all_inputs] -to [all_outputs]
+# test_mode is held by case analysis in every other session, so no repair
+# saw the slew on its net and on the buffers that placement hung on it: the
+# routed net reached 0.40 ns at the slow corner, over the 0.32 ns limit
+# that sign-off holds in both modes (run r18). Here it is let switch, so
+# that the limit repair sees its slews, and no path from it is timed, as in
+# sign-off, which holds it in both modes.
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $barred_cells
 set reports $flow_dir/eco

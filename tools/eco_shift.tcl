@@ -32,7 +32,7 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set reports $flow_dir/eco
 
 # ------------------------------------------------------------ repair
-repair_routed_timing -rounds 1 -setup_margin 0 -hold_margin 8.7 \
+repair_routed_timing -rounds 1 -setup_margin 0 -hold_margin 8 \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 global_connect
