@@ -88,3 +88,30 @@ Eight banks                     210,359 cells and 32 macros; 63,490 registers
 ==============================  ===============================================
 
 No RTL change has been made after this freeze.
+
+Release 1.2
+===========
+
+The RTL of release 1.2 is frozen at commit 0600c5f. It holds the rebuilt
+bank of run r17 and one change for timing from run r18: the wake queue
+forms its next count, credits and flags for both outcomes of the late push,
+and the waited word is chosen by a one-hot select registered a stage
+earlier. Both keep the function. The outline of release 1.0 and every pin
+of release 1.1 are kept.
+
+The table below gives the synthesis of the frozen RTL (``make size-report``
+and the floorplan log).
+
+==============================  ===============================================
+Item                            Figure
+==============================  ===============================================
+Cells                           109,362 and 16 SRAM macros; 34,009 register
+                                bits, 3,582 clock gates
+Standard-cell area              16,669.6 um2
+Utilization of the frozen core  58.58% at the floorplan
+Eight banks                     195,060 cells and 32 macros; 56,762 register
+                                bits
+==============================  ===============================================
+
+No RTL change has been made after this freeze.
+
