@@ -23,7 +23,8 @@ core clock. Its sizing parameter ``NUM_BANKS`` is 4, which gives 1,024 lines in
 16 SRAM macros. Eight banks stay legal in the RTL, because the bank is selected
 by address bits. The first synthesis (run r01) gave 217,594 cells and 68,817
 registers at eight banks, against 120,954 cells at four. The rebuilt bank of
-run r17 gives 191,708 cells at eight banks and 109,538 at four. A whole
+release 1.2 gives 195,060 cells at eight banks and 109,362 at four (run
+r18). A whole
 sign-off run on this machine was measured to hold a flat level of about
 145,000 to 165,000 synthesized cells, depending on the cores given it
 (run r16). The eight banks and 32 macros of the requirements are therefore
@@ -505,6 +506,10 @@ miss register                  tag-stage record and operand (144)               
 line-read retry register       line, stash mask                                           58
 =============================  =========================================================  ====
 
+Beside the waiter entry, the write-back stage holds a one-hot select of the
+waited word among the eight words of the two write buffers (8 bits), decoded
+in the data stage, because the wake is decided late in the write-back cycle.
+
 Ordering rules
 ==============
 
@@ -863,8 +868,9 @@ rounds the height to whole rows of 0.27 um and the width to sites of
 2.7 um on each side, for 367.47 x 245.16 um (1.499). The outline was derived
 again by the same rule from the measured cell area at the RTL freeze of
 release 1.0 and is fixed since. Release 1.1 keeps it: its netlist fills
-60.22 % of the core at the floorplan (run r15), and a netlist that filled
-more than the 63 % that fixed the outline would need a new one.
+60.22 % of the core at the floorplan (run r15), release 1.2 58.58 % (run
+r19), and a netlist that filled more than the 63 % that fixed the outline
+would need a new one.
 
 Macro rows and channels
 -----------------------

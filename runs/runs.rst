@@ -208,3 +208,15 @@ flow's own reports unless the record says otherwise.
      - 0
      - 109,538 / 191,708 synthesized (final RTL)
      - 16,667 / 28,681 cells at synthesis (final RTL)
+   * - r18
+     - 4 and 8
+     - timing closure of release 1.2: wake-queue change in the RTL, routed
+       repair at one corner a pass; trials through the routed repair in the
+       frozen outline, sign-off slack and electrical checks on the last
+     - +20.4 (one corner, routed repair)
+     - 0
+     - +8.5 fast (one corner, routed repair)
+     - none short of tracks (8,470 over the adjusted capacity)
+     - 0
+     - 109,362 / 195,060 synthesized
+     - 16,670 / 28,833 cells at synthesis
