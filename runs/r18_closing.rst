@@ -130,4 +130,11 @@ layout tool's own clock-tree repair on the routed tree undid its only round
   estimate, and was not kept.
 - The least hold slack in the one-corner session is +8.5 ps; release 1.1
   had +7.9 ps at sign-off, which reads 0.7 ps below that session.
-- The floorplan was not revisited for the smaller netlist.
+- The floorplan was not revisited for the smaller netlist. The global
+  route after the route stage's repair leaves 8,470 tracks over the
+  adjusted capacity, 7,650 of them horizontal. Summed over squares of 40 um
+  from ``congestion_repaired.rpt``, they lie in the centre band between the
+  two rows of banks, from x = 80 to 280 um and y = 80 to 200 um (6,770
+  tracks), below it from y = 40 to 80 um (1,011), and at the memory port's
+  pins on the south edge (x = 200 to 280 um, 523). No edge is short of real
+  tracks, and detailed routing ends with 0 violations.
