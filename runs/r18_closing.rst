@@ -119,7 +119,23 @@ route stages to 0 left setup at +0.6 ps and the hold cells at 7.35%. The
 layout tool's own clock-tree repair on the routed tree undid its only round
 (skew 72.2 ps against 61.1 ps).
 
-4. What is open
+4. Eight banks
+==============
+
+``make size-report`` on the frozen RTL of release 1.2 gives 195,060 cells
+and 56,762 register bits at ``NUM_BANKS = 8`` (28,832.6 um2 of cells), and
+109,362 cells at four banks. Run r16 measured that a whole sign-off run on
+this machine holds a flat level of about 150,000 synthesized cells at
+``-j 1``, 165,000 at ``-j 2`` and 145,000 at ``-j 4`` within 47 GiB and
+about five hours, about 130,000 with a margin of 10%. The eight-bank
+netlist is 1.5 times that budget and 1.2 times the largest estimate, so a
+flat eight-bank level of release 1.2 cannot be signed off on this machine.
+The eight-bank netlist grew by 3,352 cells against the last step of run
+r17 (191,708), while the four-bank one shrank by 176. The size report's
+groups of the two eight-bank netlists were not compared, so the cause is
+not known.
+
+5. What is open
 ===============
 
 - Clock insertion is 376.9 ps at the slow corner against the 380 ps limit,
