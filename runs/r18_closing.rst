@@ -131,9 +131,12 @@ about five hours, about 130,000 with a margin of 10%. The eight-bank
 netlist is 1.5 times that budget and 1.2 times the largest estimate, so a
 flat eight-bank level of release 1.2 cannot be signed off on this machine.
 The eight-bank netlist grew by 3,352 cells against the last step of run
-r17 (191,708), while the four-bank one shrank by 176. The size report's
-groups of the two eight-bank netlists were not compared, so the cause is
-not known.
+r17 (191,708), while the four-bank one shrank by 176. A size report of that
+step made again in this run gave 191,708 once more, and its groups show
+where the difference lies: the waiter entry and the new word select take
+4,975 cells against the 5,444 of the waiter entry before, while the data
+stage's record (+740), the line queue (+510) and the memory port (+784)
+grew, in groups that the change does not touch.
 
 5. What is open
 ===============
