@@ -4,7 +4,7 @@ Run register
 
 Each run that decided something has a record beside this file, and the RTL
 freeze has one of its own (``rtl_freeze.rst``). ``signoff.csv`` holds the
-main figures of run r15, the release run of release 1.1, as the sign-off
+main figures of run r19, the release run of release 1.2, as the sign-off
 command wrote them with ``--record``; its record check compares later runs
 with it. The table
 gives the stage each reached and its figures at the slow corner, from the
@@ -220,3 +220,14 @@ flow's own reports unless the record says otherwise.
      - 0
      - 109,362 / 195,060 synthesized
      - 16,670 / 28,833 cells at synthesis
+   * - r19
+     - 4
+     - release run of release 1.2 (commit 29430d2) from a clean clone:
+       GDS, own checks, views, SIGNOFF PASS
+     - +22.0 (sign-off)
+     - 0
+     - +7.5 fast (sign-off)
+     - none short of tracks (8,470 over the adjusted capacity)
+     - 0
+     - 109,362 synthesized, 173,834 placed
+     - 59,315 with macros (sign-off cell and macro area)

@@ -1,22 +1,22 @@
 name,figure,value
 guadiana_esu,bench_atomic_latency_cycles,8
 guadiana_esu,bench_atomics_per_kcycle,1000
-guadiana_esu,bench_cycles,7655
+guadiana_esu,bench_cycles,8423
 guadiana_esu,bench_registrations_per_kcycle,1000
 guadiana_esu,bench_stash_latency_cycles,13
 guadiana_esu,bench_stashes_per_kcycle,1000
 guadiana_esu,bench_wait_answer_cycles,6
-guadiana_esu,bench_window_end_ns,6799
-guadiana_esu,bench_window_start_ns,3199
-guadiana_esu,cell_area_um2,26267.7
+guadiana_esu,bench_window_end_ns,7490
+guadiana_esu,bench_window_start_ns,3890
+guadiana_esu,cell_area_um2,25128.7
 guadiana_esu,core_area_um2,86809.9
 guadiana_esu,die_area_um2,90088.9
 guadiana_esu,excepted_endpoints,0
 guadiana_esu,exceptions,4
-guadiana_esu,hold_slack_ns,0.007896
+guadiana_esu,hold_slack_ns,0.007485
 guadiana_esu,period_ns,0.9
-guadiana_esu,power_mw,170.661
-guadiana_esu,setup_slack_ns,0.01808
-guadiana_esu,synth_cells,115903
-guadiana_esu,timed_endpoints,165941
-guadiana_esu,wire_length_um,2.38559e+06
+guadiana_esu,power_mw,161.123
+guadiana_esu,setup_slack_ns,0.022022
+guadiana_esu,synth_cells,109362
+guadiana_esu,timed_endpoints,151789
+guadiana_esu,wire_length_um,2.40474e+06
