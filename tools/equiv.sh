@@ -164,8 +164,12 @@ prove_synthesized() {
 
 # ------------------------------------------------------------ synthesized to final netlist
 # Registers keep their instance names through the layout, so they are paired
-# one to one. Fill, tap and decap cells have no function and are dropped,
-# and every other added cell is logic to the checker. scan_en is held at 0
+# one to one. The clock tree stage copies a clock gate whose registers lie
+# far apart (flow/cts.tcl), so the pairing takes copies of clock gates
+# (cloned_gates: allow): each register is still paired with its own, and the
+# gate that clocks it must give the same gated clock. Fill, tap and decap
+# cells have no function and are dropped, and every other added cell is
+# logic to the checker. scan_en is held at 0
 # and scan_out is taken off both netlists, because the synthesized netlist
 # ties it off and the layout stitches it.
 # The SI pins of the scan flops are tied to 0 in the copy of the final
@@ -203,6 +207,7 @@ prove_final() {
     write_job "$work" \
         "input_paths: ['in/golden.v', 'in/netlist.v']" \
         "registers: paired" \
+        "cloned_gates: allow" \
         "constants: {scan_en: 0}"
     run_job "$label" "$work"
 }
