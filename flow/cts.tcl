@@ -29,6 +29,88 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $gate_count clock gates in SLVT"
 
+# ------------------------------------------------------------ gate clones
+# Synthesis gives one clock gate to each enable, and the placer spreads that
+# enable's registers after their data: in the layout of release 1.2 (run r19)
+# 114 gates had registers more than 60 um apart (half perimeter), and the
+# six latest of them held the whole tree's insertion at 376.9 ps. Gate
+# clockgate$_1605, for one, drove two wait-queue flags at (106, 27) um and
+# five entry bits at (188, 117) um through a 35 fF net, and those five were
+# the latest registers of the block. A gate whose registers span more than
+# clone_span um is split at the widest gap along the longer side, again
+# until each group fits, and each further group gets a copy of the gate
+# with the same clock, enable and test enable. Every register keeps the same
+# gating function, so the logic is unchanged.
+set clone_span 50.0
+proc sink_groups {points limit} {
+    if {[llength $points] < 2} {
+        return [list $points]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $limit} {
+        return [list $points]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $points]
+    set gap_at 1
+    set gap -1.0
+    for {set k 1} {$k < [llength $sorted]} {incr k} {
+        set step [expr {[lindex $sorted $k $axis] - [lindex $sorted [expr {$k - 1}] $axis]}]
+        if {$step > $gap} {
+            set gap $step
+            set gap_at $k
+        }
+    }
+    return [concat [sink_groups [lrange $sorted 0 [expr {$gap_at - 1}]] $limit] \
+                   [sink_groups [lrange $sorted $gap_at end] $limit]]
+}
+
+set clone_count 0
+set split_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[string match *clock_divider* [$inst getName]]} continue
+    set gclk [$inst findITerm GCLK]
+    set net [$gclk getNet]
+    if {$net eq "NULL"} continue
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    set groups [sink_groups $points $clone_span]
+    if {[llength $groups] < 2} continue
+    incr split_gates
+    # The largest group stays on the gate; each other group gets a copy.
+    set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
+    foreach group [lrange $groups 1 end] {
+        set clone [odb::dbInst_create $block [$inst getMaster] "clockgate_clone_$clone_count"]
+        foreach iterm [$inst getITerms] {
+            set pin_net [$iterm getNet]
+            if {$pin_net eq "NULL" || [[$iterm getMTerm] getName] eq "GCLK"} continue
+            if {[$pin_net getSigType] in {POWER GROUND}} continue
+            [$clone findITerm [[$iterm getMTerm] getName]] connect $pin_net
+        }
+        set clone_net [odb::dbNet_create $block "clknet_clone_$clone_count"]
+        $clone_net setSigType CLOCK
+        [$clone findITerm GCLK] connect $clone_net
+        foreach point $group {
+            set iterm [lindex $point 0]
+            $iterm disconnect
+            $iterm connect $clone_net
+        }
+        $clone setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+        $clone setPlacementStatus PLACED
+        incr clone_count
+    }
+}
+puts "cts: $split_gates clock gates split, $clone_count copies added"
+
 # ------------------------------------------------------------ gate places
 # The placer leaves a gate beside some of its registers, and the builder
 # hangs the others on one long net from the buffer it puts at the gate (the
@@ -316,7 +398,12 @@ dict for {name buffer} $sram_buffers {
     }
     set input [$buffer findITerm A]
     set late_net [$input getNet]
-    set kept 0
+    # Every size is tried, and the one whose lead comes nearest the target
+    # is kept. Taking the first size within the bounds, from the strongest
+    # down, kept leads near the ceiling: an estimate of 13.2 ps became
+    # 20.4 ps after routing, over the 20 ps that the specification allows
+    # (run r20).
+    set chosen ""
     foreach cell {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
                   BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL} {
         $buffer swapMaster [[ord::get_db] findMaster $cell]
@@ -325,15 +412,22 @@ dict for {name buffer} $sram_buffers {
         $input connect [lindex $early 1]
         estimate_parasitics -placement
         set new_lead [sram_lead_of $name]
-        if {$new_lead >= $sram_lead_target - 5.0 && $new_lead <= $sram_lead_ceiling} {
-            puts [format "cts: %s takes an earlier feed through %s, lead %.1f ps instead of %.1f" \
-                      $name $cell $new_lead $lead]
-            set kept 1
-            incr trimmed
-            break
+        if {$new_lead >= $sram_lead_target - 5.0 && $new_lead <= $sram_lead_ceiling
+            && ($chosen eq "" || abs($new_lead - $sram_lead_target) < abs([lindex $chosen 1] - $sram_lead_target))} {
+            set chosen [list $cell $new_lead]
         }
     }
-    if {!$kept} {
+    if {$chosen ne ""} {
+        lassign $chosen cell new_lead
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect [lindex $early 1]
+        estimate_parasitics -placement
+        puts [format "cts: %s takes an earlier feed through %s, lead %.1f ps instead of %.1f" \
+                  $name $cell [sram_lead_of $name] $lead]
+        incr trimmed
+    } else {
         $buffer swapMaster $sram_buffer
         set input [$buffer findITerm A]
         $input disconnect
