@@ -4,11 +4,17 @@
 # eco.tcl repairs with both corners loaded and a hold margin of 3 ps. This
 # pass loads the fast corner alone, as the sign-off command times it, and
 # mends hold between registers and macros in the functional mode with a
-# margin of 8 ps, routing the changed nets again. The least hold slack there
-# is 8.5 ps after the earlier repairs. A margin of 8.5 to 10 ps made the
-# repair add about 6,100 buffers for one endpoint, which took the hold
-# buffers to 7.3% of the cell area against the specification's 7% (run
-# r18). Setup at the fast corner has over 50 ps in hand and is not at risk.
+# margin of 9 ps, routing the changed nets again. The sign-off command's
+# extraction reads about 4% less wire capacitance than the layout tool's,
+# and its hold slack came 0.6 ps (scan inputs) to 1.0 ps (SRAM inputs) below
+# this session's (runs r19 and r20), so 9 ps here is about 8 ps there.
+# Without -hold_missed_only the repair also pads the many ends that meet the
+# margin narrowly: with one end 0.1 ps under a margin of 8 ps it added 6,078
+# buffers and lifted the least slack to 10 ps, which took the hold buffers
+# to 7.5% of the cell area against the specification's 7% (run r20; 6,100
+# for one end at 8.5 ps in run r18). With it, only the ends that miss the
+# margin get cells. Setup at the fast corner has over 50 ps in hand and is
+# not at risk.
 # The routed repair is a command of the layout tool's own, so this stage
 # stands in tools/.
 
@@ -39,7 +45,8 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set reports $flow_dir/eco
 
 # ------------------------------------------------------------ repair
-repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin 8 \
+repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin 9 \
+    -hold_args [list -hold_missed_only] \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 global_connect

@@ -7,7 +7,8 @@
 # times both modes. This pass loads the shift constraints on the repaired
 # database and mends hold at the fast corner, loaded alone, between
 # registers and macros with the margin of eco_hold.tcl, routing the changed
-# nets again. Setup in shift mode has 5 ns and is not at risk.
+# nets again, and only at the ends that miss it (-hold_missed_only, for the
+# reason given there). Setup in shift mode has 5 ns and is not at risk.
 
 set ::env(SIGNOFF_MODE) shift
 source [file normalize [file dirname [info script]]/../flow/settings.tcl]
@@ -32,7 +33,8 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set reports $flow_dir/eco
 
 # ------------------------------------------------------------ repair
-repair_routed_timing -rounds 1 -setup_margin 0 -hold_margin 8 \
+repair_routed_timing -rounds 1 -setup_margin 0 -hold_margin 9 \
+    -hold_args [list -hold_missed_only] \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 global_connect
