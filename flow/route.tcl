@@ -14,6 +14,42 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $barred_cells
 set reports $flow_dir/route
 
+# ------------------------------------------------------------ port buffers
+# A port's buffer stands near its pin. Timing-driven placement puts buffers
+# of its own on some port nets before buffer_ports runs, which then takes
+# such a buffer for the port's and leaves it where it is: scan_in[8] reached
+# its buffer 257 um away over a net that no repair may touch, and the slew
+# at that buffer's input was 309 ps of the 320 ps allowed in release 1.2
+# (run r19) and 371 ps in a trial of run r20. A lone buffer on a port net
+# more than 100 um from the pin moves next to it here, after the clock tree,
+# so that the tree is built on the same placement as before. Two buffers lie
+# that far (scan_in[8] and scan_in[0]); moving the 175 that lie more than
+# 10 um away cost the register port's ready paths 11 ps of setup (run r20).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] eq "clk" || $net eq "NULL" || [$net isSpecial]} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set box [$inst getBBox]
+    if {abs([$box xMin] - $x) + abs([$box yMin] - $y) <= 100 * $dbu} continue
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight]))}]
+    $inst setLocation $x $y
+    incr moved
+}
+detailed_placement
+check_placement -verbose
+puts "route: $moved port buffers moved next to their pins"
+
 # ------------------------------------------------------------ global route
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_report_file $reports/congestion.rpt -verbose
