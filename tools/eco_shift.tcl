@@ -5,10 +5,11 @@
 # register port's inputs count from the mean arrival of clk rather than of
 # reg_clk, so their hold is a few picoseconds tighter there, and sign-off
 # times both modes. This pass loads the shift constraints on the repaired
-# database and mends hold at the fast corner, loaded alone, between
-# registers and macros with the margin of eco_hold.tcl, routing the changed
-# nets again, and only at the ends that miss it (-hold_missed_only, for the
-# reason given there). Setup in shift mode has 5 ns and is not at risk.
+# database and mends hold at the fast corner, loaded alone, from the
+# register port's inputs and between registers and macros with the margin
+# of eco_hold.tcl, routing the changed nets again, and only at the ends that
+# miss it (-hold_missed_only, for the reason given there). Setup in shift
+# mode has 5 ns and is not at risk.
 
 set ::env(SIGNOFF_MODE) shift
 source [file normalize [file dirname [info script]]/../flow/settings.tcl]
@@ -19,9 +20,27 @@ set ::clock_tree_built 1
 set_wire_parasitics
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 read_sdc $sdc_file
+# The shift constraints hold scan_en at 1, and the timer passes no clock
+# edge through a clock gate whose test enable is held at 1, so every
+# register behind a gate went untimed in this session, while sign-off times
+# them: it read -0.02 ps of hold at FF from csr_awaddr[8] to
+# u_csr.write_word[6], a gated register (run r20). scan_en is left free
+# here, as in the functional sessions, so that the gates pass the clock;
+# test_mode stays at 1 and keeps the shift mode's clocks.
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
-# Register and macro paths only, as in eco_hold.tcl and for its reason.
-set_false_path -hold -from [all_inputs]
+# Register and macro paths, as in eco_hold.tcl and for its reason, and the
+# register port's inputs, for which this pass exists: they are timed on
+# reg_clk, whose setup has hundreds of picoseconds in hand, so padding them
+# takes no setup that counts. With every input left out, sign-off read
+# -0.02 ps of shift-mode hold at FF from csr_awaddr[8] (run r20).
+set other_inputs {}
+foreach port [all_inputs] {
+    if {![string match csr_* [get_full_name $port]]} {
+        lappend other_inputs $port
+    }
+}
+set_false_path -hold -from $other_inputs
 set_false_path -hold -to [all_outputs]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $barred_cells
