@@ -953,7 +953,11 @@ about 600 um of wire away at the north-east. The tree is built of SLVT
 buffers from a BUFx24 root, with its upper levels routed on M6 and M7, and
 each SRAM clock pin gets a buffer of its own, fed from the tree pin within
 80 um that gives it about 10 ps of lead over its bank's median register
-(run r06). The budgets are 380 ps of insertion from the port to
+(run r06). Synthesis gives one clock gate to each enable; where that
+enable's registers lie more than 50 um apart, the clock tree stage copies the
+gate, so that each group of registers has a gate of its own beside it, with
+the same clock, enable and test enable (run r20). The budgets are 380 ps of
+insertion from the port to
 every flop and SRAM clock pin, 450 ps through the divider, and 60 ps of skew
 over the flops and SRAM clock pins of both clocks. The macros hang on the
 register tree, not on a tree of their own. Their views give no internal clock
