@@ -4,7 +4,7 @@ Run register
 
 Each run that decided something has a record beside this file, and the RTL
 freeze has one of its own (``rtl_freeze.rst``). ``signoff.csv`` holds the
-main figures of run r19, the release run of release 1.2, as the sign-off
+main figures of run r21, the release run of release 1.2.1, as the sign-off
 command wrote them with ``--record``; its record check compares later runs
 with it. The table
 gives the stage each reached and its figures at the slow corner, from the
@@ -231,3 +231,27 @@ flow's own reports unless the record says otherwise.
      - 0
      - 109,362 synthesized, 173,834 placed
      - 59,315 with macros (sign-off cell and macro area)
+   * - r20
+     - 4
+     - closure of release 1.2.1 on the RTL of release 1.2: clock-gate copies,
+       SRAM buffer choice, far port buffers moved after the tree, hold passes
+       of missed ends only; ten trials, a centre-band cap tried and not kept
+     - +20.8 (sign-off, trial H)
+     - 0
+     - +7.5 fast (sign-off, trial H)
+     - none short of tracks (7,076 over the adjusted capacity; 1,855 with
+       the band cap)
+     - 0
+     - 109,362 synthesized
+     - 16,670 cells at synthesis
+   * - r21
+     - 4
+     - release run of release 1.2.1 (commit 9300abb) from a clean clone:
+       GDS, own checks, views, SIGNOFF PASS
+     - +20.8 (sign-off)
+     - 0
+     - +7.5 fast (sign-off)
+     - none short of tracks (7,076 over the adjusted capacity)
+     - 0
+     - 109,362 synthesized, 172,807 placed
+     - 59,253 with macros (sign-off cell and macro area)
