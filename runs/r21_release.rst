@@ -103,7 +103,10 @@ Check                       Result  Figures
 ==========================  ======  ================================================
 
 ``make clock-report`` and ``make pin-table`` ran on this run's build after it
-ended, and give the integration notes their tables.
+ended, and give the integration notes their tables. The clock report reads
+``build/flow`` unless ``FINAL_NETLIST`` and ``FINAL_SPEF`` name other files,
+whatever ``FLOW_DIR`` says, so both were set to this run's; a first call
+without them read an older layout and was discarded.
 
 4. Against releases 1.2 and 1.1
 ===============================
