@@ -159,12 +159,19 @@ release 1.1's +7.9 ps, on the memory port's read data.
 5. Not done
 ===========
 
-- Hold at FF stays 0.3 ps under release 1.1's margin. The flow's fast
-  sessions read the input paths up to 10 ps looser than sign-off, and a
-  repair that cannot see the slow corner broke setup and slew there
-  (trial K). A repair of those paths with both corners loaded and the
-  port budgets' reference register taken from a one-corner session was
-  not tried.
+- Hold at FF stays under release 1.1's margin in release 1.2.1 (+7.5 ps
+  against +7.9 ps). The flow's fast sessions read the input paths up to
+  10 ps looser than sign-off, and a repair that cannot see the slow corner
+  broke setup and slew there (trial K). After the release run, trial L
+  repaired ``mem_rdata`` alone at 19 ps in a session with both corners
+  loaded, after the four routed passes of release 1.2.1 (a script outside
+  the flow, not committed): 196 ends, 6 buffers and resized cells. The
+  sign-off groups slack and electrical passed on it with setup unchanged
+  at +20.8 ps and hold at FF +8.1 ps in mode ``func`` (a scan input), but
+  +7.6 ps in mode ``shift`` from ``csr_wdata[9]`` to ``u_csr.write_data[9]``,
+  a register-port input that the shift pass reads looser in the same way.
+  The same two-corner round on the register port's inputs in mode
+  ``shift`` is the next step; neither is in the flow yet.
 - The insertion depends on the placement through the tree builder: 39
   moved buffers changed it by 22 ps (trial D). No stage bounds the tree's
   latest arrival after it is built.
