@@ -255,3 +255,15 @@ flow's own reports unless the record says otherwise.
      - 0
      - 109,362 synthesized, 172,807 placed
      - 59,253 with macros (sign-off cell and macro area)
+   * - r22
+     - 4
+     - hold from the inputs with both corners loaded, a last routed pass in
+       modes func and shift (``tools/eco_ports.tcl``); two trials from the
+       route stage of run r21
+     - +20.8 (sign-off, trial M2)
+     - 0
+     - +8.1 fast (sign-off, trial M2)
+     - none short of tracks (as run r21)
+     - 0
+     - 109,362 synthesized
+     - n/a
