@@ -70,8 +70,8 @@ the register named in section 1 and took the wait port's inputs down by
 ``func``; its lowest ends are a scan path in the stash port,
 ``u_stash_port.slot_data_q[2][200]`` to ``slot_data_q[3][200]``, at
 +8.14 ps in both modes, and in mode ``shift`` ``wait_rsp_ready`` to
-``u_wait_port.wait_rsp_met`` at +8.11 ps, 1 ps under its mode ``func``
-figure, with a reference register of its own again. In both trials setup
+``u_wait_port.wait_rsp_met`` at +8.11 ps, 0.5 ps under its mode ``func``
+figure (+8.59 ps), with a reference register of its own again. In both trials setup
 at SS in mode ``func`` (+20.8 ps, ``csr_wvalid`` to ``csr_arready``) and
 the worst slew (269.5 ps) stayed at the release's figures.
 
@@ -91,8 +91,8 @@ release 1.2.2 (run r23) ran it from a clean checkout.
 
 - The round of mode ``shift`` repairs only the register port's inputs.
   The others count from ``clk`` in both modes, but from a different
-  reference register, and their mode ``shift`` hold came up to 1 ps under
-  their mode ``func`` hold (``wait_rsp_ready``). Repairing them in mode
+  reference register, and their mode ``shift`` hold came up to 0.5 ps
+  under their mode ``func`` hold (``wait_rsp_ready``). Repairing them in mode
   ``shift`` as well would leave their mode ``func`` setup unchecked in that
   session, since mode ``shift`` has a 5 ns period; it was not tried.
 - The reference register's choice is left as the sign-off helper makes it.

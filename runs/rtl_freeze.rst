@@ -116,4 +116,6 @@ Eight banks                     195,060 cells and 32 macros; 56,762 register
 No RTL change has been made after this freeze. Release 1.2.1 (commit
 9300abb) is built from this RTL and changes the layout flow only: its
 synthesized netlist is byte for byte the one of release 1.2, and the clock
-tree stage adds 143 copies of clock gates to the layout's netlist (run r20).
+tree stage adds 143 copies of clock gates to the layout's netlist (run r20). Release
+1.2.2 (commit 3623371) is built from it too and adds a hold pass on the
+inputs to the layout flow (run r22).

@@ -4,7 +4,7 @@ Run register
 
 Each run that decided something has a record beside this file, and the RTL
 freeze has one of its own (``rtl_freeze.rst``). ``signoff.csv`` holds the
-main figures of run r21, the release run of release 1.2.1, as the sign-off
+main figures of run r23, the release run of release 1.2.2, as the sign-off
 command wrote them with ``--record``; its record check compares later runs
 with it. The table
 gives the stage each reached and its figures at the slow corner, from the
@@ -267,3 +267,14 @@ flow's own reports unless the record says otherwise.
      - 0
      - 109,362 synthesized
      - n/a
+   * - r23
+     - 4
+     - release run of release 1.2.2 (commit 3623371) from a clean clone:
+       GDS, own checks, views, SIGNOFF PASS
+     - +20.8 (sign-off)
+     - 0
+     - +8.1 fast (sign-off)
+     - none short of tracks (7,076 over the adjusted capacity)
+     - 0
+     - 109,362 synthesized, 172,900 placed
+     - 59,262 with macros (sign-off cell and macro area)
