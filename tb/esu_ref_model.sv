@@ -99,6 +99,13 @@ package esu_tb_pkg;
     bit         mixed;
   endclass
 
+  // One stash wakes every registration that its core holds on the line, so
+  // the registrations that a stash may have woken share one of these.
+  class wake_share;
+    int live;
+    bit confirmed;
+  endclass
+
   class wait_record;
     int         core;
     line_addr_t line;
@@ -114,6 +121,7 @@ package esu_tb_pkg;
     bit         woken;
     int         wake_version;
     int         wake_cycle;
+    wake_share  share;
   endclass
 
   class gpu_expect;
@@ -507,12 +515,37 @@ package esu_tb_pkg;
         record.k_min = record.lower;
         record.k_max = upper;
       end
-      if (met && record.woken)
-        fail($sformatf("core %0d woken on line %h by a registration answered as met", record.core, record.line));
-      if (record.woken)
-        judge_wake(record, record.wake_version);
-      if (met || record.woken || record.cond >= 6)
+      if (record.woken) begin
+        settle_wake(record);
+      end else if (met || record.cond >= 6) begin
         drop_pending(record);
+      end
+    endfunction
+
+    // A registration answered met was never stored, and one that read the
+    // line at or after the version that the stash carries was stored after
+    // the write that fired. Such a registration gives the stash up to
+    // another registration of its core on the line, and stays pending when
+    // it was stored.
+    function void settle_wake(wait_record record);
+      bit stored_later;
+      stored_later = !record.met && record.k_min >= record.wake_version;
+      if ((record.met || stored_later) && (record.share.confirmed || record.share.live > 1)) begin
+        record.woken = 0;
+        record.share.live--;
+        if (record.met)
+          drop_pending(record);
+        return;
+      end
+      if (record.met) begin
+        fail($sformatf("core %0d woken on line %h by a registration answered as met", record.core, record.line));
+        drop_pending(record);
+        return;
+      end
+      record.share.confirmed = 1;
+      wakes_consumed++;
+      judge_wake(record, record.wake_version);
+      drop_pending(record);
     endfunction
 
     function void drop_pending(wait_record record);
@@ -580,20 +613,26 @@ package esu_tb_pkg;
       lower = 0;
       for (int core = 0; core < 16; core++)
         if (mask[core]) begin
-          wait_record found;
-          found = null;
+          wake_share share;
+          int        core_lower;
+          share = new;
+          share.live = 0;
+          share.confirmed = 0;
+          core_lower = -1;
           foreach (pending[i])
-            if (found == null && pending[i].core == core && pending[i].line == addr && !pending[i].woken)
-              found = pending[i];
-          if (found == null) begin
+            if (pending[i].core == core && pending[i].line == addr && !pending[i].woken) begin
+              int bound;
+              bound = pending[i].answered ? pending[i].k_min : pending[i].lower;
+              if (core_lower < 0 || bound < core_lower)
+                core_lower = bound;
+              pending[i].share = share;
+              share.live++;
+              woken.push_back(pending[i]);
+            end
+          if (share.live == 0)
             fail($sformatf("stash of line %h wakes core %0d, which has no registration on the line", addr, core));
-          end else begin
-            woken.push_back(found);
-            if (found.answered && found.k_min > lower)
-              lower = found.k_min;
-            if (!found.answered && found.lower > lower)
-              lower = found.lower;
-          end
+          else if (core_lower > lower)
+            lower = core_lower;
         end
       match = -1;
       for (int v = lower; v <= upper && v < line.version.size(); v++)
@@ -608,11 +647,8 @@ package esu_tb_pkg;
         woken[i].woken = 1;
         woken[i].wake_version = match;
         woken[i].wake_cycle = cycle;
-        wakes_consumed++;
-        if (woken[i].answered) begin
-          judge_wake(woken[i], match);
-          drop_pending(woken[i]);
-        end
+        if (woken[i].answered)
+          settle_wake(woken[i]);
       end
     endfunction
 

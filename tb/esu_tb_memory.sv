@@ -51,6 +51,7 @@ module esu_tb_memory
   bit           judging        = 0;
 
   bit           read_error_armed  = 0;
+  bit           read_error_both   = 0;
   line_addr_t   read_error_line   = '0;
   bit           write_error_armed = 0;
   line_addr_t   write_error_line  = '0;
@@ -66,6 +67,7 @@ module esu_tb_memory
     line_addr_t line;
     int         due;
     bit         error;
+    bit         error_both;
     int         beat;
     bit         loaded;
     line_data_t data;
@@ -242,6 +244,7 @@ module esu_tb_memory
       entry.line = mem_araddr[47:6];
       entry.due = cycle + latency(read_latency);
       entry.error = read_error_armed && read_error_line == entry.line;
+      entry.error_both = entry.error && read_error_both;
       entry.beat = 0;
       entry.loaded = 0;
       entry.data = '0;
@@ -303,7 +306,8 @@ module esu_tb_memory
       mem_rvalid = 1;
       mem_rid    = read_queue[read_index].id;
       mem_rdata  = read_queue[read_index].data[read_queue[read_index].beat*256 +: 256];
-      mem_rresp  = (read_queue[read_index].error && read_queue[read_index].beat == 0) ? RESP_SLVERR : RESP_OKAY;
+      mem_rresp  = (read_queue[read_index].error && (read_queue[read_index].beat == 0 || read_queue[read_index].error_both))
+                   ? RESP_SLVERR : RESP_OKAY;
       mem_rlast  = read_queue[read_index].beat == 1;
     end
 

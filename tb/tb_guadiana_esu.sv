@@ -400,7 +400,7 @@ module tb_guadiana_esu;
     end
     if (reset_low >= 3 && (mem_bready || mem_rready))
       fail($sformatf("memory port takes responses in core reset: bready %0d rready %0d", mem_bready, mem_rready));
-    if (rst_n && reset_high >= 3 && (!mem_bready || !mem_rready))
+    if (judging && rst_n && reset_high >= 3 && (!mem_bready || !mem_rready))
       fail($sformatf("memory port not taking responses %0d cycles after core reset: bready %0d rready %0d",
                      reset_high, mem_bready, mem_rready));
     if (rst_n && reset_high <= 64 && (gpu_awready || gpu_wready || gpu_arready || wait_ready))
@@ -1499,6 +1499,86 @@ module tb_guadiana_esu;
     register_read_in_reset(1);
     register_read_in_reset(0);
     drain("race registers");
+
+    $display("CHECK  race: one core registered twice on a line, the first met, the second woken before both answers");
+    second_registration_met();
+
+    $display("CHECK  race: registration to a bank that takes a GPU request every cycle");
+    registration_under_stream(0);
+    registration_under_stream(1);
+  endtask
+
+  // ------------------------------------------------------------ registration under a GPU stream
+  // The GPU reads one signal of bank 0 at one request a cycle, and a
+  // registration to another line of bank 0 is offered during the stream.
+  // It must be answered while the stream goes on, and the registration to
+  // another bank behind it too.
+  task automatic registration_under_stream(bit atomics);
+    bit [47:0] polled;
+    bit [47:0] waited;
+    bit [47:0] other;
+    int        offered;
+
+    polled = line_address(0, 50 + atomics, 'h0500);
+    waited = line_address(0, 52 + atomics, 'h0501);
+    other  = line_address(NUM_BANKS - 1, 54 + atomics, 'h0502);
+    push_read(polled, 4);
+    push_read(waited, 4);
+    push_read(other, 4);
+    wait_gpu_idle();
+    wait_cycles(12);
+    for (int i = 0; i < 1500; i++)
+      if (atomics)
+        push_atomic(OP_ADD, polled, 64'hFFFF_FFFF_FFFF_FFFF);
+      else
+        push_read(polled, 4);
+    wait_cycles(200);
+    push_registration(5, waited | 48'd8, COND_UGE, 64'd0);
+    push_registration(6, other, COND_UGE, 64'd0);
+    offered = cycle;
+    while ((registration_queue.size() > 0 || registration_busy || model.wait_outstanding() > 0)
+           && (read_queue.size() > 0 || write_queue.size() > 0))
+      @(tick);
+    if (registration_queue.size() > 0 || registration_busy || model.wait_outstanding() > 0)
+      fail($sformatf("registrations to banks 0 and %0d offered at cycle %0d not answered while the GPU sent %s to bank 0 at one a cycle",
+                     NUM_BANKS - 1, offered, atomics ? "decrements" : "reads"));
+    else
+      $display("INFO   registration under a GPU stream of %s: answered %0d cycles after the offer",
+               atomics ? "decrements" : "reads", cycle - offered);
+    wait_gpu_idle(4000);
+    drain("registration under a GPU stream");
+  endtask
+
+  // ------------------------------------------------------------ one core twice on a line
+  // Core 3 registers twice on one line with the answers held: first a
+  // condition that holds, answered met and not stored, then one that fails
+  // and is stored. An atomic meets the second, and its stash reaches the
+  // core before either answer.
+  task automatic second_registration_met();
+    bit [47:0] signal;
+    int        stash_base;
+    int        waited;
+
+    signal = line_address(1, 40, 'h0A00);
+    push_read(signal, 4);
+    wait_gpu_idle();
+    answer_ready_percent = 0;
+    push_registration(3, signal | 48'd40, COND_UGE, 64'd0);
+    push_registration(3, signal, COND_EQ, model.word_value(signal) + 64'd1);
+    wait_cycles(20);
+    stash_base = stash_count;
+    push_atomic(OP_ADD, signal, 64'd1);
+    waited = 0;
+    while (stash_count == stash_base && waited < 200) begin
+      @(tick);
+      waited++;
+    end
+    if (stash_count == stash_base)
+      fail("one core twice on a line: no stash for its stored registration");
+    wait_cycles(10);
+    answer_ready_percent = 100;
+    wait_gpu_idle();
+    drain("one core twice on a line");
   endtask
 
   // ------------------------------------------------------------ forward helpers
@@ -2751,11 +2831,52 @@ module tb_guadiana_esu;
       check_first_access("both resets");
     end
     both_resets_register_sweep();
+    for (int round = 0; round < 3; round++)
+      shift_then_resets(round);
 
     traffic_on = 1;
     wait_cycles(200);
     traffic_on = 0;
     drain("reset_both");
+  endtask
+
+  // Mode shift in the middle of traffic, then both resets in mode func at
+  // their minimum lengths. Nothing is judged during the shift, and the block
+  // must work again after the resets.
+  task automatic shift_then_resets(int round);
+    traffic_on = 1;
+    wait_cycles(150 + 40 * round);
+    traffic_on = 0;
+    judging = 0;
+    test_mode = 1;
+    scan_en = 1;
+    repeat (200 + 50 * round) begin
+      @(posedge clk);
+      #(0.1);
+      scan_in = 16'(random.next64());
+    end
+    @(posedge clk);
+    #(0.1);
+    test_mode = 0;
+    scan_en = 0;
+    assert_core_reset();
+    csr_rst_n = 0;
+    repeat (8) @(posedge clk);
+    #(0.1);
+    rst_n = 1;
+    repeat (4) @(posedge clk);
+    #(0.1);
+    csr_rst_n = 1;
+    judging = 1;
+    ready_rise_cycle = -1;
+    wait_ports_ready("after a shift");
+    wait_cycles(4);
+    $display("INFO   shift round %0d: both resets after a shift in the middle of traffic", round);
+    check_register_defaults($sformatf("after a shift, round %0d", round));
+    traffic_on = 1;
+    wait_cycles(300);
+    traffic_on = 0;
+    drain($sformatf("after a shift, round %0d", round));
   endtask
 
   // ------------------------------------------------------------ run: errors
@@ -2840,6 +2961,20 @@ module tb_guadiana_esu;
     csr_expect(REG_ERROR_INFO, {16'h0, 8'(NUM_BANKS - 1), 8'h03}, "memory read error captured");
     csr_write(REG_ERROR_INFO, 32'h1);
 
+    // both beats of one fill fail: one transfer, counted once
+    bad_line = line_address(NUM_BANKS - 1, 36, 32'h7000_0003);
+    memory.read_error_line = bad_line[47:6];
+    memory.read_error_both = 1;
+    memory.read_error_armed = 1;
+    push_read(bad_line, 4);
+    wait_gpu_idle();
+    drain("errors memory read, both beats");
+    memory.read_error_both = 0;
+    csr_expect(REG_MEM_ERRORS, 32'd2, "memory read error on both beats of a fill counted once");
+    csr_expect(REG_ERROR_LO, bad_line[31:0], "memory read error address, both beats");
+    csr_expect(REG_ERROR_INFO, {16'h0, 8'(NUM_BANKS - 1), 8'h03}, "memory read error captured, both beats");
+    csr_write(REG_ERROR_INFO, 32'h1);
+
     // memory write error on an eviction
     bad_line = line_address(NUM_BANKS - 1, 35, 32'h7000_0002);
     push_atomic(OP_ADD, bad_line, 64'd9);
@@ -2851,7 +2986,7 @@ module tb_guadiana_esu;
     drain("errors memory write");
     if (memory.write_error_armed)
       fail("dirty line was not written back, write error not injected");
-    csr_expect(REG_MEM_ERRORS, 32'd2, "memory write error counted");
+    csr_expect(REG_MEM_ERRORS, 32'd3, "memory write error counted");
     csr_expect(REG_ERROR_LO, bad_line[31:0], "memory write error address");
     csr_expect(REG_ERROR_HI, {16'h0, bad_line[47:32]}, "memory write error address");
     csr_expect(REG_ERROR_INFO, {16'h0, 8'(NUM_BANKS - 1), 8'h03}, "memory write error captured");
