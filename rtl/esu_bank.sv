@@ -506,13 +506,31 @@ module esu_bank
   // Fill, eviction and replay each need their own miss state, and retry,
   // GPU and registration need the idle state, so only the line read takes
   // part in every decision. A full retry register holds back both queues.
+  // A registration that has lost seven slots to GPU requests goes before
+  // the next one, so a stream of GPU requests cannot hold it off.
+  logic [2:0] wait_lost;
+  logic       wait_first;
+
+  assign wait_first  = (wait_lost == 3'd7) && wait_go;
   assign take_fill   = fill_go;
   assign take_evict  = evict_go;
   assign take_lread  = lread_go && !fill_go && !evict_go;
   assign take_replay = replay_go && !lread_go;
   assign take_retry  = retry_go && !lread_go;
-  assign take_gpu    = gpu_go && !lread_go;
-  assign take_wait   = wait_go && !lread_go && !gpu_go;
+  assign take_gpu    = gpu_go && !lread_go && !wait_first;
+  assign take_wait   = wait_go && !lread_go && (!gpu_go || wait_first);
+
+  // Counts the slots that the registration at the head of the queue has
+  // lost to GPU requests; it stops at seven and clears when one is taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_lost <= 3'd0;
+    end else if (take_wait) begin
+      wait_lost <= 3'd0;
+    end else if (wait_go && take_gpu) begin
+      wait_lost <= wait_lost + 3'd1;
+    end
+  end
 
   assign arb_valid = fill_go || evict_go || lread_go || replay_go || retry_go || gpu_go || wait_go;
   assign arb_op    = ({$bits(op_t){take_fill}}   & fill_candidate)
@@ -635,7 +653,7 @@ module esu_bank
       arb_set = line_set(lread_candidate.line, NUM_BANKS);
     end else if (retry_go) begin
       arb_set = line_set(retry_op.line, NUM_BANKS);
-    end else if (gpu_go) begin
+    end else if (gpu_go && !wait_first) begin
       arb_set = line_set(gpu_candidate.line, NUM_BANKS);
     end else begin
       arb_set = line_set(wait_candidate.line, NUM_BANKS);
