@@ -370,10 +370,12 @@ module esu_mem_port
   assign evict_done = evict_done_q;
 
   // ------------------------------------------------------------ error report
-  // A read error is reported in the cycle after its beat. Write errors wait
-  // in a flag per bank for a cycle without a read error, because at most one
-  // report leaves per cycle.
+  // A fill is one memory transfer, so a failed fill is reported once, in the
+  // cycle after its last beat; a failed first beat waits in a flag per bank.
+  // Write errors wait in a flag per bank for a cycle without a read error,
+  // because at most one report leaves per cycle.
   logic                 read_error;
+  logic [NUM_BANKS-1:0] first_error_q;
   logic [NUM_BANKS-1:0] write_error_q;
   logic [NUM_BANKS-1:0] write_report;
   logic [2:0]           write_report_index;
@@ -382,15 +384,18 @@ module esu_mem_port
   logic                 mem_error_q;
   logic [2:0]           mem_error_bank_q;
   logic [LINE_W-1:0]    mem_error_line_q;
+  logic                 first_error;
 
-  assign read_error   = rvalid_q && (rresp_q != RESP_OKAY);
+  assign read_error   = rvalid_q && rlast_q && ((rresp_q != RESP_OKAY) || first_error);
   assign write_report = {NUM_BANKS{!read_error}} & write_error_q & (~write_error_q + NUM_BANKS'(1));
 
   always_comb begin
     write_report_index = '0;
     write_report_line  = '0;
     read_report_line   = '0;
+    first_error        = 1'b0;
     for (int b = 0; b < NUM_BANKS; b++) begin
+      first_error        = first_error | ((rid_q == 3'(b)) && first_error_q[b]);
       write_report_index = write_report_index | ({3{write_report[b]}} & 3'(b));
       write_report_line  = write_report_line | ({LINE_W{write_report[b]}} & written_line_q[b]);
       read_report_line   = read_report_line | ({LINE_W{rid_q == 3'(b)}} & fill_line_q[b]);
@@ -400,9 +405,13 @@ module esu_mem_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_error_q <= '0;
+      first_error_q <= '0;
       mem_error_q   <= 1'b0;
     end else begin
       for (int b = 0; b < NUM_BANKS; b++) begin
+        if (rvalid_q && (rid_q == 3'(b))) begin
+          first_error_q[b] <= !rlast_q && (rresp_q != RESP_OKAY);
+        end
         write_error_q[b] <= (write_error_q[b] && !write_report[b]) || (bvalid_q && (bresp_q != RESP_OKAY) && (bid_q == 3'(b)));
       end
       mem_error_q <= read_error || |write_error_q;
