@@ -26,16 +26,17 @@ if {$mode eq "func"} {
 
 # ------------------------------------------------------------ register clock
 # reg_clk is the output of the ICG inside esu_clock_divider, enabled on every
-# other core cycle by the toggle register, so it is clk divided by 2. The pin
-# is taken on the leaf cell because the layout is read flat. In shift mode
-# test_mode holds that gate open and its registers run on clk, so no clock is
-# created there.
+# other core cycle by the toggle register. The gate passes the high phase of
+# every other clk cycle, so reg_clk is a 450 ps pulse every 1.8 ns: edges 1,
+# 2 and 5 of clk. The pin is taken on the leaf cell because the layout is
+# read flat. In shift mode test_mode holds that gate open and its registers
+# run on clk, so no clock is created there.
 if {$mode eq "func"} {
     set divider_gate [get_pins *clock_divider*/GCLK]
     if {[llength $divider_gate] != 1} {
         error "guadiana_esu.sdc: expected one divider clock gate, found [llength $divider_gate]"
     }
-    create_generated_clock -name reg_clk -source [get_ports clk] -divide_by 2 $divider_gate
+    create_generated_clock -name reg_clk -source [get_ports clk] -edges {1 2 5} $divider_gate
 }
 
 set_clock_uncertainty -setup 25 [all_clocks]
@@ -54,8 +55,9 @@ if {$mode eq "func"} {
 } else {
     # Shift mode: test_mode holds the divider gate open and blocks SRAM writes.
     set_case_analysis 1 [get_ports test_mode]
-    # Shift mode: every scan flop takes SI and every clock gate is open.
-    set_case_analysis 1 [get_ports scan_en]
+    # scan_en is free: the tester takes it low for capture and high for each
+    # shift, so its paths to the scan flops' SE pins and to the clock gates'
+    # test enables are timed here, with the budget of every input below.
 }
 
 # ------------------------------------------------------------ on-chip variation

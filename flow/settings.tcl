@@ -77,9 +77,11 @@ set signal_layers M2-M7
 set clock_layers  M6-M7
 
 # ------------------------------------------------------------ timing
-# scan_en stays free in the flow, so that its buffer tree is built and the
-# shift paths get hold repair; sign-off holds it per mode. Its setup paths
-# are cut here because they count only in shift mode, at 5 ns.
+# The layout stages load mode func, which holds scan_en at 0. It is freed
+# here so that its buffer tree is built and its paths and the shift paths
+# get hold repair. Its setup paths are cut here, because sign-off times
+# them only in mode shift, at 5 ns, where the shift sessions of the eco
+# stage time them with the constraints as they stand.
 proc read_constraints {} {
     global sdc_file
     read_sdc $sdc_file

@@ -126,13 +126,13 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 read_spef $::env(FINAL_SPEF)
 
-# In shift mode every clock gate is held open by a constant on scan_en or
-# test_mode, and the timer passes no clock edge through a gate whose enable
-# is constant. The case analysis is lifted on those two ports, which changes
-# no delay of the tree, so that every clock pin gets its arrival.
+# In shift mode the divider's clock gate is held open by test_mode at 1,
+# and the timer passes no clock edge through a gate whose enable is
+# constant. The case analysis is lifted on test_mode, which changes no delay
+# of the tree, so that every clock pin gets its arrival.
 if {$mode eq "shift"} {
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    puts "note: shift mode: case analysis on scan_en and test_mode is lifted for the clock figures"
+    unset_case_analysis [get_ports test_mode]
+    puts "note: shift mode: case analysis on test_mode is lifted for the clock figures"
 }
 
 # ------------------------------------------------------------ clock network
