@@ -5,8 +5,8 @@
 # on the database that the passes before it repaired, and mends hold at the
 # fast corner from the inputs: in mode func from every input on clk, and in
 # mode shift from the register port's inputs, which count from reg_clk in
-# mode func and from clk in mode shift. The other inputs count from clk in
-# both modes.
+# mode func and from clk in mode shift, and from scan_en, which is timed in
+# mode shift alone. The other inputs count from clk in both modes.
 #
 # Why a pass of its own. Each input's hold budget counts from the clock pin
 # of the register whose arrival lies nearest the mean (the sign-off
@@ -46,18 +46,19 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 if {$mode eq "func"} {
     read_constraints
 } else {
-    # scan_en free, for the reason given in eco_shift.tcl: the clock gates
-    # pass no edge while their test enable is held at 1.
     read_sdc $sdc_file
-    unset_case_analysis [get_ports scan_en]
 }
 set_propagated_clock [all_clocks]
 
 set repaired {}
 set others {}
+# scan_en is repaired in both modes: its hold is timed in mode shift only,
+# and in mode func it is free in this session (read_constraints), where its
+# setup is cut and repair costs no setup that sign-off times.
 foreach port [all_inputs -no_clocks] {
-    set register_port [string match csr_* [get_full_name $port]]
-    if {($mode eq "func") != $register_port} {
+    set name [get_full_name $port]
+    set register_port [string match csr_* $name]
+    if {$name eq "scan_en" || ($mode eq "func") != $register_port} {
         lappend repaired $port
     } else {
         lappend others $port

@@ -19,15 +19,10 @@ read_db $flow_dir/eco/5_eco.odb
 set ::clock_tree_built 1
 set_wire_parasitics
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# The shift constraints leave scan_en free and hold test_mode at 1, which
+# keeps the shift mode's clocks, so every clock gate passes the clock here
+# and the registers behind them are timed.
 read_sdc $sdc_file
-# The shift constraints hold scan_en at 1, and the timer passes no clock
-# edge through a clock gate whose test enable is held at 1, so every
-# register behind a gate went untimed in this session, while sign-off times
-# them: it read -0.02 ps of hold at FF from csr_awaddr[8] to
-# u_csr.write_word[6], a gated register (run r20). scan_en is left free
-# here, as in the functional sessions, so that the gates pass the clock;
-# test_mode stays at 1 and keeps the shift mode's clocks.
-unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 # Register and macro paths, as in eco_hold.tcl and for its reason, and the
 # register port's inputs, for which this pass exists: they are timed on
