@@ -14,7 +14,9 @@ each run again on models changed to the rule as built. Rows B1 to B6 belong
 to the rebuilt bank of run r17, which was reviewed the same way from the
 requirements and the changed specification alone. B5 and B6 were found while
 the bank was rebuilt, by reasoning with a one-bank probe and by the pipeline
-model. The Fix column gives
+model. Row B7 is a case of the second review of the plan that the bank
+first left open, a registration beside a steady GPU stream to its bank. The
+Fix column gives
 the design as built, and its section numbers refer to Guadiana-ESU
 Specification.
 
@@ -377,3 +379,16 @@ freeze, with its directed bench case as the reason for the change.
      - The fill request waits for empty write buffers and an empty pipeline
        (section 6.3).
      - ``make -C model bugs``; ``make bank-cases`` (``undrained_fill``)
+   * - B7
+     - A bank takes a GPU request every cycle (legal with four credits), and
+       a registration to that bank waits behind the stream. The arbiter took
+       a registration only when no GPU request was ready, so it was answered
+       only after the stream ended, and every later answer, of every bank,
+       waited behind it in registration order. Present in release 1.2.2.
+     - serious
+     - A registration that has lost seven slots to GPU requests takes the
+       next slot that it can use, so it waits at most eight slots behind GPU
+       requests (section 5.1).
+     - ``test=race`` (registrations to banks 0 and 3 beside reads and
+       decrements to bank 0 at one a cycle; fails on the bank of release
+       1.2.2, run r24)

@@ -24,7 +24,10 @@ Message model
 
 The bank executes each operation in one step, in the arbiter's priority order:
 fill write or no-allocate forward, eviction read, stash line read, replay,
-GPU update, registration. A miss takes the miss register in one step. The
+GPU update, registration. The models keep this order strictly. The RTL also
+lets a registration that has lost seven slots to GPU requests go first
+(Guadiana-ESU Specification, section 5.1), and that order is not explored
+by the models. A miss takes the miss register in one step. The
 victim choice is a step of its own, in which a victim with waiters takes the
 miss's wake place for its spurious wake, and until it is made every line of
 the set is held. The fill request is sent with the victim choice when the

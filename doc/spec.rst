@@ -145,8 +145,9 @@ Registers
 The register block (``esu_csr``) serves one AXI4-Lite access at a time on
 ``reg_clk``. An access is carried out on the ``reg_clk`` edge after the one
 that takes it, so its B or R comes one ``reg_clk`` period after acceptance.
-Each event is registered once in the core domain before it counts, so a
-counter counts one core cycle after its event. The register map is given in
+Each event pulse is registered once in the core domain before it counts, so
+a counter changes one core cycle after its pulse. The edges at which each
+counter changes, counted from its transfer, and the register map are given in
 Guadiana-ESU Interface, section 6.2.
 
 Address map and memories
@@ -388,6 +389,18 @@ stash line read, replay of the miss, retry, GPU request, registration. Every
 operation, line reads included, passes the same stages, so each macro is
 accessed in one fixed stage and two operations never meet on a single-port
 macro.
+
+A registration is never held off for good. The arbiter counts the slots that
+the registration at the head of the bank's queue loses to GPU requests, in
+cycles in which it could go, and at seven it takes the next such slot ahead
+of the GPU queue. The count clears when a registration is admitted. Between
+GPU requests a registration therefore waits at most eight slots in which it
+can go. The sources above the GPU queue need no such bound: a fill, eviction
+or replay belongs to the bank's one miss, a retry to the one retry register,
+and a stash line read to a wake that an admitted write or a miss fired, so
+none of them can be sustained without new requests being admitted. A
+stream of one GPU request a cycle to one bank loses one slot in eight to a
+waiting registration.
 
 Latency counts clock edges. The table below follows an operation whose request
 valid is set at edge k, and names the register loaded at each edge and the
