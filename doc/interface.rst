@@ -53,7 +53,7 @@ The GPU port is an AXI5 subordinate with 8-bit IDs, 48-bit addresses and
 Port                 Dir  Width  Description
 ===================  ===  =====  ==========================================================
 ``gpu_awvalid``      in   1      write address valid
-``gpu_awready``      out  1      write address ready, high together with ``gpu_wready``
+``gpu_awready``      out  1      write address ready
 ``gpu_awid``         in   8      write ID
 ``gpu_awaddr``       in   48     write byte address
 ``gpu_awlen``        in   8      beats less one
@@ -87,13 +87,17 @@ Port                 Dir  Width  Description
 Acceptance
 ----------
 
-A write is accepted when its AW and its first W beat are taken together. The
-port raises ``gpu_awready`` and ``gpu_wready`` in the same cycle, and only when
-both valids are high. A read is accepted when its AR is taken. At most one
-request, read or write, is accepted per cycle. When a read and a write are both
-waiting, the port alternates between them. At most 16 requests are outstanding,
-each from its acceptance until its last response beat is taken. Every 48-bit
-address is served, so there is no decode error.
+A write is accepted when its AW and its first W beat are taken together. In a
+cycle in which the port can take a write, ``gpu_awready`` follows
+``gpu_wvalid`` and ``gpu_wready`` follows ``gpu_awvalid``, so neither channel
+is taken alone. ``gpu_wready`` is also high alone while the remaining W beats
+of an erroneous burst drain (section 2.5). A read is accepted when its AR is
+taken. At most one request, read or write, is accepted per cycle. When a read
+and a write are both waiting, the port alternates between them. At most 16
+requests are outstanding, each from its acceptance until its last response
+beat is taken, and a request is accepted only at an edge before which at
+most 15 are outstanding. Every 48-bit address is served, so there is no
+decode error.
 
 Plain reads and writes
 ----------------------
@@ -274,12 +278,24 @@ Code  Name   Met when
 ====  =====  ==============================================================
 
 At most one registration is accepted per cycle, one a cycle is sustained, and
-at most 16 are outstanding, each until its answer is taken. Answers leave in
-registration order. A registration reads the signal in pipeline order with the atomics on
-its line (section 8) and is answered with the current value, its core and
-whether its condition holds. When it holds, nothing is stored. Otherwise the
-core is added to the waiter entry of the line. A registration to a line that is
-not cached waits for the fill and reads the value from memory.
+at most 16 are outstanding, each until its answer is taken. A registration is
+accepted only at an edge before which at most 15 are outstanding. A core may
+hold several registrations at once, on one line or on several. Answers leave
+in registration order. A registration reads the signal in pipeline order with
+the atomics on its line (section 8) and is answered with the current value,
+its core and whether its condition holds. When it holds, nothing is stored.
+Otherwise the core is added to the waiter entry of the line. A registration to
+a line that is not cached waits for the fill and reads the value from memory.
+
+Registrations have the lowest priority at their bank, but a stream of GPU
+requests cannot hold one off. Once the registration at the head of a bank's
+queue has lost seven arbiter slots to GPU requests, it takes the next slot
+that it can use, so it waits at most eight slots behind GPU requests. Slots
+taken by the bank's miss, its stash line reads and its retry come on top.
+Each of these follows from a request already admitted to the bank, so none
+can go on without new admissions (Guadiana-ESU Specification, section 5.1).
+A registration is therefore answered while the GPU sends one request a cycle
+to its bank, and that stream then loses one slot in eight.
 
 Waiter entries and wakes
 ------------------------
@@ -391,8 +407,9 @@ Transfers
 Every transfer is one aligned 64-byte line in two beats, and its ID is the
 number of the bank that owns the line. A fill reads the line that a GPU request
 or registration missed, or the line of a stash that missed, as an AR and two R
-beats. A writeback writes a dirty victim as an AW and two W beats. Each bank
-has at most one read and one write outstanding. The writeback and the fill of
+beats. A writeback writes a dirty victim as an AW and two W beats. Every
+legal atomic or plain write makes its line dirty, a write with no byte
+enabled included. Each bank has at most one read and one write outstanding. The writeback and the fill of
 one miss may be issued in either order and may overlap. The next fill of a bank
 waits until the fill before it is written and the B of its writeback has
 arrived, so a fill never reads a line whose writeback is still in flight.
@@ -420,7 +437,7 @@ which ``reg_clk_phase`` is high. Its ports are listed below.
 Port                 Dir  Width  Description
 ===================  ===  =====  ==========================================================
 ``csr_awvalid``      in   1      write address valid
-``csr_awready``      out  1      write address ready, high together with ``csr_wready``
+``csr_awready``      out  1      write address ready
 ``csr_awaddr``       in   12     byte address, bits 1:0 ignored
 ``csr_wvalid``       in   1      write data valid
 ``csr_wready``       out  1      write data ready
@@ -450,8 +467,8 @@ Offset  Name               Access  Reset        Content
 0x004   CONFIG             RO      0x0007_1004  bits 3:0 banks (0x0007_1008 with 8 banks), 12:8
                                                 coalescer entries (16), 19:16 egress slots (7)
 0x008   STATUS             RO      none         bit 0 core reset or tag sweep in progress, 12:8
-                                                coalescer entries in use, 19:16 egress slots in
-                                                use
+                                                coalescer entries in use, 19:16 egress slots
+                                                that hold a line
 0x00C   CTRL               RW      0x0000_0001  bit 0 count enable. Writing 1 to bit 1 clears
                                                 every counter, and bit 1 reads 0.
 0x010   SCRATCH            RW      0x0000_0000  no effect
@@ -471,20 +488,47 @@ Offset  Name               Access  Reset        Content
                                                 15:8 GPU ID or bank number
 ======  =================  ======  ===========  ==================================================
 
-The event of each counter is a transfer at a port. A GPU request counts once,
-when its last response beat is taken. MISS_COUNT and EVICT_COUNT count AR and
-AW transfers, and MEM_ERROR_COUNT counts a memory transfer once, at its B or at
-its last R beat. WAKE_COUNT is the exception, since a wake is internal
-to the block, and it matches the reference count whenever the block is idle.
+The event of each counter is a transfer at a port. ATOMIC_COUNT and
+ACCESS_COUNT count a request when its response first becomes valid, and
+GPU_ERROR_COUNT counts an erroneous request when its AR, or its AW and every
+W beat, have been taken, before its response. A request dropped by a core
+reset after that point is counted. MISS_COUNT and EVICT_COUNT count AR and AW
+transfers, and MEM_ERROR_COUNT counts a memory transfer once, at its B or at
+its last R beat, so a fill counts once whichever of its beats failed.
+WAKE_COUNT is the exception, since a wake is internal to the block, and it
+matches the reference count whenever the block is idle.
+
+Each counter changes at a fixed ``clk`` edge after its event, as given in the
+table below. Edges are counted from the edge of the event, the edge that
+takes the transfer or that raises the response's valid.
+
+=================================  =============================================  ===========
+Counter                            Event                                          Changes at
+=================================  =============================================  ===========
+ATOMIC_COUNT, ACCESS_COUNT         ``gpu_bvalid`` or ``gpu_rvalid`` of the        second edge
+                                   response first raised
+WAKE_COUNT                         wake taken by the coalescer                    second edge
+STASH_COUNT                        stash taken                                    second edge
+MISS_COUNT, EVICT_COUNT            AR or AW taken                                 second edge
+GPU_ERROR_COUNT                    erroneous read or single-beat write            third edge
+                                   accepted, or the last W beat of an erroneous
+                                   burst taken
+MEM_ERROR_COUNT, read              last R beat of a failed fill taken             third edge
+MEM_ERROR_COUNT, write             B with a response other than OKAY taken        fourth edge
+=================================  =============================================  ===========
+
+One memory error is reported per cycle, and a failed fill goes first, so a
+failed B is counted later than the fourth edge while failed fills are being
+reported in the cycles before.
 
 Access rules
 ------------
 
 The rules below hold for every access.
 
-- A write is accepted when its AW and W are taken together. ``csr_awready``
-  and ``csr_wready`` rise in the same cycle, and only when both valids are
-  high.
+- A write is accepted when its AW and W are taken together. In a cycle in
+  which the port can take a write, ``csr_awready`` follows ``csr_wvalid`` and
+  ``csr_wready`` follows ``csr_awvalid``, so neither channel is taken alone.
 - One access is served at a time. No access is accepted while a response is
   pending, and ``csr_bvalid`` and ``csr_rvalid`` stay high until taken.
 - An access is carried out on the ``reg_clk`` edge after the one that accepts
@@ -497,18 +541,20 @@ The rules below hold for every access.
   valid bit of ERROR_INFO act only when byte enable 0 is set.
 - The counters are 32 bits wide and wrap. They count only while CTRL bit 0
   is 1. A clear by CTRL wins over an event in the same cycle.
-- A counter counts its event one ``clk`` cycle after the event, and within two
-  ``clk`` cycles of the transfer. A read
-  returns the value of a counter or of STATUS at a ``clk`` edge
-  between the edge that accepts the AR and the edge that raises
-  ``csr_rvalid``, and no more than two ``clk`` cycles before the latter.
+- A counter changes at the edge given in section 6.2. A read returns the
+  value of a counter or of STATUS at a ``clk`` edge between the edge that
+  accepts the AR and the edge that raises ``csr_rvalid``, and no more than two
+  ``clk`` cycles before the latter.
 - The counters and the error capture are reset by the register reset only, and
   keep their values through a core reset.
 - The first error after reset, or after the valid bit of ERROR_INFO is
   cleared, is captured. A GPU error records the request address and ID, and a
-  memory error the line address and the bank. Later errors are counted but
-  not captured while the valid bit is set. Clearing the valid bit leaves the
-  captured address and ID readable until the next capture.
+  memory error the line address and the bank. An error is captured one
+  ``clk`` cycle before it is counted. A GPU error wins over a memory error in
+  the same cycle, and an error in the cycle in which a clear acts is captured
+  and keeps the valid bit set. Later errors are counted but not captured
+  while the valid bit is set. Clearing the valid bit leaves the captured
+  address, ID and source readable until the next capture.
 
 Resets at the ports
 ===================
@@ -533,8 +579,8 @@ first such edge.
        ``reg_clk`` edges, so it can still take one transfer at the first
        ``reg_clk`` edge at or after the third edge in reset (the third or the
        fourth edge). It takes no transfer from the fifth edge in reset to the
-       first edge at which ``rst_n`` is high, and a register response that
-       was pending stays valid until it is taken.
+       first edge at which ``rst_n`` is high, that edge included, and a
+       register response that was pending stays valid until it is taken.
    * - after ``rst_n``
      - The memory port takes responses again within three cycles of the first
        edge at which ``rst_n`` is high. The GPU and wait ports stay not ready
@@ -715,8 +761,11 @@ when a case is met in no run.
      - The egress buffer fills, then the 16 pending stashes, then the bank
        wake queues. A bank with no wake place takes no atomic or plain
        write, so the GPU port stops being ready once its credits for that
-       bank are spent. Registrations, fills, writebacks and line reads go
-       on, and nothing is lost. A miss holds its wake place from tag compare,
+       bank are spent. Fills, writebacks, line reads and registrations that
+       hit go on, and nothing is lost. A GPU read or registration that misses
+       in a bank with no wake place waits until one frees, and holds back the
+       later GPU requests and registrations of that bank, and with them every
+       later answer. A miss holds its wake place from tag compare,
        so a miss into a set whose ways all have waiters completes while the
        coalescer is full.
      - ``no_update_without_wake_place``,
@@ -748,9 +797,10 @@ when a case is met in no run.
      - ``register_one_access_at_a_time``, ``register_read_write_alternate``;
        ``test=race``
    * - Register access during a core reset
-     - The port takes no transfer from the fifth ``clk`` edge in reset until
-       ``rst_n`` is sampled high. An access offered earlier can still be
-       taken, because the reset reaches the port through its two-flop
+     - The port takes no transfer from the fifth ``clk`` edge in reset to the
+       first edge at which ``rst_n`` is high, that edge included. An access
+       offered earlier can still be taken, because the reset reaches the
+       port through its two-flop
        pipeline and one ``reg_clk`` edge. A pending response stays valid,
        and the counters keep their values. A counter clear written to CTRL
        and taken by the port still acts, and the counters are cleared at the
