@@ -47,9 +47,10 @@ Clocks and modes
 
 The core clock ``clk`` enters at the south-west corner, on the south edge
 8.46 um from the west edge, beside ``reg_clk_phase`` and ``rst_n`` (section
-4). The register clock ``reg_clk`` is ``clk`` divided by two. It is made
-inside the block by the clock gate of the clock divider, which a toggle
-register enables on every other ``clk`` cycle, so it is not a port. The
+4). The register clock ``reg_clk`` is a 450 ps pulse every 1.8 ns, edges 1,
+2 and 5 of ``clk``. It is made inside the block by the clock gate of the
+clock divider, which a toggle register enables on every other ``clk`` cycle,
+so it is not a port. The
 toggle register drives the output ``reg_clk_phase``, which is high in the
 ``clk`` cycle that ends with a rising edge of ``reg_clk``. The SoC uses it to
 align the AXI4-Lite side of the register port. The two clocks are
@@ -62,19 +63,25 @@ The clocks in each mode are listed below.
 Clock        Mode        Period    Source
 ===========  ==========  ========  =============================================
 ``clk``      ``func``    900 ps    port ``clk``
-``reg_clk``  ``func``    1800 ps   ``clk`` through the divider's clock gate
+``reg_clk``  ``func``    1800 ps   ``clk`` through the divider's clock gate,
+                                   high for 450 ps
 ``clk``      ``shift``   5000 ps   port ``clk`` (200 MHz scan shift)
 ===========  ==========  ========  =============================================
 
 The block is signed off in the two modes below. In mode ``shift`` the
 divider's gate is held open, so the ``reg_clk`` registers shift on ``clk``.
+``scan_en`` is timed there as an input with the 2,000 ps budget of the mode,
+because the tester takes it low for each capture and high for each shift, so
+its paths to every scan flop and to the test enable of every clock gate are
+signed off at SS and FF.
 
 ==========  ==============  ===========  =======================================
 Mode        ``test_mode``   ``scan_en``  Use
 ==========  ==============  ===========  =======================================
 ``func``    0               0            functional operation
-``shift``   1               1            scan shift, every clock gate open and
-                                         SRAM writes blocked
+``shift``   1               timed        scan shift and capture at 200 MHz,
+                                         every clock gate open while
+                                         ``scan_en`` is 1, SRAM writes blocked
 ==========  ==============  ===========  =======================================
 
 The sign-off corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V,
@@ -639,7 +646,7 @@ Item                 Value
 Chains               16, chain ``i`` from ``scan_in[i]`` to ``scan_out[i]``
 Chain length         2,125 or 2,126 flops each, 34,007 flops in all (run r23)
 Shift                mode ``shift``, ``clk`` at 5000 ps (200 MHz)
-Test ports           ``test_mode`` and ``scan_en`` at 1 for the whole shift
+Test ports           ``test_mode`` at 1 for the whole test, ``scan_en`` at 1 to shift and 0 to capture
 Output polarity      chains 0, 1, 3, 5, 7, 8, 10, 12 and 14 (2,125 flops) invert between input and output, the others do not (run r23)
 Not on the chains    the SRAM macros, and the first stage of each reset pipeline
 Shift timing         setup +863.6 ps at SS, hold +8.1 ps at FF (run r23)

@@ -849,10 +849,12 @@ Modes
 -----
 
 The block is signed off in two modes. In mode ``func``, ``test_mode`` and
-``scan_en`` are 0 and the clocks run as above. In mode ``shift`` both are 1,
-``clk`` has a period of 5.0 ns, and the divider's gate is held open by
-``test_mode``, so every register, the ``reg_clk`` domain included, shifts on
-``clk``.
+``scan_en`` are 0 and the clocks run as above. In mode ``shift``,
+``test_mode`` is 1, ``clk`` has a period of 5.0 ns, and the divider's gate is
+held open by ``test_mode``, so every register, the ``reg_clk`` domain
+included, shifts on ``clk``. ``scan_en`` is timed in that mode as an input
+with 2.0 ns of budget, since it falls for each capture and rises for each
+shift.
 
 Scan
 ----
