@@ -138,6 +138,29 @@ package esu_meeting_pkg;
     endcase
   endfunction
 
+  // ------------------------------------------------------------ scan shift
+  typedef struct packed {
+    bit shifted;
+    bit reset_seen;
+  } shift_state_t;
+
+  // The checks rest from an edge with test_mode 1 until a core reset in mode
+  // func has followed and its tag sweep has ended. A shift leaves the
+  // registers at random, and a sweep while test_mode is 1 writes no tag.
+  function automatic shift_state_t shift_step(shift_state_t state, logic test_mode, logic core_reset_n,
+                                              logic sweep_busy);
+    if (test_mode !== 1'b0) begin
+      state.shifted    = 1'b1;
+      state.reset_seen = 1'b0;
+    end else if (state.shifted && core_reset_n === 1'b0) begin
+      state.reset_seen = 1'b1;
+    end else if (state.reset_seen && core_reset_n === 1'b1 && sweep_busy === 1'b0) begin
+      state.shifted    = 1'b0;
+      state.reset_seen = 1'b0;
+    end
+    return state;
+  endfunction
+
 endpackage
 
 // ------------------------------------------------------------ bank
@@ -150,6 +173,7 @@ module esu_meeting_bank_checks
 ) (
   input logic                clk,
   input logic                rst_n,
+  input logic                test_mode,
   input logic                req_valid,
   input logic [47:0]         req_addr,
   input logic [3:0]          req_tag,
@@ -276,6 +300,7 @@ module esu_meeting_bank_checks
   int            edge_index;
   // The fill beats of this bank as the memory port sent them
   logic [255:0]  fill_seen [2];
+  shift_state_t  shift;
 
   function automatic logic [5:0] set_of(logic [41:0] line);
     return line_set(line, NUM_BANKS);
@@ -301,7 +326,8 @@ module esu_meeting_bank_checks
     bit           nearby;
 
     edge_index++;
-    if (rst_n !== 1'b1 || sweep_busy !== 1'b0) begin
+    shift = shift_step(shift, test_mode, rst_n, sweep_busy);
+    if (rst_n !== 1'b1 || sweep_busy !== 1'b0 || shift.shifted) begin
       shadow.delete();
       waiters.delete();
       stored_edge.delete();
@@ -630,6 +656,8 @@ module esu_meeting_coalescer_checks
 ) (
   input logic                 clk,
   input logic                 rst_n,
+  input logic                 test_mode,
+  input logic                 sweep_busy,
   input logic                 take,
   input logic [41:0]          take_line,
   input logic [15:0]          take_mask,
@@ -644,9 +672,10 @@ module esu_meeting_coalescer_checks
     int          edge_index;
   } wake_t;
 
-  wake_t wakes [$];
-  int    issued_edge [logic [41:0]];
-  int    edge_index;
+  wake_t        wakes [$];
+  int           issued_edge [logic [41:0]];
+  int           edge_index;
+  shift_state_t shift;
 
   // A wake taken at edge e settles in the cycle after e + 1, so it merges into
   // an entry that issues at edge e + 3 or later. The issue shows on the
@@ -660,7 +689,8 @@ module esu_meeting_coalescer_checks
     int          left;
 
     edge_index++;
-    if (rst_n !== 1'b1) begin
+    shift = shift_step(shift, test_mode, rst_n, sweep_busy);
+    if (rst_n !== 1'b1 || shift.shifted) begin
       wakes.delete();
       issued_edge.delete();
     end else begin
@@ -717,6 +747,7 @@ module esu_meeting_checks
   input logic                   csr_reset_n,
   input logic                   core_csr_reset_n,
   input logic                   reg_clk_phase,
+  input logic                   test_mode,
 
   input logic                   gpu_awvalid,
   input logic                   gpu_awready,
@@ -823,13 +854,21 @@ module esu_meeting_checks
   typedef struct {
     logic [3:0]  core;
     logic [41:0] line;
-    bit          stashed;
+    int          accepted;
+    int          group;
   } wait_entry_t;
+
+  typedef struct {
+    logic [3:0]  core;
+    logic [41:0] line;
+    int          accepted;
+  } stored_t;
 
   typedef struct {
     logic [41:0]  line;
     logic [15:0]  mask;
     logic [511:0] data;
+    int           read_edge;
   } stash_entry_t;
 
   // ------------------------------------------------------------ state
@@ -854,8 +893,13 @@ module esu_meeting_checks
   bit            pair_answered;
   logic [63:0]   pair_value;
 
-  bit            stored_valid [16];
-  logic [41:0]   stored_line [16];
+  // Registrations answered unmet and not yet taken by a stash
+  stored_t       stored [$];
+  // Stashes with no stored cause, by group of outstanding registrations
+  int            unmatched_stashes [int];
+  int            next_group;
+  shift_state_t  port_shift;
+  shift_state_t  register_shift;
 
   bit            ar_open [8];
   bit            aw_open [8];
@@ -890,27 +934,35 @@ module esu_meeting_checks
 
   // ------------------------------------------------------------ GPU and wait ports, stash, memory
   always @(posedge clk) begin
-    bit         write_accept;
-    bit         read_accept;
-    bit         wait_accept;
-    bit         both_waiting;
-    bit         older_open;
-    int         bank;
-    logic [3:0] tag;
+    bit          write_accept;
+    bit          read_accept;
+    bit          wait_accept;
+    bit          both_waiting;
+    bit          older_open;
+    int          bank;
+    logic [3:0]  tag;
+    wait_entry_t answered;
+    int          group;
+    int          earlier;
+    int          members;
+    int          owed;
+    int          taken;
+    int          read_edge;
 
     edge_index++;
-    if (rst_n !== 1'b1 || core_reset_n !== 1'b1) begin
+    port_shift = shift_step(port_shift, test_mode, core_reset_n, sweep_busy);
+    if (rst_n !== 1'b1 || core_reset_n !== 1'b1 || port_shift.shifted) begin
       gpu_queue.delete();
       wait_queue.delete();
       stash_queue.delete();
+      stored.delete();
+      unmatched_stashes.delete();
       gpu_alloc = '0;
       last_gpu_valid = 0;
       drain_beats = 0;
       pair_open = 0;
       foreach (bank_lreads[b])
         bank_lreads[b] = 0;
-      for (int c = 0; c < 16; c++)
-        stored_valid[c] = 0;
       for (int b = 0; b < 8; b++) begin
         ar_open[b] = 0;
         aw_open[b] = 0;
@@ -1027,17 +1079,29 @@ module esu_meeting_checks
           else $error("meeting check answers_in_registration_order: answer for core %0d, oldest registration core %0d",
                       wait_rsp_core, wait_queue.size() > 0 ? wait_queue[0].core : 4'd0);
         if (wait_queue.size() > 0) begin
-          if (wait_queue[0].stashed) begin
+          answered = wait_queue.pop_front();
+          group = answered.group;
+          if (group >= 0)
             note(CASE_ANSWER_VS_STASH);
-            stash_before_answer_means_unmet: assert (!wait_rsp_met)
-              else $error("meeting check stash_before_answer_means_unmet: core %0d stashed on line %h, then answered met",
-                          wait_queue[0].core, wait_queue[0].line);
+          if (!unmatched_stashes.exists(group))
+            group = -1;
+          if (wait_rsp_met && group >= 0) begin
+            members = 0;
+            foreach (wait_queue[i])
+              if (wait_queue[i].group == group)
+                members++;
+            stash_before_answer_means_unmet: assert (members >= unmatched_stashes[group])
+              else $error("meeting check stash_before_answer_means_unmet: core %0d stashed on line %h, then every registration that could have caused it answered met",
+                          answered.core, answered.line);
+            if (members < unmatched_stashes[group])
+              unmatched_stashes.delete(group);
+          end else if (!wait_rsp_met && group >= 0) begin
+            unmatched_stashes[group]--;
+            if (unmatched_stashes[group] == 0)
+              unmatched_stashes.delete(group);
+          end else if (!wait_rsp_met) begin
+            stored.push_back('{answered.core, answered.line, answered.accepted});
           end
-          if (!wait_rsp_met && !wait_queue[0].stashed) begin
-            stored_valid[wait_queue[0].core] = 1;
-            stored_line[wait_queue[0].core] = wait_queue[0].line;
-          end
-          void'(wait_queue.pop_front());
         end
       end
       if (wait_rsp_valid && !wait_rsp_ready && (write_accept || read_accept || (stash_valid && stash_ready)))
@@ -1049,16 +1113,47 @@ module esu_meeting_checks
                                              && stash_mask == stash_queue[0].mask && stash_data == stash_queue[0].data)
           else $error("meeting check stash_carries_its_line_read: stash of %h mask %h differs from the oldest line read (%0d queued)",
                       stash_addr, stash_mask, stash_queue.size());
-        if (stash_queue.size() > 0)
+        read_edge = edge_index;
+        if (stash_queue.size() > 0) begin
+          read_edge = stash_queue[0].read_edge;
           void'(stash_queue.pop_front());
+        end
+
+        // Each registration of a core on the line can stand behind its bit of
+        // the waiter entry. One accepted after the line read left the bank was
+        // stored after the write that fired, and of the stored ones only the
+        // oldest was taken for certain. With no stored one, the outstanding
+        // ones owe the stash an unmet answer.
         for (int c = 0; c < 16; c++)
           if (stash_mask[c]) begin
-            if (stored_valid[c] && stored_line[c] == stash_addr) begin
-              stored_valid[c] = 0;
+            taken = -1;
+            foreach (stored[i])
+              if (taken < 0 && stored[i].core == 4'(c) && stored[i].line == stash_addr
+                  && stored[i].accepted < read_edge)
+                taken = i;
+            if (taken >= 0) begin
+              stored.delete(taken);
             end else begin
+              owed = 1;
+              members = 0;
               foreach (wait_queue[i])
-                if (wait_queue[i].core == 4'(c) && wait_queue[i].line == stash_addr)
-                  wait_queue[i].stashed = 1;
+                if (wait_queue[i].core == 4'(c) && wait_queue[i].line == stash_addr
+                    && wait_queue[i].accepted < read_edge) begin
+                  earlier = wait_queue[i].group;
+                  if (unmatched_stashes.exists(earlier)) begin
+                    owed += unmatched_stashes[earlier];
+                    unmatched_stashes.delete(earlier);
+                    foreach (wait_queue[j])
+                      if (wait_queue[j].group == earlier)
+                        wait_queue[j].group = next_group;
+                  end
+                  wait_queue[i].group = next_group;
+                  members++;
+                end
+              if (members > 0) begin
+                unmatched_stashes[next_group] = owed;
+                next_group++;
+              end
             end
           end
       end
@@ -1116,7 +1211,7 @@ module esu_meeting_checks
         writeback_of_next_miss[line_bus_bank] = !fill_outstanding[line_bus_bank];
       end
       if (line_bus_valid && !line_bus_dest) begin
-        stash_queue.push_back('{line_bus_line, line_bus_mask, line_bus_data});
+        stash_queue.push_back('{line_bus_line, line_bus_mask, line_bus_data, edge_index});
         if (bank_lreads[line_bus_bank] > 0)
           bank_lreads[line_bus_bank]--;
       end
@@ -1138,7 +1233,7 @@ module esu_meeting_checks
       if (write_accept || read_accept)
         gpu_alloc = gpu_alloc + 4'd1;
       if (wait_accept)
-        wait_queue.push_back('{wait_data[115:112], wait_data[111:70], 0});
+        wait_queue.push_back('{wait_data[115:112], wait_data[111:70], edge_index, -1});
       at_most_sixteen_registrations: assert (wait_queue.size() <= 16)
         else $error("meeting check at_most_sixteen_registrations: %0d registrations outstanding", wait_queue.size());
     end
@@ -1163,114 +1258,125 @@ module esu_meeting_checks
       value_now[k] = counters[k];
     value_now[8] = status_now();
 
-    // ---------------------------------------------------------- core reset
-    if (rst_n === 1'b0)
-      reset_low_edges++;
-    if (reg_edge && rst_n === 1'b0 && (csr_busy || csr_awvalid || csr_arvalid || csr_bvalid || csr_rvalid))
-      note(CASE_REGISTER_ACCESS_IN_CORE_RESET);
-    // The reset reaches the register port through its two-flop pipeline and
-    // one reg_clk edge, so a transfer can still be taken at the fourth edge.
-    if (reg_edge && reset_low_edges >= 5) begin
-      register_quiet_in_core_reset: assert (!write_accept && !read_accept)
-        else $error("meeting check register_quiet_in_core_reset: register transfer %0d edges into the core reset",
-                    reset_low_edges);
-    end
-    if (reg_edge && rst_n === 1'b0 && csr_rst_n === 1'b1 && register_reset_edges == 0 && csr_busy && csr_wait_edges >= 1)
-      register_response_kept_in_core_reset: assert (csr_bvalid || csr_rvalid)
-        else $error("meeting check register_response_kept_in_core_reset: register response pending %0d edges dropped in the core reset",
-                    csr_wait_edges);
-    // The port can take a CTRL write with the clear bit in the first reg_clk
-    // edges of a core reset. It is carried out at the next reg_clk edge and
-    // registered once more in the core domain, so the counters are cleared at
-    // the fourth clk edge after the one that takes it and read zero here at
-    // the fifth. Only that drop is put down to the write.
-    if (reg_edge && write_accept && csr_awaddr[11:2] == 10'h003 && csr_wstrb[0] && csr_wdata[1])
-      clear_age = 0;
-    else if (clear_age >= 0 && clear_age < CLEAR_LANDS_AT)
-      clear_age++;
-    else
-      clear_age = -1;
-    if (core_reset_n === 1'b0 && core_csr_reset_n === 1'b1 && core_csr_reset_before === 1'b1)
-      for (int k = 0; k < 8; k++)
-        counters_kept_in_core_reset: assert (counters[k] - counters_before[k] <= 32'd1
-                                             || (counters[k] == 32'd0 && clear_age == CLEAR_LANDS_AT))
-          else $error("meeting check counters_kept_in_core_reset: counter %0d went from %h to %h in the core reset",
-                      k, counters_before[k], counters[k]);
-    if (rst_n === 1'b1)
+    register_shift = shift_step(register_shift, test_mode, core_reset_n, sweep_busy);
+    if (register_shift.shifted) begin
       reset_low_edges = 0;
-
-    // ---------------------------------------------------------- register reset
-    if (reg_edge) begin
-      if (csr_rst_n === 1'b0)
-        register_reset_edges++;
-      if (csr_rst_n === 1'b0 && (csr_busy || csr_awvalid || csr_arvalid || csr_bvalid || csr_rvalid))
-        note(CASE_REGISTER_ACCESS_IN_REGISTER_RESET);
-      if (register_reset_edges >= 3) begin
-        register_quiet_in_register_reset: assert (!write_accept && !read_accept)
-          else $error("meeting check register_quiet_in_register_reset: register transfer %0d edges into the register reset",
-                      register_reset_edges);
-      end
-      if (register_reset_edges >= 4)
-        register_response_dropped: assert (!csr_bvalid && !csr_rvalid)
-          else $error("meeting check register_response_dropped: register response valid %0d edges into the register reset",
-                      register_reset_edges);
-      if (csr_rst_n === 1'b1)
-        register_reset_edges = 0;
-    end
-    if (core_csr_reset_n === 1'b1 && core_csr_reset_before !== 1'b1)
-      csr_released_edges = 0;
-    else if (csr_released_edges >= 0)
-      csr_released_edges++;
-    if (csr_released_edges == 1)
-      for (int k = 0; k < 8; k++)
-        counters_clear_in_register_reset: assert (counters[k] == 32'd0)
-          else $error("meeting check counters_clear_in_register_reset: counter %0d is %h after the register reset",
-                      k, counters[k]);
-
-    // ---------------------------------------------------------- accesses
-    if (csr_rst_n !== 1'b1 || csr_reset_n !== 1'b1) begin
+      register_reset_edges = 0;
+      csr_released_edges = -1;
+      clear_age = -1;
       csr_busy = 0;
       last_csr_valid = 0;
       csr_read_open = 0;
-    end else if (reg_edge) begin
-      register_one_access_at_a_time: assert (!(write_accept || read_accept) || (!csr_busy && !(write_accept && read_accept)))
-        else $error("meeting check register_one_access_at_a_time: access accepted with one in flight");
-      if (both_waiting && (write_accept || read_accept)) begin
-        note(CASE_REGISTER_READ_VS_WRITE);
-        if (last_csr_valid)
-          register_read_write_alternate: assert (read_accept != last_csr_read)
-            else $error("meeting check register_read_write_alternate: %s taken again with both waiting",
-                        read_accept ? "read" : "write");
+    end else begin
+      // ---------------------------------------------------------- core reset
+      if (rst_n === 1'b0)
+        reset_low_edges++;
+      if (reg_edge && rst_n === 1'b0 && (csr_busy || csr_awvalid || csr_arvalid || csr_bvalid || csr_rvalid))
+        note(CASE_REGISTER_ACCESS_IN_CORE_RESET);
+      // The reset reaches the register port through its two-flop pipeline and
+      // one reg_clk edge, so a transfer can still be taken at the fourth edge.
+      if (reg_edge && reset_low_edges >= 5) begin
+        register_quiet_in_core_reset: assert (!write_accept && !read_accept)
+          else $error("meeting check register_quiet_in_core_reset: register transfer %0d edges into the core reset",
+                      reset_low_edges);
       end
-      if (csr_busy)
-        csr_wait_edges++;
-      if ((csr_bvalid && csr_bready) || (csr_rvalid && csr_rready))
-        csr_busy = 0;
-      if (write_accept || read_accept) begin
-        csr_busy = 1;
-        csr_wait_edges = 0;
-        last_csr_valid = 1;
-        last_csr_read = read_accept;
-      end
-      if (read_accept) begin
-        csr_read_open = 1;
-        csr_read_word = csr_araddr[11:2];
-      end
-    end
+      if (reg_edge && rst_n === 1'b0 && csr_rst_n === 1'b1 && register_reset_edges == 0 && csr_busy && csr_wait_edges >= 1)
+        register_response_kept_in_core_reset: assert (csr_bvalid || csr_rvalid)
+          else $error("meeting check register_response_kept_in_core_reset: register response pending %0d edges dropped in the core reset",
+                      csr_wait_edges);
+      // The port can take a CTRL write with the clear bit in the first reg_clk
+      // edges of a core reset. It is carried out at the next reg_clk edge and
+      // registered once more in the core domain, so the counters are cleared at
+      // the fourth clk edge after the one that takes it and read zero here at
+      // the fifth. Only that drop is put down to the write.
+      if (reg_edge && write_accept && csr_awaddr[11:2] == 10'h003 && csr_wstrb[0] && csr_wdata[1])
+        clear_age = 0;
+      else if (clear_age >= 0 && clear_age < CLEAR_LANDS_AT)
+        clear_age++;
+      else
+        clear_age = -1;
+      if (core_reset_n === 1'b0 && core_csr_reset_n === 1'b1 && core_csr_reset_before === 1'b1)
+        for (int k = 0; k < 8; k++)
+          counters_kept_in_core_reset: assert (counters[k] - counters_before[k] <= 32'd1
+                                               || (counters[k] == 32'd0 && clear_age == CLEAR_LANDS_AT))
+            else $error("meeting check counters_kept_in_core_reset: counter %0d went from %h to %h in the core reset",
+                        k, counters_before[k], counters[k]);
+      if (rst_n === 1'b1)
+        reset_low_edges = 0;
 
-    // A read returns the value after one of the two edges before the edge
-    // that raises csr_rvalid.
-    if (csr_read_open && csr_rvalid === 1'b1 && !rvalid_before && csr_rresp == 2'b00) begin
-      csr_read_open = 0;
-      if (csr_read_word == 10'h002 || (csr_read_word >= 10'h008 && csr_read_word <= 10'h00F)) begin
-        int k;
-        k = (csr_read_word == 10'h002) ? 8 : int'(csr_read_word[2:0]);
-        in_window = csr_rdata == value_before[0][k] || csr_rdata == value_before[1][k];
-        if (value_before[0][k] != value_before[1][k] || gpu_queue.size() > 0 || wait_queue.size() > 0)
-          note(CASE_REGISTER_READ_DURING_TRAFFIC);
-        register_read_in_window: assert (in_window)
-          else $error("meeting check register_read_in_window: word %h read %h, values in the window %h and %h",
-                      csr_read_word, csr_rdata, value_before[1][k], value_before[0][k]);
+      // ---------------------------------------------------------- register reset
+      if (reg_edge) begin
+        if (csr_rst_n === 1'b0)
+          register_reset_edges++;
+        if (csr_rst_n === 1'b0 && (csr_busy || csr_awvalid || csr_arvalid || csr_bvalid || csr_rvalid))
+          note(CASE_REGISTER_ACCESS_IN_REGISTER_RESET);
+        if (register_reset_edges >= 3) begin
+          register_quiet_in_register_reset: assert (!write_accept && !read_accept)
+            else $error("meeting check register_quiet_in_register_reset: register transfer %0d edges into the register reset",
+                        register_reset_edges);
+        end
+        if (register_reset_edges >= 4)
+          register_response_dropped: assert (!csr_bvalid && !csr_rvalid)
+            else $error("meeting check register_response_dropped: register response valid %0d edges into the register reset",
+                        register_reset_edges);
+        if (csr_rst_n === 1'b1)
+          register_reset_edges = 0;
+      end
+      if (core_csr_reset_n === 1'b1 && core_csr_reset_before !== 1'b1)
+        csr_released_edges = 0;
+      else if (csr_released_edges >= 0)
+        csr_released_edges++;
+      if (csr_released_edges == 1)
+        for (int k = 0; k < 8; k++)
+          counters_clear_in_register_reset: assert (counters[k] == 32'd0)
+            else $error("meeting check counters_clear_in_register_reset: counter %0d is %h after the register reset",
+                        k, counters[k]);
+
+      // ---------------------------------------------------------- accesses
+      if (csr_rst_n !== 1'b1 || csr_reset_n !== 1'b1) begin
+        csr_busy = 0;
+        last_csr_valid = 0;
+        csr_read_open = 0;
+      end else if (reg_edge) begin
+        register_one_access_at_a_time: assert (!(write_accept || read_accept) || (!csr_busy && !(write_accept && read_accept)))
+          else $error("meeting check register_one_access_at_a_time: access accepted with one in flight");
+        if (both_waiting && (write_accept || read_accept)) begin
+          note(CASE_REGISTER_READ_VS_WRITE);
+          if (last_csr_valid)
+            register_read_write_alternate: assert (read_accept != last_csr_read)
+              else $error("meeting check register_read_write_alternate: %s taken again with both waiting",
+                          read_accept ? "read" : "write");
+        end
+        if (csr_busy)
+          csr_wait_edges++;
+        if ((csr_bvalid && csr_bready) || (csr_rvalid && csr_rready))
+          csr_busy = 0;
+        if (write_accept || read_accept) begin
+          csr_busy = 1;
+          csr_wait_edges = 0;
+          last_csr_valid = 1;
+          last_csr_read = read_accept;
+        end
+        if (read_accept) begin
+          csr_read_open = 1;
+          csr_read_word = csr_araddr[11:2];
+        end
+      end
+
+      // A read returns the value after one of the two edges before the edge
+      // that raises csr_rvalid.
+      if (csr_read_open && csr_rvalid === 1'b1 && !rvalid_before && csr_rresp == 2'b00) begin
+        csr_read_open = 0;
+        if (csr_read_word == 10'h002 || (csr_read_word >= 10'h008 && csr_read_word <= 10'h00F)) begin
+          int k;
+          k = (csr_read_word == 10'h002) ? 8 : int'(csr_read_word[2:0]);
+          in_window = csr_rdata == value_before[0][k] || csr_rdata == value_before[1][k];
+          if (value_before[0][k] != value_before[1][k] || gpu_queue.size() > 0 || wait_queue.size() > 0)
+            note(CASE_REGISTER_READ_DURING_TRAFFIC);
+          register_read_in_window: assert (in_window)
+            else $error("meeting check register_read_in_window: word %h read %h, values in the window %h and %h",
+                        csr_read_word, csr_rdata, value_before[1][k], value_before[0][k]);
+        end
       end
     end
 
@@ -1305,9 +1411,20 @@ bind esu_bank esu_meeting_bank_checks #(
   .*
 );
 
-bind esu_coalescer esu_meeting_coalescer_checks #(
+bind guadiana_esu esu_meeting_coalescer_checks #(
   .NUM_BANKS (NUM_BANKS)
-) u_meeting_checks (.*);
+) u_meeting_coalescer_checks (
+  .clk         (clk),
+  .rst_n       (core_reset_n),
+  .test_mode   (test_mode),
+  .sweep_busy  (sweep_busy),
+  .take        (u_coalescer.take),
+  .take_line   (u_coalescer.take_line),
+  .take_mask   (u_coalescer.take_mask),
+  .lread_valid (lread_valid),
+  .lread_line  (lread_line),
+  .lread_mask  (lread_mask)
+);
 
 bind guadiana_esu esu_meeting_checks #(
   .NUM_BANKS (NUM_BANKS)
