@@ -11,7 +11,7 @@
 source [file normalize [file dirname [info script]]/../flow/settings.tcl]
 
 read_libraries {slow fast}
-read_db $flow_dir/route/5_route.odb
+read_db $flow_dir/eco/5_clock.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
