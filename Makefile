@@ -35,7 +35,7 @@ FLOORPLAN_KEY := $(call key,$(SYNTH_KEY) $(call checksum,constraints/$(DESIGN).s
 PLACE_KEY     := $(call key,$(FLOORPLAN_KEY) $(call checksum,flow/place.tcl flow/channels.tcl))
 CTS_KEY       := $(call key,$(PLACE_KEY) $(call checksum,flow/cts.tcl))
 ROUTE_KEY     := $(call key,$(CTS_KEY) $(call checksum,flow/route.tcl))
-ECO_KEY       := $(call key,$(ROUTE_KEY) $(call checksum,tools/eco.tcl tools/eco_hold.tcl tools/eco_late.tcl tools/eco_shift.tcl tools/eco_ports.tcl))
+ECO_KEY       := $(call key,$(ROUTE_KEY) $(call checksum,tools/eco_clock.tcl tools/eco.tcl tools/eco_hold.tcl tools/eco_late.tcl tools/eco_shift.tcl tools/eco_ports.tcl))
 FINISH_KEY    := $(call key,$(ECO_KEY) $(call checksum,flow/finish.tcl))
 
 # $(1) stage, $(2) key; drops the stamps of earlier inputs
@@ -124,6 +124,7 @@ eco: $(STAMP_DIR)/eco.$(ECO_KEY)
 
 $(STAMP_DIR)/eco.$(ECO_KEY): | $(STAMP_DIR)/route.$(ROUTE_KEY)
 	@mkdir -p $(FLOW_DIR)/eco
+	$(call run_layout,tools/eco_clock.tcl,$(FLOW_DIR)/eco/eco_clock.log)
 	$(call run_layout,tools/eco.tcl,$(FLOW_DIR)/eco/eco.log)
 	$(call run_layout,tools/eco_late.tcl,$(FLOW_DIR)/eco/eco_late.log)
 	$(call run_layout,tools/eco_hold.tcl,$(FLOW_DIR)/eco/eco_hold.log)
