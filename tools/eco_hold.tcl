@@ -49,6 +49,23 @@ repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin 9 \
     -hold_args [list -hold_missed_only] \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+
+# SRAM inputs: sign-off read the tag macro's wd_in[194] 1.7 ps below this
+# session, at +7.4 ps where this pass left +9.0 ps (run r24), so the macro
+# inputs get a second round with 2 ps more margin. The false path scopes the
+# round to them and is no constraint of the design.
+set register_ends {}
+foreach pin [all_registers -data_pins] {
+    if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend register_ends $pin
+    }
+}
+set_false_path -hold -to $register_ends
+repair_routed_timing -rounds 1 -setup_margin 0 -hold_margin 11 \
+    -hold_args [list -hold_missed_only] \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+unset_path_exceptions -hold -to $register_ends
 global_connect
 drt::check_drc -output_file $reports/drc.rpt
 save_stage eco 5_eco
