@@ -119,3 +119,32 @@ synthesized netlist is byte for byte the one of release 1.2, and the clock
 tree stage adds 143 copies of clock gates to the layout's netlist (run r20). Release
 1.2.2 (commit 3623371) is built from it too and adds a hold pass on the
 inputs to the layout flow (run r22).
+
+Release 1.2.3
+=============
+
+Two changes were made to the RTL after the freeze of release 1.2, each with
+a failing case of the locked bench as its reason (run r24).
+
+* ``esu_bank.sv``: a registration that has lost seven arbiter slots to GPU
+  requests goes before the next one. The ``race`` run failed with
+  ``registrations to banks 0 and 3 offered at cycle 6831 not answered while
+  the GPU sent reads to bank 0 at one a cycle``, and the same for
+  decrements, because the arbiter took a registration only when no GPU
+  request was ready.
+* ``esu_mem_port.sv``: a failed fill is counted and captured once, at its
+  last beat. The ``errors`` run failed with ``memory read error on both
+  beats of a fill counted once: register 03c expected 00000002, seen
+  00000003``, because every failed R beat was one error report.
+
+The function is otherwise unchanged, and the ports, registers and port
+budgets stay. The table below gives the synthesis of this RTL.
+
+==============================  ===============================================
+Item                            Figure
+==============================  ===============================================
+Cells                           109,648 and 16 SRAM macros; 34,025 register
+                                bits (12 for the four banks' slot counts, 4 for
+                                the memory port's first-beat flags)
+==============================  ===============================================
+
