@@ -165,4 +165,35 @@ more. The clock pass changes no path to that pin, and the fast hold pass
 had read it at +9.0 ps again. ``eco_hold.tcl`` therefore gives the SRAM
 inputs a second round with a margin of 11 ps, 2 ps over its own, scoped by
 a false path to every other register end that is lifted after the round.
-Layout C, with both passes, is in section 7.
+
+7. Layout C: with both passes
+=============================
+
+Layout C is layout A's route stage with the eco stage of commit 49922ef.
+The SRAM round added one hold buffer. Sign-off (``--only
+slack,electrical,clocks``) read the figures below; the release run r25
+builds the same layout from a clean clone.
+
+===============================  =============  =============  =============
+Figure                           1.2.2 (r23)    Layout A       Layout C
+===============================  =============  =============  =============
+Setup at SS                      +20.8 ps       +24.1 ps       +23.9 ps
+Hold at FF                       +8.1 ps        +7.4 ps        +8.1 ps
+Latest arrival at SS             370.7 ps       374.4 ps       364.2 ps
+Spread at SS                     44.3 ps        56.3 ps        41.8 ps
+===============================  =============  =============  =============
+
+The arrivals of layouts A and C are the layout tool's reading on the
+extracted routes; release 1.2.2's are its clock check's. The least hold
+at FF of layout C is +8.125 ps, a scan path of bank 1's GPU queue
+(``late_entries[1][76]`` to ``late_entries[0][79]``), in both modes, and
+the SRAM input that layout A missed no longer is the least.
+
+8. Not checked
+==============
+
+The trials of section 5 other than the kept one were judged on the layout
+tool's extraction only, not signed off. Layouts A to C were not run through
+the own checks beyond those that ``make signoff`` ran on layout A, nor
+through the whole sign-off; the release run does both. The ``scan_en``
+tree was not rebuilt, and no stage bounds its delay.

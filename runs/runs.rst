@@ -278,3 +278,15 @@ flow's own reports unless the record says otherwise.
      - 0
      - 109,362 synthesized, 172,900 placed
      - 59,262 with macros (sign-off cell and macro area)
+   * - r24
+     - 4
+     - the repairs of release 1.2.3 (bench, meeting checker, ``scan_en``
+       and ``reg_clk`` constraints); layouts A to C of the new RTL, the
+       clock bound pass and the SRAM input hold round
+     - +23.9 (sign-off, layout C)
+     - 0
+     - +8.1 fast (sign-off, layout C)
+     - none short of tracks (10,612 over the adjusted capacity)
+     - 0
+     - 109,632 synthesized
+     - n/a
