@@ -82,11 +82,15 @@ def boundary_sdc(handoff, path):
             periods[match.group(1)] = float(match.group(2))
             kept.append(line)
         elif command == "create_generated_clock":
-            match = re.search(r"-name (\S+) -source \[get_ports \{(\S+)\}\] -divide_by (\d+)", line)
+            # -edges {a b c} counts edges of the source clock, two a period
+            match = re.search(r"-name (\S+) -source \[get_ports \{(\S+)\}\] -edges \{(\d+) (\d+) (\d+)\}", line)
             if not match or "clk" not in periods:
                 fail(f"{handoff}:{number}: generated clock not understood")
-            name, divide = match.group(1), int(match.group(3))
-            kept.append(f"create_clock -name {name} -period {periods['clk'] * divide:.6f}")
+            name = match.group(1)
+            first, fall, next_rise = (int(match.group(k)) for k in (3, 4, 5))
+            half = periods["clk"] / 2
+            kept.append(f"create_clock -name {name} -period {(next_rise - first) * half:.6f} "
+                        f"-waveform {{{(first - 1) * half:.6f} {(fall - 1) * half:.6f}}}")
             virtual.add(name)
         elif command == "set_propagated_clock":
             if not any(f"{{{name}}}" in line for name in virtual):
