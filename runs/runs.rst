@@ -4,7 +4,7 @@ Run register
 
 Each run that decided something has a record beside this file, and the RTL
 freeze has one of its own (``rtl_freeze.rst``). ``signoff.csv`` holds the
-main figures of run r23, the release run of release 1.2.2, as the sign-off
+main figures of run r25, the release run of release 1.2.3, as the sign-off
 command wrote them with ``--record``; its record check compares later runs
 with it. The table
 gives the stage each reached and its figures at the slow corner, from the
@@ -290,3 +290,14 @@ flow's own reports unless the record says otherwise.
      - 0
      - 109,632 synthesized
      - n/a
+   * - r25
+     - 4
+     - release run of release 1.2.3 (commit a39379c) from a clean clone:
+       GDS, own checks, views, SIGNOFF PASS
+     - +20.9 (sign-off)
+     - 0
+     - +8.1 fast (sign-off)
+     - none short of tracks (10,612 over the adjusted capacity)
+     - 0
+     - 109,632 synthesized
+     - 170,169 placed cells, 24,822.0 um2 of cells
